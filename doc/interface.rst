@@ -1,0 +1,344 @@
+Salal-QEC interface
+===================
+
+This page specifies what you see at the ports and registers of the ``salal``
+block, fully enough to build a testbench or a model from it. The decoding
+rules themselves (differencing, local pairs, matching, aging and commit order)
+are specified in the specification, *Salal-QEC specification*, section
+*Decoding rules*. Every number here is exact unless it is called an example.
+
+Ports
+-----
+
+All ports are single-ended and synchronous to the clock named in the table.
+Inputs are sampled on the rising edge, and outputs change only after a rising
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_dec``
+     - in
+     -
+     - Decoder clock, 140 MHz
+   * - ``rst_dec_n``
+     - in
+     - async
+     - Decoder reset, active low
+   * - ``syn_valid``
+     - in
+     - clk_dec
+     - A syndrome beat is offered
+   * - ``syn_ready``
+     - out
+     - clk_dec
+     - The block accepts the beat on this edge
+   * - ``syn_bits[111:0]``
+     - in
+     - clk_dec
+     - Detector outcomes of one round, bit d for detector d
+   * - ``syn_round[7:0]``
+     - in
+     - clk_dec
+     - Round number of the beat
+   * - ``cor_valid``
+     - out
+     - clk_dec
+     - A correction record is offered
+   * - ``cor_ready``
+     - in
+     - clk_dec
+     - The receiver takes the record on this edge
+   * - ``cor_data[31:0]``
+     - out
+     - clk_dec
+     - Correction record
+   * - ``esc_flag``
+     - out
+     - clk_dec
+     - Escalation, a copy of the sticky status bit ``ESC``
+   * - ``clk_cfg``
+     - in
+     -
+     - Register port clock, 50 MHz, asynchronous to ``clk_dec``
+   * - ``rst_cfg_n``
+     - in
+     - async
+     - Register port reset, active low
+   * - ``cfg_req``
+     - in
+     - clk_cfg
+     - Request, four-phase handshake
+   * - ``cfg_ack``
+     - out
+     - clk_cfg
+     - Acknowledge
+   * - ``cfg_we``
+     - in
+     - clk_cfg
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr[7:0]``
+     - in
+     - clk_cfg
+     - Register address (a word address)
+   * - ``cfg_wdata[31:0]``
+     - in
+     - clk_cfg
+     - Write data
+   * - ``cfg_rdata[31:0]``
+     - out
+     - clk_cfg
+     - Read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 in scan test: bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - static
+     - 1 shifts the scan chains and opens every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - both
+     - Scan chain inputs (chain 7 is on ``clk_cfg``)
+   * - ``scan_out[7:0]``
+     - out
+     - both
+     - Scan chain outputs, low until the chains are stitched in layout
+
+In functional operation ``scan_mode`` and ``scan_en`` are held at 0.
+
+Syndrome link
+-------------
+
+A beat transfers on a rising edge of ``clk_dec`` at which ``syn_valid`` and
+``syn_ready`` are both high. ``syn_ready`` does not depend on ``syn_valid``.
+The sender must hold ``syn_bits`` and ``syn_round`` stable while ``syn_valid``
+is high and ``syn_ready`` low, and must not withdraw a beat that it has
+offered.
+
+``syn_ready`` is low when any of these holds:
+
+* the ``clk_dec`` domain is in reset, or ``CTRL.ENABLE`` is 0
+* a flush is in progress (``STATUS.FLUSH_BUSY``)
+* 62 rounds have been accepted and not yet emitted (see *Round accounting*)
+* the ingress stage still holds the previous beat
+
+Each accepted beat is one round, except the first beat after a reset or a
+flush when ``CTRL.FIRST_REF`` is 1. That beat is a reference: it only loads
+the previous-round register and yields no defects, no records and no round.
+
+The block compares ``syn_round`` of each round with the previous round's
+number plus 1 (modulo 256). A mismatch sets ``STATUS.ROUND_GAP`` and is
+otherwise ignored: the beat is still the next round, and its records carry the
+``syn_round`` value received with it. The first round after a reset or a flush
+is not compared. A reference beat counts as the previous round for this
+comparison.
+
+Correction link
+---------------
+
+A record transfers on a rising edge of ``clk_dec`` at which ``cor_valid`` and
+``cor_ready`` are both high. ``cor_valid`` does not depend on ``cor_ready``.
+Once ``cor_valid`` is high, ``cor_data`` stays stable and ``cor_valid`` stays
+high until the record transfers, unless the ``clk_dec`` domain is reset.
+
+Records leave strictly in round order, and within a round in increasing
+detector order. Each detector of a round gives at most one record. A round
+with no corrections gives no record.
+
+.. list-table:: Correction record
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - ``KIND``
+     - 1 local pair with the next-row lower position, 2 local pair with the
+       next-row higher position, 3 local pair with the same detector in the
+       previous round, 4 matched pair, 5 boundary match, 6 forced boundary
+       match. 0 and 7 are never sent.
+   * - 28:21
+     - ``ROUND``
+     - ``syn_round`` of the round that the record belongs to
+   * - 20:14
+     - ``DET``
+     - Detector of the record, 0 to 111
+   * - 13:7
+     - ``PARTNER``
+     - Partner detector for kinds 1 to 4, 127 for kinds 5 and 6
+   * - 6:3
+     - ``BACK``
+     - How many rounds the partner lies before ``ROUND``: 0 for kinds 1, 2,
+       5 and 6, 1 for kind 3, 0 to 15 for kind 4
+   * - 2
+     - ``SIDE``
+     - The boundary side from the detector's boundary-cost entry, for kinds 5
+       and 6; 0 otherwise
+   * - 1:0
+     -
+     - 0
+
+Local pairs (kinds 1 to 3) are reported at the member in the lower row, or
+for a temporal pair at the member in the later round. A matched pair (kind 4)
+is reported once, at its newer member, the one that reached the matcher later.
+The older member gives no record. A boundary match is reported at its defect.
+
+Escalation
+----------
+
+An escalation event is either a forced boundary match (a defect arrives
+while every open-defect slot is full) or the early aging of a round because
+the residual queue is nearly full. Each event sets ``STATUS.ESC`` and adds 1 to
+``ESC_COUNT``. ``esc_flag`` is ``STATUS.ESC``: it rises on the second edge
+after the event at the latest and stays high until the host clears the bit.
+
+Round accounting
+----------------
+
+A round is *accepted* when its beat transfers, and *emitted* when the last of
+its records has transferred, or, for a round with no records, when the commit
+stage has passed it. Rounds are emitted in the order accepted. A round is
+emitted only after it has aged (16 rounds later, or earlier at a flush or an
+early aging), so in steady state the block holds at least 18 rounds. The
+block never holds more than 62.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``clk_cfg``. The host drives
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and
+holds all four until it sees ``cfg_ack`` high. The block raises ``cfg_ack``
+once the access is complete, with ``cfg_rdata`` valid for a read. The host
+then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The host may raise
+``cfg_req`` again only after it has seen ``cfg_ack`` low. An access takes
+about four ``clk_cfg`` cycles plus four ``clk_dec`` cycles, and a table access
+may wait longer for the table's single port. After a write, ``cfg_rdata`` is
+0. ``cfg_rdata`` is held from one acknowledge to the next.
+
+All registers live in the ``clk_dec`` domain. Addresses are word addresses.
+A read of an address that is not listed returns 0, and a write to it has no
+effect.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Addr
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5A1A01\ *nn*, where *nn* is the number of open-defect slots
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE`` (reset 0), bit 1 ``FIRST_REF`` (reset 0), bit 2
+       ``FLUSH``: writing 1 starts a flush, and the bit reads 1 until the
+       flush completes. Writing 0 to ``FLUSH`` has no effect. Other bits read 0.
+   * - 0x02
+     - ``STATUS``
+     - RW1C
+     - bit 0 ``ESC`` (sticky, write 1 to clear), bit 1 ``ROUND_GAP`` (sticky,
+       write 1 to clear), bit 2 ``FLUSH_BUSY`` (RO), bit 3 ``IDLE`` (RO: no
+       round is held). If an event sets a sticky bit in the same cycle as a
+       write clears it, the bit stays set.
+   * - 0x03
+     - ``ROUNDS``
+     - RO
+     - Rounds accepted since the reset, modulo 2^32 (reference beats and flush
+       padding are not counted)
+   * - 0x04
+     - ``RECORDS``
+     - RO
+     - Records transferred since the reset, modulo 2^32
+   * - 0x05
+     - ``ESC_COUNT``
+     - RO
+     - Escalation events since the reset, modulo 2^32
+   * - 0x06
+     - ``TBL_ADDR``
+     - RW
+     - bits 7:0 entry index, bit 8 table select (0 pair cost, 1 boundary
+       cost). Reset 0.
+   * - 0x07
+     - ``TBL_DATA``
+     - RW
+     - A write stores ``cfg_wdata`` into the selected entry, a read returns it.
+       Either access then adds 1 to the entry index (modulo 256).
+
+The counters are not cleared by a flush.
+
+Cost tables
+-----------
+
+The tables live in SRAM and are not cleared by a reset, so the host loads
+both before it sets ``CTRL.ENABLE``. The pair-cost entry at index
+``{dt[3:0], ds[3:0]}`` holds in bits 9:0 the cost of matching two defects
+``dt`` rounds and ``ds`` lattice steps apart. The boundary-cost entry at index
+``d`` holds in bits 9:0 the cost of matching detector ``d`` to the boundary,
+and in bit 10 its side. Only bits 15:0 of a boundary-cost entry are stored, and
+a read returns 0 in bits 31:16. The pair-cost table stores all 32 bits.
+Entries 112 to 255 of the boundary-cost table are never read by the decoder.
+
+A table access from the register port and a weight fetch meet at the table's
+single port. The register port is served first, and the weight fetch waits.
+Which arrivals see an entry before or after a write while decoding runs is
+free. Load the tables while ``CTRL.ENABLE`` is 0 and the block is idle.
+
+Flush
+-----
+
+Writing 1 to ``CTRL.FLUSH`` starts a flush. ``syn_ready`` falls at once and
+stays low until the flush completes. The block finalizes the last two rounds
+as if two beats without defects had followed them, ages every open defect and
+emits every held round, and then clears the previous-round register and the
+local rule engine. ``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` read 0 only after
+the last record has transferred. The next beat is then the first round of a
+new experiment: it is compared with zeros, or is a reference if
+``CTRL.FIRST_REF`` is 1. A flush stalls while ``cor_ready`` is low. A flush
+started while the block is idle completes at once, but still clears the
+previous-round register.
+
+Resets
+------
+
+Each domain has its own reset. A reset is asserted asynchronously and released
+through a two-stage synchronizer, so the domain leaves reset on the second
+rising edge of its clock after the pin rises. Every register that drives a
+port, holds data for the crossing, or drives an SRAM control is reset on a
+clock edge, so a port output changes only at an edge. A beat or record that
+transfers on the first edge after the reset pin falls is discarded by the
+reset.
+
+``rst_dec_n`` alone
+   Clears every decoder state, the registers and counters, ``cor_valid`` and
+   ``syn_ready``. The cost tables keep their contents, and an SRAM write in
+   progress when the pin falls completes. The register port: a request that
+   was not yet acknowledged stays pending while the domain is in reset and is
+   carried out after it, with its write applied to the freshly reset
+   registers. A request that was acknowledged before the reset took effect
+   before it.
+
+``rst_cfg_n`` alone
+   Clears ``cfg_ack`` and ``cfg_rdata``, and the block takes no request while
+   the domain is in reset. Decoding goes on. A write whose request was in
+   flight when the pin fell may or may not take effect, so the host must
+   repeat it. The ``clk_dec`` side finishes that request before it accepts the
+   next one.
+
+Scan
+----
+
+Scan chains are inserted in layout. Seven chains run on ``clk_dec`` and one
+(``scan_in[7]`` to ``scan_out[7]``) on ``clk_cfg``. In scan test both clocks
+run at 25 MHz, ``scan_mode`` is 1 and ``scan_en`` selects shift.

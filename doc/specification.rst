@@ -1,0 +1,267 @@
+Salal-QEC specification
+=======================
+
+Salal-QEC decodes one stabilizer type of a distance-15 surface-code patch. It
+takes one round of 112 detector outcomes per beat, cancels isolated defect
+pairs in a local rule engine, matches the remaining defects exactly over a small
+set of open slots, and emits 32-bit correction records in round order. The chip
+carries two instances, one per stabilizer type, and both are this hard block
+in IHP SG13G2 at 140 MHz.
+
+The ports, records and registers are specified in *Salal-QEC interface*. The
+records that a beat stream must produce are defined in *Decoding rules*. This
+page covers the units, memories, clocking, resets, modes and floorplan, and
+derives the main sizes and margins.
+
+.. toctree::
+
+   interface
+   decoding
+   design_review
+   verification
+   integration
+
+Data flow
+---------
+
+Beats enter at the north edge and records leave at the south edge. Each unit
+except the matcher may take several cycles, because a round has a budget of
+100 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Function
+     - Main state
+   * - Ingress
+     - Accepts a beat, checks the round number, XORs the syndrome with the
+       previous round to form the defect plane, and handles the reference beat
+     - Previous-round register (112 bits), round counters
+   * - Local rule engine
+     - One cell per detector. When round t arrives it finalizes round t-2,
+       cancels isolated pairs and forms the pair codes and the survivor mask
+     - Defect planes and per-cell counts
+   * - Pair store
+     - One row per round: the 2-bit pair code of every detector and the
+       round's number
+     - ``u_pmask0`` to ``u_pmask3``
+   * - Compactor
+     - Sends each finalized round's marker, then each survivor in detector
+       order, one per cycle
+     - Survivor mask
+   * - Residual queue
+     - Holds each residual defect from compaction until its round is emitted,
+       and its match result
+     - ``u_rqueue``, three pointers; marker FIFO
+   * - Weight fetch
+     - Reads the boundary cost of the next arriving defect and its pair cost to
+       every open slot, and registers them for broadcast
+     - ``u_paircost``, ``u_bndcost``
+   * - Matcher
+     - The subset cost table and slots, one update per arrival step
+     - 2^SLOTS - 1 costs of 10 bits
+   * - Step log
+     - The back-pointers of each arrival step
+     - ``u_backptr``
+   * - Commit
+     - Traces each aged defect's partner, writes the results into the queue,
+       and emits each aged round's records in detector order
+     - Trace state, output register
+   * - Register port
+     - ``clk_cfg`` front end, the crossing into ``clk_dec``, control, status,
+       counters and table access
+     - About 40 registers
+
+Memories
+--------
+
+Every macro is single-port and sits behind a wrapper that ties the BIST pins
+off and ``A_DLY`` high. The read access takes 5.15 ns of the 7.14 ns period at
+the slow corner, so each read data bus goes straight into a register beside the
+macro, and a read takes two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_pmask0`` to ``u_pmask3``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Pair codes of detectors 28i to 28i+27 in bits 55:0 and the round's
+       number in bits 63:56, at the internal round number modulo 64
+   * - ``u_rqueue``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Residual defects and their results
+   * - ``u_paircost``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Pair cost by temporal and spatial separation
+   * - ``u_bndcost``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - Boundary cost and side per detector
+   * - ``u_backptr``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Back-pointers of the last 256 arrival steps
+
+Sizes and margins
+-----------------
+
+Round cap
+   The pair store keeps 64 rows, addressed by the internal round number modulo
+   64. A row is written when its round is finalized and read when the round is
+   emitted. With at most 62 rounds accepted and not emitted, the row written
+   for round t-2 never meets a row that is still waiting, and every difference
+   of two held round numbers is unambiguous in 6 bits.
+
+Residual queue
+   At the design load of 12 residual defects per round, the 16 rounds of the
+   matching window hold 192 entries. Early aging starts at 192 entries of rounds
+   that have not aged, which leaves 64 of the 256 entries for rounds that have
+   aged and wait to be emitted and for entries that the matcher has not yet
+   taken. A round has at most 112 entries, so the round that ages early has
+   always fully arrived.
+
+Marker FIFO
+   One marker per held round, so 64 entries cover the 62-round cap.
+
+Step log
+   A defect can be passed by at most SLOTS-1 arrivals into free slots and
+   SLOTS-1 partners of older aged defects while it is open, so a trace reads
+   back at most about three times SLOTS steps. The 256 words are never
+   overwritten while they are needed.
+
+Open-defect slots
+   SLOTS is 5. At 5 the matcher holds 31 cost registers and a step writes 16
+   back-pointers of 3 bits, 48 of the log's 64 bits.
+
+Matcher loop
+   The update runs from the cost registers through a one-hot operand select, a
+   saturating add with the broadcast weight, an all-pairs comparison and a
+   one-hot select back into the cost registers. At the slow corner the budget
+   is about 0.45 ns clock to output, 0.35 ns select, 1.6 ns add, 1.2 ns compare,
+   0.6 ns select, 0.8 ns of wire across a region of 700 by 480 um, 0.4 ns scan
+   flop setup and 0.2 ns uncertainty. That leaves about 1.5 ns for 5% OCV and
+   margin, so the matcher must be compact, with its weight registers at the
+   centre.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Uncertainty (setup, hold)
+   * - ``clk_dec``
+     - 7.14 ns
+     - 40 ns
+     - 0.2 ns, 50 ps
+   * - ``clk_cfg``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns, 50 ps
+
+The clocks are asynchronous. Every crossing goes through a two-stage
+synchronizer, or is data held stable under a synchronized request or
+acknowledge, and is bounded by a maximum delay of one ``clk_dec`` period.
+
+Clock gates are a wrapper around sg13g2_slgcp_1, with the scan enable on
+``scan_en``. They are instantiated for the engine planes, the previous-round
+register and each cost row of the matcher.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously through a
+two-stage synchronizer and released through it. ``scan_mode`` bypasses the
+synchronizers. Registers that drive a port, hold data for the crossing, or
+drive an SRAM's controls are reset synchronously from the synchronized reset,
+so that they change only at clock edges. What a reset of each domain does to
+the other is given in *Salal-QEC interface*, section *Resets*.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_dec`` 140 MHz, ``clk_cfg`` 50 MHz
+   * - shift
+     - 1
+     - 1
+     - both 25 MHz
+
+Every flip-flop is scan-replaced after the floorplan, and eight chains are
+stitched by location after the first global placement, seven on ``clk_dec``
+and one on ``clk_cfg``. No chain ends on a synchronizer's first stage, and no
+chain crosses a clock domain, so no lockup latch is needed.
+
+Floorplan
+---------
+
+The outline is a rectangle of 4.5 to 1 with its long axis east to west,
+squeezed between the readout bank to the north and the Pauli-frame unit to the
+south. Its core area is the synthesized standard-cell area plus the
+422,240 um2 of the eight macros, divided by the starting utilization of 0.50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Zone
+     - Contents
+   * - West end
+     - ``u_pmask0`` and ``u_pmask1`` stacked at the north edge, ``u_backptr``
+       on the south edge, the register port, synchronizers and status between
+       them, and the west pins
+   * - Centre
+     - Ingress and engine under the syndrome pins, the compactor at the
+       engine's south edge, the matcher below them with its weight registers at
+       its centre, and commit and ``u_rqueue`` beside the matcher to the south,
+       next to the correction pins
+   * - East end
+     - ``u_pmask2`` and ``u_pmask3`` near the north edge, ``u_paircost`` and
+       ``u_bndcost`` on the south edge, weight fetch between them
+
+Macros are never rotated. Those at the north edge are placed R0 and those on
+the south edge MX, so that every pin edge faces the logic. Each macro keeps a
+20 um halo, and a pin edge that faces another macro gets a channel of at least
+80 um, opening toward the centre, which leaves at least 40 um of rows for its
+read registers, hold delay cells and buffers. Macros sit flush with the core
+edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - North
+     - ``syn_*`` in detector row order over the engine, ``clk_dec`` and
+       ``rst_dec_n`` at the centre
+   * - South
+     - ``cor_*`` and ``esc_flag``, near commit
+   * - West
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*`` and ``scan_*``
+   * - East
+     - none
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, horizontal
+Metal5 straps that cross the SRAMs' vertical Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 stays with the
+chip. The static drop must stay within 3% on each rail.
+
+The macros' input hold times, 0.3 to 0.4 ns at the fast corner and up to
+1.0 ns at the slow one, need about 600 delay cells at the address, data and
+control pins. They are placed in the rows in front of each pin edge.
