@@ -1,0 +1,58 @@
+// Memory of 256 x 16
+
+module salal_sram_256x16 (
+  input          clk,
+  input          rst_n,
+  input          men,
+  input          wen,
+  input          ren,
+  input  [7:0]   addr,
+  input  [15:0]  din,
+  output [15:0]  rdata
+);
+
+  wire [15:0]  macro_dout;
+  reg          read_pending;
+  reg  [15:0]  read_data;
+
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ({8{1'b0}}),
+    .A_BIST_DIN  ({16{1'b0}}),
+    .A_BIST_BM   ({16{1'b0}})
+  );
+
+  // note each read taken by the macro
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= men & ren;
+    end
+  end
+
+  // capture read data one edge after the access
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= {16{1'b0}};
+    end else if (read_pending) begin
+      read_data <= macro_dout;
+    end
+  end
+
+  assign rdata = read_data;
+
+endmodule
