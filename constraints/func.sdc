@@ -1,0 +1,4 @@
+# Salal functional mode
+
+set sdc_mode func
+source [file join [file dirname [info script]] salal.sdc]

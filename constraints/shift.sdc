@@ -1,0 +1,4 @@
+# Salal scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] salal.sdc]
