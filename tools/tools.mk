@@ -1,0 +1,44 @@
+# Tool commands of the Salal flow
+# The flow reaches the synthesis, layout and equivalence programs only through these variables and recipes.
+
+THREADS := 8
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+
+# Synthesis: tools/synth.tcl OUT_DIR SOURCE_LIST
+SYNTH_TOOL = gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: OpenROAD scripts under flow/, run from the repository root
+PNR_TOOL = laypnr
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# Timing and pictures on DEF, in the open tools
+STA_RUN = openroad -threads $(THREADS) -no_splash -exit
+
+# Messages of the layout tool that the flow treats as errors: an SDC name that matches nothing
+PNR_LOG_ERRORS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Equivalence check of a layout netlist against the RTL
+EQ_TOOL = eqcheck
+
+# Libraries at the slow corner: the platform's copy where there is one, as sign-off reads, else the kit's
+view_lib = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
+EQ_LIBS = $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
+          $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(call view_lib,$(macro)_slow_1p08V_125C.lib))
+EQ_DIR = $(FLOW_DIR)/eqcheck
+EQ_NETLIST = $(FLOW_DIR)/5_scan_stitch.v
+
+# Equivalence of the last CI netlist (stitched scan) with the RTL in functional mode, scan outputs left out.
+# An x that the RTL reads (see the findings) may then take any value in the netlist.
+# The checker wants a real folder with its inputs one level below it.
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/5_scan_stitch.odb
+	@echo "equivalence: $(EQ_NETLIST) against the RTL"
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@$(SYNTH_TOOL) ref --top salal $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --findings $(EQ_DIR)/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
+	@sed -e '/^ *scan_out,$$/d' -e 's/, *scan_out *)/)/' -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/ref.findings; then golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(EQ_DIR)/ref.findings"; fi; \
+	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	@cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
