@@ -42,3 +42,8 @@ equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 	@golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/ref.findings; then golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(EQ_DIR)/ref.findings"; fi; \
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	@cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# Simulation of the scan and four-state checks: $(call sim_run,TOP,FILE_LIST), plusargs follow.
+# Cell models run untimed, with their specify blocks off.
+SIM_TOOL = poppy
+sim_run = $(SIM_TOOL) sim -nospecify --top $(1) -f $(2)
