@@ -1,0 +1,1 @@
+tb/salal_tb.sv

@@ -1,0 +1,1002 @@
+// Salal-QEC top-level testbench
+
+`timescale 1ns/1ps
+
+module salal_tb;
+
+  localparam int MAX_OPS = 512;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_BEATS = 1024;
+  localparam int SLOTS = 5;
+  localparam int HELD_LIMIT = 62;
+  localparam int WARMUP_ROUNDS = 32;
+
+  localparam logic [7:0] OP_BEAT = 8'h00;
+  localparam logic [7:0] OP_FLUSH = 8'h01;
+  localparam logic [7:0] OP_CTRL = 8'h02;
+  localparam logic [7:0] OP_GAP = 8'h03;
+  localparam logic [7:0] OP_HOOK = 8'h04;
+  localparam logic [7:0] OP_CHECK = 8'h05;
+  localparam logic [7:0] OP_STOP = 8'h06;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_ROUNDS = 8'h03;
+  localparam logic [7:0] ADDR_RECORDS = 8'h04;
+  localparam logic [7:0] ADDR_ESC_COUNT = 8'h05;
+  localparam logic [7:0] ADDR_TBL_ADDR = 8'h06;
+  localparam logic [7:0] ADDR_TBL_DATA = 8'h07;
+
+  // Clocks and resets
+  real period_ns = 7.14;
+  logic clk_dec = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_dec_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.14;
+    forever #(period_ns / 2.0) clk_dec = ~clk_dec;
+  end
+
+  // The register port clock starts off phase to keep the two domains apart
+  initial begin
+    #3.3;
+    forever #10 clk_cfg = ~clk_cfg;
+  end
+
+  // Ports
+  logic syn_valid = 1'b0;
+  wire syn_ready;
+  logic [111:0] syn_bits = '0;
+  logic [7:0] syn_round = '0;
+  wire cor_valid;
+  logic cor_ready = 1'b0;
+  wire [31:0] cor_data;
+  wire esc_flag;
+  logic cfg_req = 1'b0;
+  wire cfg_ack;
+  logic cfg_we = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire [31:0] cfg_rdata;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  salal dut (
+    .clk_dec(clk_dec),
+    .rst_dec_n(rst_dec_n),
+    .syn_valid(syn_valid),
+    .syn_ready(syn_ready),
+    .syn_bits(syn_bits),
+    .syn_round(syn_round),
+    .cor_valid(cor_valid),
+    .cor_ready(cor_ready),
+    .cor_data(cor_data),
+    .esc_flag(esc_flag),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .cfg_req(cfg_req),
+    .cfg_ack(cfg_ack),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  string test_name = "";
+  string case_root = "tests/cases/";
+  logic [127:0] ops [0:MAX_OPS-1];
+  logic [47:0] expected_records [0:MAX_RECORDS-1];
+  logic [31:0] expect_words [0:7];
+  logic [31:0] pair_table [0:255];
+  logic [15:0] boundary_table [0:255];
+
+  // Run state
+  int errors = 0;
+  int checks = 0;
+  longint cycle = 0;
+  int beats_accepted = 0;
+  longint accept_cycle [0:MAX_BEATS-1];
+  int record_index = 0;
+  int expected_count = 0;
+  int records_total = 0;
+  logic [31:0] control = 32'h0;
+  logic [2:0] ready_mode = 3'd0;
+  int flush_guard = -1;
+  bit esc_check = 1'b1;
+  bit flush_busy_seen = 1'b0;
+  bit cfg_busy = 1'b0;
+  bit watch_resets = 1'b0;
+  bit w1c_running = 1'b0;
+  bit cfg_task_running = 1'b0;
+  bit cfg_abort = 1'b0;
+  bit dec_in_reset = 1'b1;
+  bit cfg_in_reset = 1'b1;
+  longint dec_fall_cycle = -10;
+  int dec_reset_edges = 0;
+  int cfg_reset_edges = 0;
+  bit pending_offer = 1'b0;
+  int offer_mark = 0;
+  bit cor_pending = 1'b0;
+  logic [31:0] cor_held = '0;
+  int op_index = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL [%0t] %s: %s", $realtime, test_name, message);
+    if (errors >= 20) begin
+      $display("too many failures, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (condition)
+      $display("check ok: %s", message);
+    else
+      fail(message);
+  endtask
+
+  // Decoder side monitor
+  always @(posedge clk_dec) begin
+    cycle <= cycle + 1;
+
+    if (rst_dec_n)
+      dec_reset_edges <= 0;
+    else
+      dec_reset_edges <= dec_reset_edges + 1;
+
+    if (syn_valid === 1'b1 && syn_ready === 1'b1 && !(cycle == dec_fall_cycle)) begin
+      if (beats_accepted < MAX_BEATS)
+        accept_cycle[beats_accepted] = cycle;
+      beats_accepted = beats_accepted + 1;
+    end
+    if (flush_guard >= 0 && record_index < flush_guard && syn_ready !== 1'b0)
+      fail($sformatf("syn_ready high during a flush, after %0d of %0d records", record_index, flush_guard));
+
+    // Ports must be quiet from the second edge of a decoder reset on
+    if (!rst_dec_n && dec_reset_edges >= 1 && watch_resets) begin
+      if (cor_valid !== 1'b0)
+        fail("cor_valid high while rst_dec_n is low");
+      if (syn_ready !== 1'b0)
+        fail("syn_ready high while rst_dec_n is low");
+    end
+    if (!dec_in_reset && (cor_valid === 1'bx || syn_ready === 1'bx || esc_flag === 1'bx))
+      fail("unknown value on a decoder output");
+
+    // A record once offered stays until it is taken
+    if (rst_dec_n && watch_resets && !(cycle == dec_fall_cycle)) begin
+      if (cor_pending && (cor_valid !== 1'b1 || cor_data !== cor_held))
+        fail($sformatf("record %08h withdrawn or changed before it was taken", cor_held));
+      cor_pending = cor_valid === 1'b1 && cor_ready !== 1'b1;
+      cor_held = cor_data;
+      if (cor_valid === 1'b1 && cor_ready === 1'b1)
+        take_record(cor_data);
+    end else begin
+      cor_pending = 1'b0;
+    end
+  end
+
+  task automatic take_record(input logic [31:0] data);
+    records_total++;
+    if (record_index >= expected_count) begin
+      fail($sformatf("extra record %08h, %0d expected", data, expected_count));
+    end else if (data !== expected_records[record_index][31:0]) begin
+      fail($sformatf("record %0d is %08h (%s), expected %08h (%s)", record_index, data,
+                     describe(data), expected_records[record_index][31:0],
+                     describe(expected_records[record_index][31:0])));
+    end
+    record_index++;
+  endtask
+
+  function automatic string describe(input logic [31:0] word);
+    return $sformatf("kind %0d round %0d det %0d partner %0d back %0d side %0d", word[31:29],
+                     word[28:21], word[20:14], word[13:7], word[6:3], word[2]);
+  endfunction
+
+  // An offer made outside send_beat is taken once
+  always @(negedge clk_dec) begin
+    if (pending_offer && beats_accepted != offer_mark) begin
+      syn_valid = 1'b0;
+      pending_offer = 1'b0;
+    end
+  end
+
+  // Correction receiver
+  always @(negedge clk_dec) begin
+    case (ready_mode)
+      3'd0: cor_ready <= 1'b1;
+      3'd1: cor_ready <= ($urandom % 4) != 0;
+      3'd2: cor_ready <= ($urandom % 8) == 0;
+      default: cor_ready <= 1'b0;
+    endcase
+  end
+
+  // Register port side monitor
+  always @(posedge clk_cfg) begin
+    if (rst_cfg_n)
+      cfg_reset_edges <= 0;
+    else
+      cfg_reset_edges <= cfg_reset_edges + 1;
+    if (!rst_cfg_n && cfg_reset_edges >= 1 && watch_resets && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
+      fail("cfg_ack or cfg_rdata not cleared while rst_cfg_n is low");
+  end
+
+  // Register access
+  task automatic cfg_lock;
+    while (cfg_busy)
+      @(negedge clk_cfg);
+    cfg_busy = 1'b1;
+  endtask
+
+  task automatic cfg_unlock;
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit done);
+    int waited = 0;
+    done = 1'b0;
+    result = 'x;
+    @(negedge clk_cfg);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    while (cfg_ack !== 1'b1 && !cfg_abort) begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("no acknowledge for address %02h", address));
+        break;
+      end
+    end
+    if (cfg_abort) begin
+      cfg_req = 1'b0;
+      return;
+    end
+    result = cfg_rdata;
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && !cfg_abort) begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("acknowledge stuck high for address %02h", address));
+        break;
+      end
+    end
+    done = !cfg_abort;
+    if (write && done && result !== 32'h0)
+      fail($sformatf("cfg_rdata is %08h after a write, not 0", result));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    cfg_lock();
+    cfg_access(1'b1, address, data, ignored, done);
+    cfg_unlock();
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    cfg_lock();
+    cfg_access(1'b0, address, 32'h0, data, done);
+    cfg_unlock();
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check((data & mask) === (value & mask),
+          $sformatf("%s reads %08h, expected %08h under mask %08h", name, data, value, mask));
+  endtask
+
+  // Table load and readback
+  task automatic load_tables(input int boundary_entries);
+    $display("loading the pair-cost table and %0d boundary-cost entries", boundary_entries);
+    reg_write(ADDR_TBL_ADDR, 32'h000);
+    for (int index = 0; index < 256; index++)
+      reg_write(ADDR_TBL_DATA, pair_table[index]);
+    reg_write(ADDR_TBL_ADDR, 32'h100);
+    for (int index = 0; index < boundary_entries; index++)
+      reg_write(ADDR_TBL_DATA, {16'h0, boundary_table[index]});
+  endtask
+
+  task automatic read_tables(input int boundary_entries, output int mismatches, input int skip_pair,
+                             input int skip_boundary);
+    logic [31:0] data;
+    mismatches = 0;
+    reg_write(ADDR_TBL_ADDR, 32'h000);
+    for (int index = 0; index < 256; index++) begin
+      reg_read(ADDR_TBL_DATA, data);
+      if (index != skip_pair && data !== pair_table[index]) begin
+        mismatches++;
+        fail($sformatf("pair-cost entry %0d reads %08h, expected %08h", index, data, pair_table[index]));
+      end
+    end
+    reg_write(ADDR_TBL_ADDR, 32'h100);
+    for (int index = 0; index < boundary_entries; index++) begin
+      reg_read(ADDR_TBL_DATA, data);
+      if (index != skip_boundary && data !== {16'h0, boundary_table[index]}) begin
+        mismatches++;
+        fail($sformatf("boundary-cost entry %0d reads %08h, expected %08h", index, data,
+                       boundary_table[index]));
+      end
+    end
+  endtask
+
+  task automatic read_table_entry(input logic [8:0] entry, output logic [31:0] data);
+    reg_write(ADDR_TBL_ADDR, {23'h0, entry});
+    reg_read(ADDR_TBL_DATA, data);
+  endtask
+
+  task automatic write_table_entry(input logic [8:0] entry, input logic [31:0] data);
+    reg_write(ADDR_TBL_ADDR, {23'h0, entry});
+    reg_write(ADDR_TBL_DATA, data);
+  endtask
+
+  // Case files
+  task automatic load_case;
+    string folder = {case_root, test_name, "/"};
+    $readmemh({folder, "pair.hex"}, pair_table);
+    $readmemh({folder, "boundary.hex"}, boundary_table);
+  endtask
+
+  task automatic load_phase(input string phase);
+    string folder = {case_root, test_name, "/"};
+    $readmemh({folder, "ops_", phase, ".hex"}, ops);
+    $readmemh({folder, "records_", phase, ".hex"}, expected_records);
+    $readmemh({folder, "expect_", phase, ".hex"}, expect_words);
+    expected_count = expect_words[0];
+    record_index = 0;
+    $display("phase %s: %0d operations, %0d records expected", phase, expect_words[5], expected_count);
+  endtask
+
+  // Syndrome beats
+  task automatic offer_beat(input logic [111:0] bits, input logic [7:0] number);
+    syn_bits = bits;
+    syn_round = number;
+    syn_valid = 1'b1;
+    pending_offer = 1'b1;
+    offer_mark = beats_accepted;
+  endtask
+
+  task automatic send_beat(input logic [111:0] bits, input logic [7:0] number);
+    int mark;
+    offer_beat(bits, number);
+    mark = offer_mark;
+    while (beats_accepted == mark)
+      @(negedge clk_dec);
+    pending_offer = 1'b0;
+    syn_valid = 1'b0;
+  endtask
+
+  task automatic idle_cycles(input int count);
+    syn_valid = 1'b0;
+    pending_offer = 1'b0;
+    repeat (count) @(negedge clk_dec);
+  endtask
+
+  task automatic wait_records(input int count, input int limit);
+    int waited = 0;
+    while (record_index < count && waited < limit) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    if (record_index < count)
+      fail($sformatf("only %0d of %0d records arrived", record_index, count));
+  endtask
+
+  // Flush and quiescent checks
+  task automatic do_flush(input int records_after);
+    logic [31:0] data;
+    int polls = 0;
+    $display("flush with %0d records expected by its end", records_after);
+    reg_write(ADDR_CTRL, control | 32'h4);
+    flush_guard = records_after;
+    do begin
+      reg_read(ADDR_CTRL, data);
+      if (data[2]) begin
+        logic [31:0] status;
+        reg_read(ADDR_STATUS, status);
+        if (status[2])
+          flush_busy_seen = 1'b1;
+      end
+      polls++;
+    end while (data[2] === 1'b1 && polls < 20000);
+    check(data[2] === 1'b0, "flush completes");
+    check(record_index == records_after,
+          $sformatf("all %0d records out when the flush completes (%0d seen)", records_after, record_index));
+    flush_guard = -1;
+  endtask
+
+  task automatic check_state(input logic [127:0] word, input bit with_records);
+    logic [31:0] data;
+    logic [3:0] status = word[99:96];
+    if (with_records)
+      wait_records(word[31:0], 200000);
+    repeat (50) @(negedge clk_dec);
+    expect_reg(ADDR_ROUNDS, word[63:32], 32'hFFFFFFFF, "ROUNDS");
+    expect_reg(ADDR_RECORDS, word[31:0], 32'hFFFFFFFF, "RECORDS");
+    expect_reg(ADDR_ESC_COUNT, word[95:64], 32'hFFFFFFFF, "ESC_COUNT");
+    expect_reg(ADDR_STATUS, {28'h0, status}, esc_check ? 32'hF : 32'hE, "STATUS");
+    reg_read(ADDR_STATUS, data);
+    check(esc_flag === data[0], $sformatf("esc_flag %b equals STATUS.ESC %b", esc_flag, data[0]));
+  endtask
+
+  // Operation stream
+  task automatic run_ops(input int start = 0);
+    logic [127:0] word;
+    op_index = start;
+    forever begin
+      word = ops[op_index];
+      op_index++;
+      case (word[127:120])
+        OP_BEAT: send_beat(word[111:0], word[119:112]);
+        OP_GAP: idle_cycles(word[31:0]);
+        OP_CTRL: begin
+          control = word[31:0];
+          reg_write(ADDR_CTRL, control);
+        end
+        OP_FLUSH: do_flush(word[31:0]);
+        OP_CHECK: check_state(word, 1'b0);
+        OP_HOOK: hook(word[7:0], word[39:8]);
+        OP_STOP: return;
+        OP_END: begin
+          end_phase();
+          return;
+        end
+        default: begin
+          fail($sformatf("unknown operation %02h", word[127:120]));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic end_phase;
+    syn_valid = 1'b0;
+    pending_offer = 1'b0;
+    wait_records(expected_count, 300000);
+    repeat (300) @(negedge clk_dec);
+    check(record_index == expected_count,
+          $sformatf("%0d records, equal to the model, and no extra one", expected_count));
+    expect_reg(ADDR_ROUNDS, expect_words[1], 32'hFFFFFFFF, "ROUNDS at the end");
+    expect_reg(ADDR_RECORDS, expect_words[2], 32'hFFFFFFFF, "RECORDS at the end");
+    expect_reg(ADDR_ESC_COUNT, expect_words[3], 32'hFFFFFFFF, "ESC_COUNT at the end");
+  endtask
+
+  // Resets
+  task automatic start_run;
+    ready_mode = 3'd0;
+
+    // Let both clocks run before the reset falls, so that every synchronizer
+    // leaves its random start and the fall reaches the asynchronous resets
+    repeat (4) @(posedge clk_cfg);
+    #(period_ns * 0.29);
+    rst_dec_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    #(period_ns * 0.37);
+    rst_cfg_n = 1'b1;
+    #(period_ns * 1.21);
+    rst_dec_n = 1'b1;
+    repeat (3) @(posedge clk_dec);
+    dec_in_reset = 1'b0;
+    repeat (3) @(posedge clk_cfg);
+    cfg_in_reset = 1'b0;
+    watch_resets = 1'b1;
+    @(negedge clk_dec);
+  endtask
+
+  task automatic dec_reset_fall;
+    @(posedge clk_dec);
+    #(period_ns * 0.3);
+    rst_dec_n = 1'b0;
+    dec_fall_cycle = cycle;
+    dec_in_reset = 1'b1;
+    $display("rst_dec_n falls in mid-cycle at cycle %0d", cycle);
+  endtask
+
+  task automatic dec_reset_rise;
+    @(posedge clk_dec);
+    #(period_ns * 0.6);
+    rst_dec_n = 1'b1;
+    $display("rst_dec_n rises in mid-cycle");
+    repeat (2) @(posedge clk_dec);
+    dec_in_reset = 1'b0;
+    @(negedge clk_dec);
+  endtask
+
+  task automatic pulse_dec_reset(input int length);
+    dec_reset_fall();
+    repeat (length) @(posedge clk_dec);
+    dec_reset_rise();
+  endtask
+
+  // Common start
+  task automatic basic_start(input int boundary_entries);
+    logic [31:0] data;
+    start_run();
+    check(esc_flag === 1'b0 && cor_valid === 1'b0 && syn_ready === 1'b0,
+          "esc_flag, cor_valid and syn_ready low after reset");
+    expect_reg(ADDR_ID, 32'h5A1A0100 | SLOTS, 32'hFFFFFFFF, "ID");
+    load_tables(boundary_entries);
+    control = 32'h1;
+    reg_write(ADDR_CTRL, control);
+  endtask
+
+  task automatic finish_run;
+    repeat (20) @(negedge clk_dec);
+    $display("%0d checks, %0d failures, %0d records taken", checks, errors, records_total);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Test hooks
+  task automatic hook(input logic [7:0] id, input logic [31:0] argument);
+    case (test_name)
+      "backpressure": if (id == 1) fork stall_corrections(); join_none
+      "escalate": if (id == 1) begin
+        wait_records(1, 200000);
+        check(esc_flag === 1'b1, "esc_flag high after forced matches");
+      end
+      "regs": regs_hook(id);
+      "reset_cfg": reset_cfg_hook(id);
+      default: fail($sformatf("hook %0d has no handler", id));
+    endcase
+  endtask
+
+  // R2: long correction stall under sparse traffic
+  task automatic stall_corrections;
+    int low_cycles = 0;
+    int stuck_round;
+    int held;
+    $display("cor_ready held low for 12000 cycles");
+    ready_mode = 3'd3;
+    repeat (12000) begin
+      @(negedge clk_dec);
+      if (syn_ready === 1'b0)
+        low_cycles++;
+    end
+    stuck_round = expected_records[record_index][47:32];
+    held = beats_accepted - stuck_round;
+    check(low_cycles > 2000, $sformatf("syn_ready low for %0d cycles of the stall", low_cycles));
+    check(held == HELD_LIMIT, $sformatf("%0d rounds held at the stall, %0d expected", held, HELD_LIMIT));
+    check(syn_ready === 1'b0, "syn_ready low at the end of the stall");
+    ready_mode = 3'd1;
+    $display("cor_ready released after %0d records", record_index);
+  endtask
+
+  // Register port checks
+  task automatic register_checks;
+    logic [31:0] data;
+    int mismatches;
+    $display("register map and reset values");
+    expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after reset");
+    expect_reg(ADDR_STATUS, 32'h8, 32'hFFFFFFFF, "STATUS after reset");
+    expect_reg(ADDR_ROUNDS, 32'h0, 32'hFFFFFFFF, "ROUNDS after reset");
+    expect_reg(ADDR_RECORDS, 32'h0, 32'hFFFFFFFF, "RECORDS after reset");
+    expect_reg(ADDR_ESC_COUNT, 32'h0, 32'hFFFFFFFF, "ESC_COUNT after reset");
+    expect_reg(ADDR_TBL_ADDR, 32'h0, 32'hFFFFFFFF, "TBL_ADDR after reset");
+
+    // Unlisted addresses read 0 and ignore writes
+    for (int address = 8; address < 256; address += 7) begin
+      reg_write(address[7:0], 32'hFFFFFFFF);
+      expect_reg(address[7:0], 32'h0, 32'hFFFFFFFF, $sformatf("unlisted address %02h", address));
+    end
+    reg_write(ADDR_ID, 32'hFFFFFFFF);
+    reg_write(ADDR_ROUNDS, 32'h12345678);
+    reg_write(ADDR_RECORDS, 32'h12345678);
+    reg_write(ADDR_ESC_COUNT, 32'h12345678);
+    expect_reg(ADDR_ID, 32'h5A1A0100 | SLOTS, 32'hFFFFFFFF, "ID after a write");
+    expect_reg(ADDR_ROUNDS, 32'h0, 32'hFFFFFFFF, "ROUNDS after a write");
+    expect_reg(ADDR_RECORDS, 32'h0, 32'hFFFFFFFF, "RECORDS after a write");
+    expect_reg(ADDR_ESC_COUNT, 32'h0, 32'hFFFFFFFF, "ESC_COUNT after a write");
+    expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after writes elsewhere");
+
+    // Control bits
+    reg_write(ADDR_CTRL, 32'hFFFFFFF8);
+    expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL other bits read 0");
+    reg_write(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_CTRL, 32'h2, 32'hFFFFFFFF, "CTRL.FIRST_REF");
+    check(syn_ready === 1'b0, "syn_ready low while ENABLE is 0");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_reg(ADDR_STATUS, 32'h8, 32'hFFFFFFFF, "STATUS after writing ones while idle");
+
+    // Flush while idle completes at once
+    reg_write(ADDR_CTRL, 32'h4);
+    expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after a flush while idle");
+
+    // Table access, index wrap and the stored width
+    load_tables(256);
+    expect_reg(ADDR_TBL_ADDR, 32'h100, 32'hFFFFFFFF, "TBL_ADDR wraps to entry 0 after 256 writes");
+    reg_write(ADDR_TBL_ADDR, 32'hFFFFFEFF);
+    expect_reg(ADDR_TBL_ADDR, 32'h0FF, 32'hFFFFFFFF, "TBL_ADDR keeps bits 8:0 only");
+    reg_read(ADDR_TBL_DATA, data);
+    check(data === pair_table[255], $sformatf("pair-cost entry 255 reads %08h", data));
+    expect_reg(ADDR_TBL_ADDR, 32'h000, 32'hFFFFFFFF, "TBL_ADDR wraps after a read");
+    write_table_entry(9'h100 | 9'd77, 32'hFFFFFFFF);
+    read_table_entry(9'h100 | 9'd77, data);
+    check(data === 32'h0000FFFF, $sformatf("boundary-cost entry keeps bits 15:0 only (%08h)", data));
+    write_table_entry(9'h100 | 9'd77, {16'h0, boundary_table[77]});
+    read_tables(256, mismatches, -1, -1);
+    check(mismatches == 0, "both tables read back in full");
+
+    // Read data is held from one acknowledge to the next
+    reg_read(ADDR_ID, data);
+    repeat (10) @(negedge clk_cfg);
+    check(cfg_rdata === (32'h5A1A0100 | SLOTS), "cfg_rdata held after the acknowledge");
+  endtask
+
+  task automatic regs_hook(input logic [7:0] id);
+    logic [31:0] data;
+    case (id)
+      1: begin
+        // W1C against escalation events under traffic
+        w1c_running = 1'b1;
+        fork
+          begin
+            logic [31:0] before_count, first_count, second_count, status, after_count;
+            int quiet = 0;
+            int busy = 0;
+            esc_check = 1'b0;
+            for (int attempt = 0; attempt < 12; attempt++) begin
+              reg_read(ADDR_ESC_COUNT, before_count);
+              reg_write(ADDR_STATUS, 32'h1);
+              reg_read(ADDR_ESC_COUNT, first_count);
+              reg_read(ADDR_ESC_COUNT, second_count);
+              reg_read(ADDR_STATUS, status);
+              reg_read(ADDR_ESC_COUNT, after_count);
+
+              // No event across the clear leaves the bit clear
+              if (after_count == before_count) begin
+                quiet++;
+                if (status[0])
+                  fail("STATUS.ESC still set after a W1C with no event");
+              end
+
+              // An event counted after the clear leaves it set
+              if (second_count != first_count) begin
+                busy++;
+                if (!status[0])
+                  fail("STATUS.ESC clear although an event followed the W1C");
+              end
+            end
+            $display("W1C of STATUS.ESC repeated under traffic, %0d times with no event, %0d with one after it",
+                     quiet, busy);
+            w1c_running = 1'b0;
+          end
+        join_none
+      end
+      2: begin
+        while (w1c_running)
+          @(negedge clk_dec);
+        ready_mode = 3'd3;
+        fork
+          begin
+            repeat (3000) @(negedge clk_dec);
+            ready_mode = 3'd0;
+          end
+        join_none
+      end
+      3: begin
+        check(flush_busy_seen, "CTRL.FLUSH and STATUS.FLUSH_BUSY seen during a stalled flush");
+        reg_read(ADDR_STATUS, data);
+        reg_write(ADDR_STATUS, 32'h2);
+        expect_reg(ADDR_STATUS, data & ~32'h2, 32'hF, "W1C of ROUND_GAP alone");
+        reg_write(ADDR_STATUS, 32'h1);
+        expect_reg(ADDR_STATUS, 32'h8, 32'hF, "W1C of ESC when idle");
+        repeat (4) @(negedge clk_dec);
+        check(esc_flag === 1'b0, "esc_flag low after the W1C");
+        reg_write(ADDR_STATUS, 32'h0);
+        expect_reg(ADDR_ROUNDS, expect_words[1], 32'hFFFFFFFF, "ROUNDS kept by the flush");
+      end
+      default: fail("unknown regs hook");
+    endcase
+  endtask
+
+  // Register port reset checks
+  task automatic cfg_reset_during(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                  input int delay);
+    logic [31:0] result;
+    bit done;
+    fork
+      begin
+        cfg_access(write, address, data, result, done);
+      end
+      begin
+        @(posedge cfg_req);
+        repeat (delay) @(posedge clk_cfg);
+        #7;
+        rst_cfg_n = 1'b0;
+        cfg_abort = 1'b1;
+        cfg_in_reset = 1'b1;
+        $display("rst_cfg_n falls in mid-cycle during an access to %02h", address);
+      end
+    join
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+
+    // A request raised in reset must wait for the reset to end
+    @(negedge clk_cfg);
+    cfg_abort = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_req = 1'b1;
+    repeat (6) @(negedge clk_cfg);
+    check(cfg_ack === 1'b0, "no acknowledge while rst_cfg_n is low");
+    #3;
+    rst_cfg_n = 1'b1;
+    repeat (2) @(posedge clk_cfg);
+    cfg_in_reset = 1'b0;
+    while (cfg_ack !== 1'b1) @(negedge clk_cfg);
+    check(cfg_rdata === (32'h5A1A0100 | SLOTS), $sformatf("read held through the reset returns ID (%08h)",
+                                                           cfg_rdata));
+    cfg_req = 1'b0;
+    while (cfg_ack !== 1'b0) @(negedge clk_cfg);
+  endtask
+
+  task automatic reset_cfg_hook(input logic [7:0] id);
+    logic [31:0] data;
+    int mismatches;
+    int earlier;
+    case (id)
+      1: fork
+        begin
+          cfg_task_running = 1'b1;
+          cfg_lock();
+          $display("rst_cfg_n in mid-traffic during a table rewrite");
+          earlier = beats_accepted;
+          reg_write_unlocked(ADDR_TBL_ADDR, 32'h100 | 32'd20);
+          cfg_reset_during(1'b1, ADDR_TBL_DATA, {16'h0, boundary_table[20]}, 1);
+          check(beats_accepted > earlier, "beats accepted across the register port reset");
+          // Repeat the interrupted write, then read both tables back
+          reg_write_unlocked(ADDR_TBL_ADDR, 32'h100 | 32'd20);
+          reg_write_unlocked(ADDR_TBL_DATA, {16'h0, boundary_table[20]});
+          cfg_unlock();
+          read_tables(112, mismatches, -1, -1);
+          check(mismatches == 0, "tables intact after the register port reset");
+          cfg_task_running = 1'b0;
+        end
+      join_none
+      2: begin
+        logic [31:0] original;
+        logic [31:0] changed;
+        while (cfg_task_running)
+          @(negedge clk_dec);
+        read_table_entry(9'h037, original);
+        changed = original ^ 32'h0A5A_0155;
+        cfg_lock();
+        reg_write_unlocked(ADDR_TBL_ADDR, 32'h037);
+        cfg_reset_during(1'b1, ADDR_TBL_DATA, changed, 0);
+        cfg_unlock();
+        read_table_entry(9'h037, data);
+        check(data === original || data === changed,
+              $sformatf("entry written across the reset holds old or new data (%08h)", data));
+        write_table_entry(9'h037, changed);
+        read_table_entry(9'h037, data);
+        check(data === changed, "repeated write takes effect");
+        write_table_entry(9'h037, original);
+        read_tables(112, mismatches, -1, -1);
+        check(mismatches == 0, "tables intact after the idle register port reset");
+      end
+      default: fail("unknown reset_cfg hook");
+    endcase
+  endtask
+
+  task automatic reg_write_unlocked(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    cfg_access(1'b1, address, data, ignored, done);
+  endtask
+
+  // Decoder reset checks
+  task automatic dec_reset_in_traffic;
+    logic [127:0] last;
+    $display("rst_dec_n in mid-traffic");
+    ready_mode = 3'd1;
+
+    // The last beat of the first phase is in flight when the reset falls
+    last = ops[op_index];
+    offer_beat(last[111:0], last[119:112]);
+    wait_records(60, 100000);
+    repeat (3) @(negedge clk_dec);
+    fork
+      begin
+        dec_reset_fall();
+        repeat (3) @(posedge clk_dec);
+        check(1'b1, $sformatf("%0d records before the reset, each equal to the model", record_index));
+
+        // Offer the next experiment's first beat through the reset
+        load_phase("b");
+        control = 32'h1;
+        last = ops[0];
+        @(negedge clk_dec);
+        offer_beat(last[111:0], last[119:112]);
+        repeat (16) @(posedge clk_dec);
+        dec_reset_rise();
+        while (pending_offer)
+          @(negedge clk_dec);
+      end
+      begin
+        // A request raised in reset is carried out after it
+        @(negedge rst_dec_n);
+        repeat (3) @(negedge clk_cfg);
+        fork
+          reg_write(ADDR_CTRL, 32'h1);
+          begin
+            while (!rst_dec_n) begin
+              @(negedge clk_cfg);
+              if (cfg_ack === 1'b1)
+                fail("register write acknowledged while rst_dec_n is low");
+            end
+          end
+        join
+        expect_reg(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL write from the reset applied after it");
+      end
+    join
+    run_ops(1);
+  endtask
+
+  task automatic dec_reset_during_table_write(input int delay);
+    logic [31:0] boundary_old, pair_old, changed, data;
+    logic [31:0] ignored;
+    bit done;
+    $display("rst_dec_n during a table write, %0d cycles after the request", delay);
+    read_table_entry(9'h100 | 9'd50, boundary_old);
+    read_table_entry(9'h000, pair_old);
+    changed = boundary_old ^ 32'h0000_0155;
+    reg_write(ADDR_TBL_ADDR, 32'h100 | 32'd50);
+    cfg_lock();
+    fork
+      cfg_access(1'b1, ADDR_TBL_DATA, changed, ignored, done);
+      begin
+        @(posedge cfg_req);
+        repeat (delay) @(posedge clk_dec);
+        pulse_dec_reset(12);
+      end
+    join
+    cfg_unlock();
+    check(done, "table write across the decoder reset acknowledged");
+
+    read_table_entry(9'h100 | 9'd50, data);
+    check(data === boundary_old || data === changed,
+          $sformatf("boundary entry 50 holds old or new data (%08h)", data));
+    read_table_entry(9'h000, data);
+    check(data === pair_old || data === changed, $sformatf("pair entry 0 holds old or new data (%08h)", data));
+    write_table_entry(9'h100 | 9'd50, boundary_old);
+    write_table_entry(9'h000, pair_old);
+    expect_reg(ADDR_ROUNDS, 32'h0, 32'hFFFFFFFF, "ROUNDS cleared by the decoder reset");
+  endtask
+
+  // Throughput figure
+  task automatic report_workload;
+    longint span;
+    real mean;
+    int last = beats_accepted - 1;
+    span = accept_cycle[last] - accept_cycle[WARMUP_ROUNDS];
+    mean = real'(span) / real'(last - WARMUP_ROUNDS);
+    $display("FIGURE cycles_per_round %0.2f", mean);
+    check(mean <= 100.0, $sformatf("%0.2f cycles per round in steady state, at most 100", mean));
+  endtask
+
+  // Watchdog
+  int watchdog_us = 0;
+
+  initial begin
+    #1;
+    case (test_name)
+      "workload", "regs", "reset_dec", "reset_cfg": watchdog_us = 1200;
+      default: watchdog_us = 800;
+    endcase
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("watchdog: run %s did not finish within %0d us", test_name, watchdog_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Runs
+  int mismatches;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    void'($value$plusargs("cases=%s", case_root));
+    $display("run %s from %s, clk_dec period %0.2f ns", test_name, case_root, period_ns);
+    load_case();
+    case (test_name)
+      "workload": begin
+        basic_start(112);
+        load_phase("a");
+        run_ops();
+        report_workload();
+      end
+      "local", "match", "flush", "reference", "burst", "escalate", "backpressure": begin
+        basic_start(112);
+        load_phase("a");
+        if (test_name == "flush" || test_name == "burst")
+          ready_mode = 3'd1;
+        run_ops();
+        if (test_name == "local") begin
+          reg_write(ADDR_STATUS, 32'h2);
+          expect_reg(ADDR_STATUS, 32'h9, 32'hF, "W1C of ROUND_GAP keeps ESC");
+          reg_write(ADDR_STATUS, 32'h1);
+          expect_reg(ADDR_STATUS, 32'h8, 32'hF, "W1C of ESC");
+          check(esc_flag === 1'b0, "esc_flag follows STATUS.ESC");
+        end
+      end
+      "regs": begin
+        start_run();
+        expect_reg(ADDR_ID, 32'h5A1A0100 | SLOTS, 32'hFFFFFFFF, "ID");
+        register_checks();
+        control = 32'h1;
+        reg_write(ADDR_CTRL, control);
+        load_phase("a");
+        run_ops();
+      end
+      "reset_dec": begin
+        basic_start(112);
+        load_phase("a");
+        run_ops();
+        dec_reset_in_traffic();
+        for (int delay = 1; delay <= 10; delay += 3)
+          dec_reset_during_table_write(delay);
+        read_tables(112, mismatches, -1, -1);
+        check(mismatches == 0, "tables keep their contents through the decoder resets");
+        control = 32'h1;
+        reg_write(ADDR_CTRL, control);
+        load_phase("c");
+        ready_mode = 3'd1;
+        run_ops();
+      end
+      "reset_cfg": begin
+        basic_start(112);
+        load_phase("a");
+        ready_mode = 3'd1;
+        run_ops();
+      end
+      "random": begin
+        basic_start(112);
+        load_phase("a");
+        ready_mode = 3'd1;
+        fork
+          begin
+            repeat (40) begin
+              repeat (500 + $urandom % 1500) @(negedge clk_dec);
+              ready_mode = ($urandom % 3 == 0) ? 3'd2 : 3'd1;
+            end
+          end
+        join_none
+        run_ops();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
