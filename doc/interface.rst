@@ -327,7 +327,10 @@ reset.
    was not yet acknowledged stays pending while the domain is in reset and is
    carried out after it, with its write applied to the freshly reset
    registers. A request that was acknowledged before the reset took effect
-   before it.
+   before it. A ``TBL_DATA`` write can therefore land twice: at its entry
+   before the reset, and again at entry 0 of the pair-cost table after it,
+   because ``TBL_ADDR`` was reset. Reload the tables after a decoder reset that
+   meets a table write.
 
 ``rst_cfg_n`` alone
    Clears ``cfg_ack`` and ``cfg_rdata``, and the block takes no request while

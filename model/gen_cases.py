@@ -75,11 +75,9 @@ def isolated_plane(generator, residual, pairs, previous, temporal_from=0):
             if not sm.NEIGHBOURS[first]:
                 continue
             second = generator.choice(sm.NEIGHBOURS[first])
-            if allowed(first, occupied, previous) and allowed(second, occupied, previous) \
-                    and second not in [n for n in sm.NEIGHBOURS[first] if n in occupied]:
-                if not any(n in occupied for n in sm.NEIGHBOURS[second] if n != first):
-                    occupied.update((first, second))
-                    break
+            if allowed(first, occupied, previous) and allowed(second, occupied, previous):
+                occupied.update((first, second))
+                break
     placed = 0
     for _attempt in range(5000):
         if placed == residual:
@@ -536,6 +534,9 @@ def case_random():
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = sys.argv[1]
     os.makedirs(CASES, exist_ok=True)
     for case in (case_workload, case_local, case_match, case_escalate, case_backpressure, case_burst,
                  case_flush, case_reference, case_regs, case_reset_dec, case_reset_cfg, case_random):

@@ -8,7 +8,6 @@ DETECTORS = ROWS * POSITIONS
 DETECTOR_MASK = (1 << DETECTORS) - 1
 WINDOW = 16
 QUEUE_LIMIT = 192
-HELD_LIMIT = 62
 COST_MAX = 1023
 COST_MASK = 0x3FF
 SIDE_BIT = 10
@@ -20,8 +19,6 @@ KIND_MATCHED = 4
 KIND_BOUNDARY = 5
 KIND_FORCED = 6
 NO_PARTNER = 127
-
-ID_BASE = 0x5A1A0100
 
 
 def row(detector):
@@ -405,15 +402,3 @@ class SalalModel:
         for detector in sorted(merged):
             self.records.append((target.index, merged[detector]))
 
-
-def run_stream(model, operations):
-    """Apply (name, ...) operations to a model, as the generator and tests write them."""
-    for operation in operations:
-        name = operation[0]
-        if name == "beat":
-            model.beat(operation[1], operation[2], operation[3] if len(operation) > 3 else False)
-        elif name == "flush":
-            model.flush()
-        elif name == "reset":
-            model.reset()
-    return model

@@ -1,0 +1,183 @@
+Salal-QEC verification
+======================
+
+The ``salal`` block is verified at its ports by a self-checking testbench,
+``salal_tb``, against a reference model written from *Salal-QEC interface* and
+from the section *Decoding rules* of the specification. The model predicts
+every correction record, the counters and the sticky status bits for a stream
+of beats, and the testbench compares the block with those predictions in order.
+Timing never enters the comparison, because the rules decide which records
+leave and the timing only decides when.
+
+Reference model
+---------------
+
+``model/salal_model.py`` is plain Python 3.11. It implements the rules step by
+step: differencing with the optional reference beat, the local rule engine and
+its pair codes, the marker and residual-defect stream in round then detector
+order, the matcher with ``SLOTS`` slots (5 by default), saturating subset costs
+with the tie rule, the back-pointer trace, forced matches, early aging under
+queue pressure, the flush, and the escalation count. It gives the records and
+the values of ``ROUNDS``, ``RECORDS``, ``ESC_COUNT`` and ``STATUS``.
+
+``model/test_model.py`` checks the model itself. The subset cost of the open
+set is compared after every arrival with an exhaustive minimum-weight perfect
+matching with boundary on random small cases at 3, 4 and 5 slots. Hand-worked
+cases fix the tie rule and the saturation at 1023. Copies of the matcher with
+the tie rule reversed, with the saturation dropped and with a wrapping adder
+must fail these checks, and the test fails if they pass. Run it with::
+
+   cd model && python3 -m unittest
+
+Cases
+-----
+
+``model/gen_cases.py`` writes one folder per run under ``tests/cases/``. Each
+file is a ``$readmemh`` file whose first line says that it is generated. The
+seeds are fixed, so the files change only when the generator or the model
+changes. Regenerate them after you change either::
+
+   python3 model/gen_cases.py
+
+.. list-table:: Case files
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``pair.hex``
+     - 256 pair-cost entries of 32 bits, as loaded over the register port
+   * - ``boundary.hex``
+     - 256 boundary-cost entries of 16 bits
+   * - ``ops_P.hex``
+     - Operations of phase ``P``, 128 bits each, with the operation in bits
+       127:120. A beat carries ``syn_round`` in bits 119:112 and
+       ``syn_bits`` in bits 111:0. The others are a flush with the record count
+       at its end, a ``CTRL`` write, an idle gap, a check of the counters and
+       status, a test hook, a stop and an end.
+   * - ``records_P.hex``
+     - Expected records in order, each with the index of its round since the
+       reset in bits 47:32
+   * - ``expect_P.hex``
+     - Record count, ``ROUNDS``, ``RECORDS``, ``ESC_COUNT``, ``STATUS``,
+       operation count, forced matches and early agings at the end of the phase
+
+Runs
+----
+
+Each run loads both cost tables through the register port with ``CTRL.ENABLE``
+at 0, enables the block, plays its operations and compares every record as it
+is taken. The record monitor also checks that an offered record stays valid and
+unchanged until it is taken. After every flush the testbench checks that all
+records of the experiment are out when ``CTRL.FLUSH`` reads 0, that
+``syn_ready`` stays low until then, and that the counters and ``STATUS`` equal
+the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Plusargs
+     - What the run checks
+   * - ``+test=workload``
+     - 160 rounds with exactly 12 residual defects each after local
+       cancellation, plus two local pairs, offered as fast as ``syn_ready``
+       allows with ``cor_ready`` high. It prints
+       ``FIGURE cycles_per_round``, the mean number of cycles between accepted
+       rounds after the first 32, and fails above 100.
+   * - ``+test=local``
+     - Spatial pairs of both kinds, temporal pairs, clusters that do not
+       cancel, pairs in the last round that only the flush padding finalizes,
+       and a skipped round number that sets ``ROUND_GAP``. At the end it clears
+       ``ROUND_GAP`` and ``ESC`` separately.
+   * - ``+test=match``
+     - Matched pairs with ``BACK`` values from 1 to 8 under cost tables with
+       many tied and saturated candidates. The bits above each cost hold random
+       values that the block must ignore.
+   * - ``+test=escalate``
+     - Rounds with 7 to 9 residual defects, so that forced matches and
+       ``esc_flag`` follow, under tables in which every open defect is matched
+       to its boundary. Every trace then passes all open defects.
+   * - ``+test=backpressure``
+     - ``cor_ready`` held low for 12,000 cycles under sparse traffic.
+       ``syn_ready`` must fall, exactly 62 rounds must be held when it does,
+       and every record must arrive once, unchanged, after the stall.
+   * - ``+test=burst``
+     - A round of about 100 survivors followed by rounds of 16. The block must
+       not hang, early aging must set ``esc_flag``, and every record must
+       appear once and equal the model.
+   * - ``+test=flush``
+     - Two experiments separated by a flush, with a defect on the same
+       detector in the last round of the first and the first round of the
+       second, then a flush while idle and a short third experiment. No pair
+       may cross a flush.
+   * - ``+test=reference``
+     - A random first beat with ``CTRL.FIRST_REF`` set gives no records, no
+       escalation and no round. With the bit clear the same kind of first round
+       is compared with zeros. A reference beat counts as the previous round
+       for the round-number check.
+   * - ``+test=regs``
+     - ``ID``, reset values, unlisted addresses, writes to read-only
+       registers, ``CTRL`` bits, the table index wrap, the stored widths and a
+       full readback of both tables, held read data, ``STATUS`` write-1-to-clear
+       under traffic and when idle, ``FLUSH_BUSY`` during a stalled flush, and
+       counters kept across a flush.
+   * - ``+test=reset_dec``
+     - ``rst_dec_n`` alone in mid-traffic, with a register write raised during
+       the reset and a beat offered from the first cycle after it. The records
+       before the reset must be a prefix of the model's, and the records and
+       counters after it must equal the model's prediction for the new traffic.
+       Then ``rst_dec_n`` during table writes at four delays, a readback of the
+       tables, and a third phase of traffic.
+   * - ``+test=reset_cfg``
+     - ``rst_cfg_n`` alone during a table rewrite in mid-traffic, and during a
+       table write while idle. Decoding must go on unchanged, no acknowledge
+       may come during the reset, a request held through the reset must be
+       served from the first cycle after it, and the tables must read back.
+   * - ``+test=random``
+     - Four experiments with random defect densities, random gaps, random
+       ``cor_ready`` stalls and ``FIRST_REF`` set in two of them.
+
+Running
+-------
+
+Run the testbench from the project root. The file list holds the RTL, the SRAM
+models of the PDK with ``FUNCTIONAL`` defined, the clock-gate model and
+``tb/files.f``. With Verilator, as sign-off runs it::
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+       --top-module salal_tb -f LIST.f --Mdir build/bench/obj -o salal_tb
+   build/bench/obj/salal_tb +test=workload +period_ns=7.14
+
+With the four-state simulator::
+
+   poppy sim -f LIST.f --top salal_tb +test=workload +period_ns=7.14
+
+You can point a run at another case folder with ``+cases=DIR/`` and change its
+watchdog with ``+watchdog_us=N``. All twelve runs take about 3 seconds together
+in Verilator.
+
+Readings of the specification
+-----------------------------
+
+The model and the testbench rest on these readings where the documents leave
+room:
+
+* The markers of the last two rounds age rounds as usual when a flush
+  finalizes them, and only then does the flush age the remaining defects.
+* ``BACK`` and the pair-cost index count rounds in the order accepted, not by
+  ``syn_round``, which can skip values.
+* A forced arrival takes no step in the step log.
+* Unlisted bits of ``TBL_ADDR`` read 0, as the other registers state.
+* The held-round limit is exact, so a long stall holds exactly 62 rounds.
+* A ``TBL_DATA`` write whose request is still unacknowledged when
+  ``rst_dec_n`` falls can be written twice: once by the write in progress and
+  once after the reset, at index 0 of the pair-cost table. The testbench
+  accepts old or new data in both entries, so you must reload both tables after
+  such a reset.
+* A write-1-to-clear and an event in the same cycle cannot be forced from the
+  ports. The testbench checks that a clear with no event around it leaves
+  ``ESC`` clear and that an event counted after a clear leaves it set.
+* At power-up the testbench runs both clocks with the resets high, then
+  asserts both. Outputs are not judged before that first reset.
