@@ -201,6 +201,72 @@ module salal_sequencer #(
     end
   endfunction
 
+  // fields of one slot; a slot number past the last slot reads 0
+  function [5:0] seq_in;
+    input [2:0] slot;
+    integer x;
+    begin
+      seq_in = 6'd0;
+      for (x = 0; x < SLOTS; x = x + 1) begin
+        if (slot == x[2:0]) begin
+          seq_in = slot_seq[x];
+        end
+      end
+    end
+  endfunction
+
+  function [6:0] det_in;
+    input [2:0] slot;
+    integer x;
+    begin
+      det_in = 7'd0;
+      for (x = 0; x < SLOTS; x = x + 1) begin
+        if (slot == x[2:0]) begin
+          det_in = slot_det[x];
+        end
+      end
+    end
+  endfunction
+
+  function [7:0] index_in;
+    input [2:0] slot;
+    integer x;
+    begin
+      index_in = 8'd0;
+      for (x = 0; x < SLOTS; x = x + 1) begin
+        if (slot == x[2:0]) begin
+          index_in = slot_index[x];
+        end
+      end
+    end
+  endfunction
+
+  function [7:0] step_in;
+    input [2:0] slot;
+    integer x;
+    begin
+      step_in = 8'd0;
+      for (x = 0; x < SLOTS; x = x + 1) begin
+        if (slot == x[2:0]) begin
+          step_in = slot_step[x];
+        end
+      end
+    end
+  endfunction
+
+  function side_in;
+    input [2:0] slot;
+    integer x;
+    begin
+      side_in = 1'b0;
+      for (x = 0; x < SLOTS; x = x + 1) begin
+        if (slot == x[2:0]) begin
+          side_in = slot_side[x];
+        end
+      end
+    end
+  endfunction
+
   assign any_open = |occupied;
   assign all_full = &occupied;
   assign defect_due = current_valid & (taken != current_count);
@@ -229,7 +295,7 @@ module salal_sequencer #(
     end
   end
 
-  assign oldest_gap = current_seq - slot_seq[oldest_slot];
+  assign oldest_gap = current_seq - seq_in(oldest_slot);
   assign aged_gap = current_seq - aged_seq;
 
   // choose the next step
@@ -255,7 +321,7 @@ module salal_sequencer #(
           end
         end
         MODE_EARLY: begin
-          if (any_open && slot_seq[oldest_slot] == aged_seq) begin
+          if (any_open && seq_in(oldest_slot) == aged_seq) begin
             start_trace = 1'b1;
           end else begin
             age_round = 1'b1;
@@ -375,7 +441,7 @@ module salal_sequencer #(
   end
 
   assign log_request = (start_trace & (remaining != {SLOTS{1'b0}})) | trace_continue;
-  assign log_step = slot_step[request_newest];
+  assign log_step = step_in(request_newest);
   assign log_index = request_index;
 
   // results of a finished trace or a forced match
@@ -383,17 +449,17 @@ module salal_sequencer #(
   wire [3:0] back_gap;
 
   assign finish_write = (state == STATE_DONE) & result_space;
-  assign pair_gap = slot_seq[trace_partner] - slot_seq[target];
+  assign pair_gap = seq_in(trace_partner) - seq_in(target);
   assign back_gap = (pair_gap > 6'd15) ? 4'd15 : pair_gap[3:0];
 
   assign result_push_first = finish_write | do_forced;
-  assign result_index_first = do_forced ? head_index : slot_index[target];
+  assign result_index_first = do_forced ? head_index : index_in(target);
   assign result_data_first = do_forced ? {KIND_FORCED, NO_PARTNER, 4'd0, head_side, head_det, head_seq} :
-                             trace_boundary ? {KIND_BOUNDARY, NO_PARTNER, 4'd0, slot_side[target], slot_det[target], slot_seq[target]} :
-                             {KIND_NONE, 7'd0, 4'd0, 1'b0, slot_det[target], slot_seq[target]};
+                             trace_boundary ? {KIND_BOUNDARY, NO_PARTNER, 4'd0, side_in(target), det_in(target), seq_in(target)} :
+                             {KIND_NONE, 7'd0, 4'd0, 1'b0, det_in(target), seq_in(target)};
   assign result_push_second = finish_write & ~trace_boundary;
-  assign result_index_second = slot_index[trace_partner];
-  assign result_data_second = {KIND_MATCHED, slot_det[target], back_gap, 1'b0, slot_det[trace_partner], slot_seq[trace_partner]};
+  assign result_index_second = index_in(trace_partner);
+  assign result_data_second = {KIND_MATCHED, det_in(target), back_gap, 1'b0, det_in(trace_partner), seq_in(trace_partner)};
 
   // slot contents and arrival order
   always @(posedge clk) begin
