@@ -143,11 +143,15 @@ module salal_sequencer #(
   wire [5:0]             aged_gap;
   wire [5:0]             pair_gap;
 
+  reg  [SLOTS*SLOTS-1:0] older_next;
+
   integer i;
+  integer a;
+  integer b;
   integer m;
 
   // newest member of a set of slots
-  function [SLOTS-1:0] newest_of;
+  function automatic [SLOTS-1:0] newest_of;
     input [SLOTS-1:0] members;
     input [SLOTS*SLOTS-1:0] order;
     integer x;
@@ -165,7 +169,7 @@ module salal_sequencer #(
   endfunction
 
   // slot number of a one-hot vector
-  function [2:0] slot_number;
+  function automatic [2:0] slot_number;
     input [SLOTS-1:0] onehot;
     integer x;
     begin
@@ -179,7 +183,7 @@ module salal_sequencer #(
   endfunction
 
   // log index of a set without its newest member
-  function [SLOTS-2:0] log_index_of;
+  function automatic [SLOTS-2:0] log_index_of;
     input [SLOTS-1:0] members;
     input [2:0] newest;
     integer x;
@@ -202,7 +206,7 @@ module salal_sequencer #(
   endfunction
 
   // fields of one slot; a slot number past the last slot reads 0
-  function [5:0] seq_in;
+  function automatic [5:0] seq_in;
     input [2:0] slot;
     integer x;
     begin
@@ -215,7 +219,7 @@ module salal_sequencer #(
     end
   endfunction
 
-  function [6:0] det_in;
+  function automatic [6:0] det_in;
     input [2:0] slot;
     integer x;
     begin
@@ -228,7 +232,7 @@ module salal_sequencer #(
     end
   endfunction
 
-  function [7:0] index_in;
+  function automatic [7:0] index_in;
     input [2:0] slot;
     integer x;
     begin
@@ -241,7 +245,7 @@ module salal_sequencer #(
     end
   endfunction
 
-  function [7:0] step_in;
+  function automatic [7:0] step_in;
     input [2:0] slot;
     integer x;
     begin
@@ -254,7 +258,7 @@ module salal_sequencer #(
     end
   endfunction
 
-  function side_in;
+  function automatic side_in;
     input [2:0] slot;
     integer x;
     begin
@@ -461,6 +465,23 @@ module salal_sequencer #(
   assign result_index_second = index_in(trace_partner);
   assign result_data_second = {KIND_MATCHED, det_in(target), back_gap, 1'b0, det_in(trace_partner), seq_in(trace_partner)};
 
+  // mark every other slot older than the arriving one
+  // The order is decoded here rather than in the register process, so that no loop
+  // variable is assigned in a process with an asynchronous reset.
+  always @* begin
+    older_next = older;
+    for (a = 0; a < SLOTS; a = a + 1) begin
+      for (b = 0; b < SLOTS; b = b + 1) begin
+        if (a != b && b[2:0] == free_slot) begin
+          older_next[a*SLOTS+b] = 1'b1;
+        end
+        if (a != b && a[2:0] == free_slot) begin
+          older_next[a*SLOTS+b] = 1'b0;
+        end
+      end
+    end
+  end
+
   // slot contents and arrival order
   always @(posedge clk) begin
     if (do_arrival) begin
@@ -483,12 +504,7 @@ module salal_sequencer #(
       if (do_arrival) begin
         occupied[free_slot] <= 1'b1;
         slot_side[free_slot] <= head_side;
-        for (i = 0; i < SLOTS; i = i + 1) begin
-          if (i[2:0] != free_slot) begin
-            older[i*SLOTS+{29'd0, free_slot}] <= 1'b1;
-            older[{29'd0, free_slot}*SLOTS+i] <= 1'b0;
-          end
-        end
+        older <= older_next;
         step_counter <= step_counter + 8'd1;
       end else if (finish_write) begin
         occupied[target] <= 1'b0;

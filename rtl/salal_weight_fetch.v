@@ -129,7 +129,11 @@ module salal_weight_fetch #(
   wire                boundary_issue;
   wire [6:0]          arrival_det;
 
+  reg  [SLOTS*10-1:0] weight_next;
+  reg  [SLOTS-1:0]    ready_next;
+
   integer j;
+  integer k;
 
   assign head_position = entry_read[1:0];
   assign head_present = entry_read != entry_write;
@@ -262,6 +266,20 @@ module salal_weight_fetch #(
     pick_address = {time_gap, space_gap};
   end
 
+  // place an arriving pair weight at its slot
+  // The slot is decoded here rather than in the register process, so that no loop
+  // variable is assigned in a process with an asynchronous reset.
+  always @* begin
+    weight_next = weight_reg;
+    ready_next = ready_reg;
+    for (k = 0; k < SLOTS; k = k + 1) begin
+      if (pair_stage_slot[8:6] == k[2:0]) begin
+        weight_next[k*10 +: 10] = pc_rdata[9:0];
+        ready_next[k] = 1'b1;
+      end
+    end
+  end
+
   // collect pair weights for the head
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,12 +294,8 @@ module salal_weight_fetch #(
         inflight_reg <= inflight_reg | pick;
       end
       if (pair_stage[2]) begin
-        for (j = 0; j < SLOTS; j = j + 1) begin
-          if (pair_stage_slot[8:6] == j[2:0]) begin
-            weight_reg[j*10 +: 10] <= pc_rdata[9:0];
-            ready_reg[j] <= 1'b1;
-          end
-        end
+        weight_reg <= weight_next;
+        ready_reg <= ready_next;
       end
     end
   end
