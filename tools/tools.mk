@@ -13,11 +13,23 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL = laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# Clock tree options of the layout tool's own: let the SRAM clock pins run early by up to 0.5 ns where timing gains
+export PNR_CTS_OPTIONS = -useful_skew 0.5
+
+# Price of setup slack in area for the ECO's repairs, in the layout tool's own terms
+export PNR_ECO_OPT_CONFIG = -area_per_period 20
+
+# Log line of the global router that gives the overflow left over its adjusted capacity
+PNR_OVERFLOW_LINE = \[INFO GRT-9010\]|\[INFO GRT-0096\]
+
 # Timing and pictures on DEF, in the open tools
 STA_RUN = openroad -threads $(THREADS) -no_splash -exit
 
 # Messages of the layout tool that the flow treats as errors: an SDC name that matches nothing
 PNR_LOG_ERRORS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# GDS merge and layout pictures, in KLayout's Python module
+GDS_RUN = $(PYTHON_EXE)
 
 # Equivalence check of a layout netlist against the RTL
 EQ_TOOL = eqcheck
