@@ -104,3 +104,101 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Clock tree, routing, ECO and the final database
+ROUTE_COMMON := $(FLOW_COMMON) flow/route_settings.tcl
+
+$(FLOW_DIR)/7_cts.hash: $(FLOW_DIR)/6_place_detail.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/6_place_detail.odb flow/cts.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.hash
+	$(call run_stage,cts)
+	@cat $(FLOW_DIR)/7_cts.timing.rpt $(FLOW_DIR)/7_cts.hold_cells.rpt
+
+$(FLOW_DIR)/8_route_global.hash: $(FLOW_DIR)/7_cts.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/7_cts.odb flow/route_global.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/8_route_global.odb: $(FLOW_DIR)/8_route_global.hash
+	$(call run_stage,route_global)
+	@cat $(FLOW_DIR)/8_route_global.timing.rpt
+	@grep -E '$(PNR_OVERFLOW_LINE)' $(FLOW_DIR)/route_global.log | tail -1 || true
+
+$(FLOW_DIR)/9_route_detail.hash: $(FLOW_DIR)/8_route_global.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/8_route_global.odb flow/route_detail.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/9_route_detail.odb: $(FLOW_DIR)/9_route_detail.hash
+	$(call run_stage,route_detail)
+	@cat $(FLOW_DIR)/9_route_detail.timing.rpt
+
+$(FLOW_DIR)/10_eco.hash: $(FLOW_DIR)/9_route_detail.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/9_route_detail.odb flow/eco.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.hash
+	$(call run_stage,eco)
+	@cat $(FLOW_DIR)/10_eco.timing.rpt
+
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/10_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/10_eco.odb flow/final.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	$(call run_stage,final)
+	@cat $(FLOW_DIR)/final.timing.rpt
+
+# Stream the final DEF with the kit's cell and SRAM layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/stream_gds.py
+	$(GDS_RUN) scripts/stream_gds.py $(FLOW_DIR)/final.def $@
+
+.PHONY: cts route-global route-detail eco final gds
+cts: $(FLOW_DIR)/7_cts.odb
+route-global: $(FLOW_DIR)/8_route_global.odb
+route-detail: $(FLOW_DIR)/9_route_detail.odb
+eco: $(FLOW_DIR)/10_eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, parasitics and constraints
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR)/salal.v \
+                 $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).lib $(HANDOFF_DIR)/salal_$(corner).spef) \
+                 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/salal.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/salal.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_DIR)/salal.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@) && cp $(FLOW_DIR)/final.v $@
+$(HANDOFF_DIR)/salal_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@) && cp $(FLOW_DIR)/final.$*.spef $@
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
+
+# Each corner's timing view is written in a session of its own, so that no other corner's delays leak into it
+$(HANDOFF_DIR)/salal.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_lef.log; exit 1; }
+$(HANDOFF_DIR)/salal_%.lib: $(FLOW_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
+
+# Layout picture for the README
+PICTURE ?= $(FLOW_DIR)/salal_layout.png
+.PHONY: picture
+picture: $(FLOW_DIR)/final.odb scripts/picture.py
+	@mkdir -p $(dir $(PICTURE))
+	$(GDS_RUN) scripts/picture.py $(FLOW_DIR)/final.def $(PICTURE)
+
+# Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
+# Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
+SIGNOFF_SCRIPTS ?= check-floorplan loop-slack scan-sim xprop-sim
+SIGNOFF_OUT ?= build/signoff/salal
+
+.PHONY: signoff signoff-clean signoff-scripts
+signoff: signoff-clean
+	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory -k signoff-scripts SCAN_NETLIST=$(FLOW_DIR)/final.v; scripts=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	if [ $$scripts -ne 0 ]; then echo "signoff: a project script failed"; fi; \
+	exit $$(( status || scripts ))
+
+signoff-clean:
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
+
+signoff-scripts: $(SIGNOFF_SCRIPTS)
