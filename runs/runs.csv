@@ -1,0 +1,14 @@
+run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,signoff_setup_wns_ns,signoff_hold_wns_ns,overflow_tracks,drc_markers,cell_area_um2,hold_cells
+01,cts_balanced,cts,-0.267,-1.479,0.100,,,,,1056105,502
+02,cts_useful_skew,cts,0.347,0.000,0.100,,,,,1050089,126
+03,route_global_layers,route_global,-0.596,-0.632,0.034,,,1148,,1056218,
+04,first_routed,final,0.002,0.000,0.141,-0.263,0.130,1325,0,,
+05,port_buffers_eco_margin,final,0.119,0.000,0.117,-0.129,0.086,1495,0,,861
+06,slew_target,route_global,,,,,,,,,
+07,eco_area_price,final,0.189,0.000,0.115,-0.220,0.111,1285,0,1071869,1367
+08,channel_regions,route_global,-0.400,-5.817,0.057,,,309,,,
+09,extraction_as_signoff,final,-0.290,-4.100,0.113,-0.220,0.111,,,,
+10,routed_aligned,final,-0.093,-1.040,0.092,-0.095,0.090,1285,0,1061193,352
+11,preroute_margin,final,-0.029,-0.042,0.092,0.022,0.090,1279,0,1078443,663
+12,limit_margins,final,0.031,0.000,0.089,0.093,0.088,1271,0,1079929,679
+13,scan_controls_free,final,0.059,0.000,0.089,0.112,0.088,1242,0,1079555,598
