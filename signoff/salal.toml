@@ -31,6 +31,30 @@ name = "scan_*"
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# Functional ports keep their functional budgets in scan shift, where the period is 40 ns
+[[timing.port]]
+name = "syn_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "cor_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "esc_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Scan is stitched in layout and compared in functional mode
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -197,3 +221,34 @@ sources.VSS = [
     ["TopMetal1", 2815.60, 160.00],
     ["TopMetal1", 2815.60, 485.00]
 ]
+
+# Crossings between clk_dec and clk_cfg, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_reg", "u_regs.done_reg"]
+reason = "the request and reply levels of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.addr_reg", "u_cfg_port.wdata_reg", "u_cfg_port.we_reg"]
+reason = "request fields, held from the request level's rise until the synchronized reply is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reply_reg"]
+to = ["u_cfg_port.rdata_reg"]
+reason = "reply data, held from the reply level's rise until the request falls, and taken when the synchronized reply is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dec_n"]
+to = ["u_dec_reset.stage1", "u_dec_reset.stage2"]
+modes = ["func"]
+reason = "decoder reset, asserted at once and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
+modes = ["func"]
+reason = "register port reset, asserted at once and released through its two-stage synchronizer"
