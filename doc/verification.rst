@@ -35,7 +35,9 @@ Cases
 ``model/gen_cases.py`` writes one folder per run under ``tests/cases/``. Each
 file is a ``$readmemh`` file whose first line says that it is generated. The
 seeds are fixed, so the files change only when the generator or the model
-changes. Regenerate them after you change either::
+changes. The generator stops with a message when a case no longer shows what
+its run is for, such as a pair kind at every detector, enough ties, or a traced
+set of slots. Regenerate the files after you change either::
 
    python3 model/gen_cases.py
 
@@ -49,6 +51,9 @@ changes. Regenerate them after you change either::
      - 256 pair-cost entries of 32 bits, as loaded over the register port
    * - ``boundary.hex``
      - 256 boundary-cost entries of 16 bits
+   * - ``pair_P.hex``, ``boundary_P.hex``
+     - Tables of phase ``P`` where it has its own. The testbench resets the
+       decoder and loads them before the phase.
    * - ``ops_P.hex``
      - Operations of phase ``P``, 128 bits each, with the operation in bits
        127:120. A beat carries ``syn_round`` in bits 119:112 and
@@ -89,12 +94,20 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
    * - ``+test=local``
      - Spatial pairs of both kinds, temporal pairs, clusters that do not
        cancel, pairs in the last round that only the flush padding finalizes,
-       and a skipped round number that sets ``ROUND_GAP``. At the end it clears
+       and a skipped round number that sets ``ROUND_GAP``. A second experiment
+       then holds every spatial link and every detector once as an isolated
+       local pair, so each cell is seen as the lower and the upper member and
+       as the earlier and the later member. At the end it clears
        ``ROUND_GAP`` and ``ESC`` separately.
    * - ``+test=match``
      - Matched pairs with ``BACK`` values from 1 to 8 under cost tables with
        many tied and saturated candidates. The bits above each cost hold random
-       values that the block must ignore.
+       values that the block must ignore. After a decoder reset, phase ``b``
+       loads tables of its own, with costs in steps of 25 and saturated
+       entries, and plays 35 short experiments with random ``cor_ready``
+       stalls. Their traces read the back-pointers of every set of two or more
+       slots, with each slot as the newest member, after the slots have been
+       freed and taken again in varying order.
    * - ``+test=escalate``
      - Rounds with 7 to 9 residual defects, so that forced matches and
        ``esc_flag`` follow, under tables in which every open defect is matched
@@ -129,7 +142,11 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
        before the reset must be a prefix of the model's, and the records and
        counters after it must equal the model's prediction for the new traffic.
        Then ``rst_dec_n`` during table writes at four delays, a readback of the
-       tables, and a third phase of traffic.
+       tables, and writes of ``TBL_ADDR`` and ``CTRL`` whose requests are raised
+       during a decoder reset and held through its release, each read back.
+       In a third phase of traffic, boundary-cost entries 112 to 255 are
+       written while the weight fetch uses the table port, and read back at the
+       end.
    * - ``+test=reset_cfg``
      - ``rst_cfg_n`` alone during a table rewrite in mid-traffic, and during a
        table write while idle. Decoding must go on unchanged, no acknowledge
@@ -181,3 +198,38 @@ room:
   ``ESC`` clear and that an event counted after a clear leaves it set.
 * At power-up the testbench runs both clocks with the resets high, then
   asserts both. Outputs are not judged before that first reset.
+
+Known weaknesses
+----------------
+
+The sign-off command's mutant check (run ``mutants_tb`` on the testbench of
+this commit) caught 27 of 30 mutants drawn over all modules and 18 of 20 in
+control logic. These survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no run catches it
+   * - ``salal_cfg_port``: the held write enable keeps its value only while
+       the request is being loaded
+     - The ``clk_dec`` side reads the write enable only while it sees the
+       request, and the request is high only while the ``clk_cfg`` side waits,
+       when the register holds. No order of requests and resets at the ports
+       was found that shows the change, so the hold path of that register has
+       no observable effect.
+   * - ``salal_reset_sync`` of ``clk_cfg``: the first stage stuck at 1
+     - The domain then leaves reset one edge early. The interface gives the
+       access latency only approximately, so no check at the ports can tell
+       the difference.
+   * - ``salal_sequencer``: one detector bit of a slot in the result written
+       for the older member of a matched pair
+     - Commit skips such entries by their kind and never reads their detector,
+       and weight fetch never reads an entry after its result is written, so
+       those bits are stored but never used.
+   * - Two control mutants: the update enable of two cost rows inverted or
+       stuck, and the held-round limit stuck true
+     - Not analysed yet. The cost-row enables gate rows whose subsets can hold
+       any value while a member slot is empty, and a held-round limit that is
+       always met needs more than 62 rounds held at once.

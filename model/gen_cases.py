@@ -93,6 +93,39 @@ def isolated_plane(generator, residual, pairs, previous, temporal_from=0):
     return plane
 
 
+def sweep_planes(generator):
+    """Planes that hold every spatial link and every detector once as an isolated local pair."""
+    links = [(d, n) for d in range(sm.DETECTORS) for n in sm.next_row_links(d) if n is not None]
+    generator.shuffle(links)
+    planes = []
+    previous = 0
+
+    # Spatial pairs, packed into rounds that share no detector with the round before
+    while links:
+        occupied = set()
+        for link in list(links):
+            if all(allowed(d, occupied, previous) for d in link):
+                occupied.update(link)
+                links.remove(link)
+        previous = sum(1 << d for d in occupied)
+        planes.append(previous)
+
+    # Temporal pairs, the same set of detectors in two rounds followed by a round without them
+    detectors = list(range(sm.DETECTORS))
+    generator.shuffle(detectors)
+    while detectors:
+        occupied = set()
+        for detector in list(detectors):
+            if allowed(detector, occupied, previous):
+                occupied.add(detector)
+                detectors.remove(detector)
+        plane = sum(1 << d for d in occupied)
+        planes += [plane, plane]
+        previous = plane
+    planes.append(0)
+    return planes
+
+
 def random_plane(generator, density):
     plane = 0
     for detector in range(sm.DETECTORS):
@@ -112,9 +145,10 @@ def beats_from_planes(planes, first_round=0, start=0):
 
 # Model run and file output
 class Phase:
-    def __init__(self, name):
+    def __init__(self, name, tables=None):
         self.name = name
         self.operations = []
+        self.tables = tables
 
 
 def run_phase(model, phase, control):
@@ -175,7 +209,13 @@ def write_case(name, pair, boundary, phases, summary_check=None, model_class=sm.
     control = ENABLE
     report = []
     for phase in phases:
-        if phase.name != "a":
+        if phase.tables:
+            phase_pair, phase_boundary = phase.tables
+            write_hex(os.path.join(folder, "pair_%s.hex" % phase.name), phase_pair, 8)
+            write_hex(os.path.join(folder, "boundary_%s.hex" % phase.name), phase_boundary, 4)
+            model = model_class(phase_pair, phase_boundary)
+            control = ENABLE
+        elif phase.name != "a":
             model.reset()
             control = ENABLE
         words, control = run_phase(model, phase, control)
@@ -227,6 +267,30 @@ class CountingModel(sm.SalalModel):
     matcher_class = CountingMatcher
 
 
+class TracingMatcher(CountingMatcher):
+    """Records the set and the newest slot of every back-pointer read in a trace."""
+
+    reads = set()
+
+    def trace(self, aged):
+        remaining = {o.slot for o in self.open_defects()}
+        while len(remaining) > 1:
+            newest = max((self.occupant[j] for j in remaining), key=lambda o: o.step)
+            subset = sum(1 << j for j in remaining)
+            pointer = newest.pointers[subset]
+            type(self).reads.add((subset, newest.slot))
+            remaining.discard(newest.slot)
+            if pointer:
+                remaining.discard(pointer - 1)
+            if aged.slot not in remaining:
+                break
+        return super().trace(aged)
+
+
+class TracingModel(sm.SalalModel):
+    matcher_class = TracingMatcher
+
+
 # Cases
 def case_workload():
     generator = random.Random(101)
@@ -275,11 +339,21 @@ def case_local():
     operations[30] = ("beat", operations[30][1], (operations[30][2] + 1) & 0xFF)
     for index in range(31, len(operations)):
         operations[index] = ("beat", operations[index][1], (operations[index][2] + 1) & 0xFF)
-    phase.operations = operations + [("flush",)]
+    # Every link and every detector as a local pair, in an experiment of its own
+    sweep = beats_from_planes(sweep_planes(generator), first_round=60)
+    phase.operations = operations + [("flush",)] + sweep + [("flush",)]
 
     def check(_, model, kinds):
         require(kinds[1] >= 5 and kinds[2] >= 5 and kinds[3] >= 5, "local case lacks pair kinds")
         require(model.round_gap, "local case has no round gap")
+        fields = [sm.decode_record(w) for _, w in model.records]
+        found = {(f["kind"], f["detector"], f["partner"]) for f in fields}
+        for detector in range(sm.DETECTORS):
+            require((sm.KIND_TEMPORAL, detector, detector) in found, "no temporal pair at %d" % detector)
+            lower, higher = sm.next_row_links(detector)
+            for kind, partner in ((sm.KIND_LOWER, lower), (sm.KIND_HIGHER, higher)):
+                require(partner is None or (kind, detector, partner) in found,
+                        "no kind %d pair from %d" % (kind, detector))
     write_case("local", pair, boundary, [phase], check)
 
 
@@ -316,14 +390,92 @@ def case_match():
         planes.append(previous)
     phase.operations = beats_from_planes(planes, first_round=17) + [("flush",)]
 
-    def check(_, model, kinds):
+    # Matching stress, one experiment per seed
+    stress = Phase("b", stress_tables(7))
+    for seed in STRESS_SEEDS:
+        stress.operations += stress_experiment(seed)
+
+    def check(name, model, kinds):
+        if name == "b":
+            reads = TracingMatcher.reads
+            rows = {subset for subset, _ in reads}
+            newest = {slot for _, slot in reads}
+            print("match/b: %d traced sets, %d set and slot pairs, slots %s, %d ties, %d saturated"
+                  % (len(rows), len(reads), sorted(newest), TracingMatcher.ties, TracingMatcher.saturated))
+            wanted = {(subset, slot) for subset in range(1, 1 << model.slots) for slot in range(model.slots)
+                      if subset >> slot & 1 and bin(subset).count("1") > 1}
+            require(reads >= wanted, "stress misses traced sets with their newest slot: %s"
+                    % sorted(wanted - reads))
+            return
         backs = {sm.decode_record(w)["back"] for _, w in model.records if w >> 29 == sm.KIND_MATCHED}
         print("match: BACK values %s, %d ties, %d saturated" % (sorted(backs), model.matcher.ties,
                                                                model.matcher.saturated))
         require(kinds[4] >= 15 and kinds[5] >= 10, "match case lacks matched pairs")
         require(len(backs) >= 4, "match case lacks spread of BACK values")
         require(model.matcher.ties >= 10 and model.matcher.saturated >= 5, "match case lacks ties")
-    write_case("match", pair, boundary, [phase], check, CountingModel)
+
+        # Count phase b on its own
+        TracingMatcher.reads = set()
+        TracingMatcher.ties = TracingMatcher.saturated = 0
+    write_case("match", pair, boundary, [phase, stress], check, TracingModel)
+
+
+def stress_tables(seed):
+    """Costs in steps of 25, so that sums often tie, with saturated entries in both tables."""
+    generator = random.Random(seed)
+    pair = []
+    for index in range(256):
+        elapsed, distance = index >> 4, index & 15
+        if elapsed >= 11 or generator.random() < 0.05:
+            pair.append(sm.COST_MAX)
+        else:
+            pair.append(min(sm.COST_MAX, 25 * (generator.randrange(9) + distance + elapsed)))
+    boundary = []
+    for detector in range(256):
+        roll = generator.random()
+        if roll < 0.15:
+            boundary.append(sm.COST_MAX)
+        elif roll < 0.3:
+            boundary.append(25 * generator.randrange(28, 41))
+        else:
+            boundary.append(25 * generator.randrange(2, 16))
+    return with_junk(pair, [b | generator.getrandbits(1) << sm.SIDE_BIT for b in boundary], seed + 1)
+
+
+def stress_experiment(seed):
+    """One experiment of 60 to 140 rounds with up to three defects a round, often filling every slot."""
+    generator = random.Random(seed)
+    rounds = generator.randrange(60, 140)
+    weights = generator.choice([[5, 4, 2], [3, 3, 3, 1], [4, 4, 2], [6, 4, 1], [2, 3, 2, 1]])
+    near = generator.choice([0.0, 0.5, 0.8])
+    planes = []
+    previous = 0
+    recent = []
+    for _ in range(rounds):
+        count = generator.choices(range(len(weights)), weights)[0]
+        occupied = set()
+        for _ in range(count):
+            choices = list(range(sm.DETECTORS))
+            if recent and generator.random() < near:
+                anchor = generator.choice(recent)
+                choices = [d for d in choices if sm.separation(d, anchor) <= 3]
+            generator.shuffle(choices)
+            for detector in choices:
+                if allowed(detector, occupied, previous):
+                    occupied.add(detector)
+                    break
+        previous = sum(1 << d for d in occupied)
+        recent = (recent + sorted(occupied))[-6:]
+        planes.append(previous)
+    return beats_from_planes(planes, first_round=generator.randrange(256)) + [("flush",)]
+
+
+# Experiments whose traces between them read back-pointers from every subset row with
+# every slot as its newest member, chosen with the model from seeds 0 to 319
+STRESS_SEEDS = [
+    1, 2, 5, 15, 17, 28, 37, 39, 58, 62, 68, 80, 96, 98, 125, 129, 136, 154, 158, 170, 171, 176, 189,
+    193, 194, 206, 221, 240, 261, 270, 290, 297, 307, 312, 315,
+]
 
 
 def case_escalate():
@@ -490,7 +642,8 @@ def case_reset_dec():
     after = Phase("b")
     after.operations = traffic(36, 60) + [("flush",)]
     table = Phase("c")
-    table.operations = traffic(24, 0) + [("flush",)]
+    third = traffic(24, 0)
+    table.operations = third[:2] + [("hook", 1)] + third[2:] + [("flush",)]
     write_case("reset_dec", pair, boundary, [before, after, table])
 
 

@@ -4,8 +4,8 @@
 
 module salal_tb;
 
-  localparam int MAX_OPS = 512;
-  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_OPS = 8192;
+  localparam int MAX_RECORDS = 8192;
   localparam int MAX_BEATS = 1024;
   localparam int SLOTS = 5;
   localparam int HELD_LIMIT = 62;
@@ -358,6 +358,12 @@ module salal_tb;
     $readmemh({folder, "boundary.hex"}, boundary_table);
   endtask
 
+  task automatic load_phase_tables(input string phase);
+    string folder = {case_root, test_name, "/"};
+    $readmemh({folder, "pair_", phase, ".hex"}, pair_table);
+    $readmemh({folder, "boundary_", phase, ".hex"}, boundary_table);
+  endtask
+
   task automatic load_phase(input string phase);
     string folder = {case_root, test_name, "/"};
     $readmemh({folder, "ops_", phase, ".hex"}, ops);
@@ -562,6 +568,7 @@ module salal_tb;
       end
       "regs": regs_hook(id);
       "reset_cfg": reset_cfg_hook(id);
+      "reset_dec": if (id == 1) fork spare_table_writes(); join_none
       default: fail($sformatf("hook %0d has no handler", id));
     endcase
   endtask
@@ -890,6 +897,55 @@ module salal_tb;
     expect_reg(ADDR_ROUNDS, 32'h0, 32'hFFFFFFFF, "ROUNDS cleared by the decoder reset");
   endtask
 
+  // Registers written from inside a decoder reset
+  task automatic dec_reset_register_write(input logic [7:0] address, input logic [31:0] data);
+    $display("register %02h written with the request raised during rst_dec_n", address);
+    fork
+      pulse_dec_reset(16);
+      begin
+        @(negedge rst_dec_n);
+        repeat (2) @(negedge clk_cfg);
+        reg_write(address, data);
+      end
+    join
+    expect_reg(address, data, 32'hFFFFFFFF, $sformatf("register %02h written across the reset", address));
+  endtask
+
+  // Boundary entries 112 to 255 are never read by the decoder, so they can
+  // change under traffic while the weight fetch uses the table port.
+  function automatic logic [15:0] spare_value(input int index);
+    return 16'(index * 40503) ^ 16'h5A5A;
+  endfunction
+
+  bit spare_running = 1'b0;
+
+  task automatic spare_table_writes;
+    spare_running = 1'b1;
+    $display("boundary entries 112 to 255 written under traffic");
+    cfg_lock();
+    reg_write_unlocked(ADDR_TBL_ADDR, 32'h100 | 32'd112);
+    for (int index = 112; index < 256; index++)
+      reg_write_unlocked(ADDR_TBL_DATA, {16'h0, spare_value(index)});
+    cfg_unlock();
+    spare_running = 1'b0;
+  endtask
+
+  task automatic check_spare_entries;
+    logic [31:0] data;
+    int mismatches = 0;
+    while (spare_running)
+      @(negedge clk_cfg);
+    reg_write(ADDR_TBL_ADDR, 32'h100 | 32'd112);
+    for (int index = 112; index < 256; index++) begin
+      reg_read(ADDR_TBL_DATA, data);
+      if (data !== {16'h0, spare_value(index)}) begin
+        mismatches++;
+        fail($sformatf("boundary entry %0d reads %08h after a write under traffic", index, data));
+      end
+    end
+    check(mismatches == 0, "boundary entries written under traffic read back");
+  endtask
+
   // Throughput figure
   task automatic report_workload;
     longint span;
@@ -907,7 +963,7 @@ module salal_tb;
   initial begin
     #1;
     case (test_name)
-      "workload", "regs", "reset_dec", "reset_cfg": watchdog_us = 1200;
+      "workload", "match", "regs", "reset_dec", "reset_cfg": watchdog_us = 1200;
       default: watchdog_us = 800;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -942,6 +998,19 @@ module salal_tb;
         if (test_name == "flush" || test_name == "burst")
           ready_mode = 3'd1;
         run_ops();
+        if (test_name == "match") begin
+          $display("matching stress under tables of its own, after a decoder reset");
+          control = 32'h0;
+          reg_write(ADDR_CTRL, control);
+          pulse_dec_reset(8);
+          load_phase_tables("b");
+          load_tables(112);
+          control = 32'h1;
+          reg_write(ADDR_CTRL, control);
+          load_phase("b");
+          ready_mode = 3'd1;
+          run_ops();
+        end
         if (test_name == "local") begin
           reg_write(ADDR_STATUS, 32'h2);
           expect_reg(ADDR_STATUS, 32'h9, 32'hF, "W1C of ROUND_GAP keeps ESC");
@@ -968,11 +1037,14 @@ module salal_tb;
           dec_reset_during_table_write(delay);
         read_tables(112, mismatches, -1, -1);
         check(mismatches == 0, "tables keep their contents through the decoder resets");
+        dec_reset_register_write(ADDR_TBL_ADDR, 32'h1A5);
+        dec_reset_register_write(ADDR_CTRL, 32'h3);
         control = 32'h1;
         reg_write(ADDR_CTRL, control);
         load_phase("c");
         ready_mode = 3'd1;
         run_ops();
+        check_spare_entries();
       end
       "reset_cfg": begin
         basic_start(112);
