@@ -228,8 +228,12 @@ control logic. These survived:
      - Commit skips such entries by their kind and never reads their detector,
        and weight fetch never reads an entry after its result is written, so
        those bits are stored but never used.
-   * - Two control mutants: the update enable of two cost rows inverted or
-       stuck, and the held-round limit stuck true
-     - Not analysed yet. The cost-row enables gate rows whose subsets can hold
-       any value while a member slot is empty, and a held-round limit that is
-       always met needs more than 62 rounds held at once.
+   * - Control: the update enable of cost row 15 inverted
+     - The row then also updates on every cycle without a step. It recomputes
+       its cost from registered weights and costs that have not changed since
+       the last step, so the extra updates write the same value, and the
+       missing update on a step only touches the row when its subset holds
+       the arriving slot with a member slot still empty. No run shows it.
+   * - Control: the back half's held-round limit stuck true
+     - The front half holds ``syn_ready`` low at 62 held rounds, so the back
+       half's own limit is never the one that binds.
