@@ -88,7 +88,7 @@ Scan
 Eight chains are stitched inside the block: seven on ``clk_dec`` and one on
 ``clk_cfg``. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en``
 selects shift and opens every clock gate. Both clocks run at 25 MHz in shift.
-The chain lengths are given in *Scan chains*.
+The chain lengths are given in *Scan*.
 
 Hand-off views
 --------------

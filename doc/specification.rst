@@ -13,13 +13,15 @@ records that a beat stream must produce are defined in *Decoding rules*. This
 page covers the units, memories, clocking, resets, modes and floorplan, and
 derives the main sizes and margins.
 
-.. toctree::
+The other pages of the documentation are *Salal-QEC interface*, *Decoding
+rules*, *Design review*, *Salal-QEC verification*, *Scan* and *Integration notes*.
 
-   interface
-   decoding
-   design_review
-   verification
-   integration
+RTL freeze
+----------
+
+The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5, 34,198 synthesized
+cells and 4,636 registers. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
 
 Data flow
 ---------
@@ -215,6 +217,10 @@ The outline is a rectangle of 4.5 to 1 with its long axis east to west,
 squeezed between the readout bank to the north and the Pauli-frame unit to the
 south. Its core area is the synthesized standard-cell area plus the
 422,240 um2 of the eight macros, divided by the starting utilization of 0.50.
+At RTL freeze the synthesized cells took 496,743 um2, so the core is
+2,877.12 by 638.82 um (1,837,962 um2, rows of 3.78 um and sites of 0.48 um),
+and the die adds 4.8 um at each end and one row at the north and south edges,
+2,886.72 by 646.38 um (1,865,918 um2). This outline is frozen.
 
 .. list-table::
    :header-rows: 1
