@@ -35,6 +35,7 @@ Run    Change                            Stage         WNS       TNS       Hold 
                                                                                        / +0.088
 13     scan controls free in repair      final         +0.059    0.000     +0.089      +0.112    1,242     0      1,079,555    598
                                                                                        / +0.088
+14     channel regions in the flow       grt           failed (GRT-0116)
 =====  ================================  ============  ========  ========  ==========  ==========  ========  =====  ===========  =====
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's

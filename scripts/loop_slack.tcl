@@ -1,10 +1,12 @@
 # Matcher update loop slack
 # Usage, from the repository root: LOOP_DEF=placed.def openroad -exit scripts/loop_slack.tcl
 # The loop runs from the matcher's cost registers back into them. LOOP_CELLS can narrow or move the pattern.
+# For a routed design, LOOP_SPEF names the stem of its parasitics (STEM.slow.spef and STEM.fast.spef).
 
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(LOOP_DEF)] ? $::env(LOOP_DEF) : "$build/6_place_detail.def"}]
 set pattern [expr {[info exists ::env(LOOP_CELLS)] ? $::env(LOOP_CELLS) : "*u_match*cost*"}]
+set spef_stem [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : ""}]
 
 # Read both corners, the views and the placed design
 define_corners {*}$corners
@@ -20,10 +22,21 @@ foreach macro $sram_masters {
     read_lef [view lef $macro.lef]
 }
 read_def $def_file
-read_sdc $sdc_file
-source flow/rc.tcl
-estimate_parasitics -placement
-puts "loop: $def_file, registers matching $pattern"
+
+# Time routed wires from their parasitics with the built tree, or placed ones from estimates with ideal clocks
+if {$spef_stem ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    foreach corner $corners {
+        read_spef -corner $corner $spef_stem.$corner.spef
+    }
+    puts "loop: $def_file with $spef_stem.slow.spef and $spef_stem.fast.spef, registers matching $pattern"
+} else {
+    read_sdc $sdc_file
+    source flow/rc.tcl
+    estimate_parasitics -placement
+    puts "loop: $def_file, estimated wires, registers matching $pattern"
+}
 
 # Find the cost registers
 set registers {}
@@ -64,8 +77,7 @@ foreach corner $corners {
         set paths [find_timing_paths -from $registers -to $data_pins -path_delay $delay -scenes $corner \
                        -group_path_count 1 -sort_by_slack]
         if {![llength $paths]} {
-            puts "loop: $corner $check no path"
-            continue
+            error "loop: no $check path of the loop at the $corner corner"
         }
         set path [lindex $paths 0]
         puts [format "loop: %s %s slack %.3f ns, from %s to %s" $corner $check [get_property $path slack] \
