@@ -42,18 +42,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Find each planned macro by its master and its unit's name
-proc find_macro {name} {
-    global sram_masters
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master in $sram_masters && [regexp "^${name}\[./\]" [$inst getName]]} { lappend found $inst }
-    }
-    if {[llength $found] != 1} { error "floorplan: [llength $found] SRAMs match $name" }
-    return [lindex $found 0]
-}
-
 # Place the macros flush with the core edges
 # North macros are R0 and south macros MX, so that every pin edge (the macro's bottom in its view) faces the logic.
 set placed {}
@@ -68,7 +56,7 @@ foreach {name edge end position} $macro_plan {
     if {$edge eq "north"} {
         set orientation R0
         set x [expr {$end eq "west" ? $core_x0 : $core_x1 - $width}]
-        set gap [expr {$position == 0 ? 0.0 : $pin_channel}]
+        set gap [expr {$position == 0 ? 0.0 : $stack_channel}]
         set y [expr {$stack_bottom($end) - $gap - $height}]
         set stack_bottom($end) $y
     } else {
@@ -127,26 +115,6 @@ foreach inst $placed {
         }
     }
 }
-
-# Hold the matcher's cells in a box on the south edge, against the halo of the east macros
-set matcher_x1 [expr {[lindex [macro_box u_pmask2] 0] - $macro_halo}]
-set matcher_x0 [expr {$matcher_x1 - $matcher_width}]
-set matcher_y0 $core_y0
-set matcher_y1 [expr {$core_y0 + $matcher_height}]
-set region [odb::dbRegion_create $block matcher]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($matcher_x0 * $dbu)}] [expr {round($matcher_y0 * $dbu)}] \
-    [expr {round($matcher_x1 * $dbu)}] [expr {round($matcher_y1 * $dbu)}]
-set group [odb::dbGroup_create $region matcher]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match $matcher_cells [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-if {!$members} { error "floorplan: no cell matches $matcher_cells" }
-puts [format "floorplan: %d matcher cells in %.0f to %.0f by %.0f to %.0f um" $members $matcher_x0 $matcher_x1 $matcher_y0 $matcher_y1]
 
 # Spread a list of pins evenly along one edge, between two coordinates
 proc place_pin_row {pins edge from to} {

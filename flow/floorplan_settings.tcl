@@ -1,5 +1,4 @@
 # Salal floorplan settings
-# The floorplan script sets std_cell_area and macro_area (um2) before it sources this file.
 
 # Outline: starting utilization 50%, 4.5 to 1, long axis east to west
 set utilization 0.50
@@ -7,10 +6,11 @@ set aspect_ratio 4.5
 set site_width 0.48
 set row_height 3.78
 
-# Derive the core from the synthesized cell area and the macros
-set core_area [expr {($std_cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Core frozen at RTL freeze
+# The synthesized cells took 496,743 um2 and the macros 422,240 um2; at 50% and 4.5 to 1 that gives 169 rows
+# and 5,994 sites.
+set core_height [expr {169 * $row_height}]
+set core_width [expr {5994 * $site_width}]
 
 # Leave room between the core and the die edge for the pins
 set core_margin_x [expr {10 * $site_width}]
@@ -22,6 +22,9 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 # A pin edge that faces another macro gets a channel of 80 um: two halos and 40 um of rows for its registers.
 set macro_halo 20.0
 set pin_channel 80.0
+# Stacked pair masks keep 170 um between them: their read registers have up to 680 nets to the rest of the
+# block, which leave through the channel's open end, and 80 um gives that end only about 320 tracks.
+set stack_channel 170.0
 # Side-by-side macros on the south edge, whose pin edges face north, keep two halos and some rows apart.
 set side_gap 60.0
 

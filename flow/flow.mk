@@ -64,7 +64,7 @@ floorplan: $(FLOW_DIR)/3_pdn.odb
 
 # Global placement and scan stitching
 $(FLOW_DIR)/4_place_global.hash: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_DIR)/3_pdn.odb flow/place_global.tcl $(PLACE_COMMON))
+	$(call hash_stamp,$@,$(FLOW_DIR)/3_pdn.odb flow/place_global.tcl flow/floorplan_settings.tcl $(PLACE_COMMON))
 $(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/4_place_global.hash
 	$(call run_stage,place_global)
 
@@ -83,7 +83,7 @@ $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.hash
 place: $(FLOW_DIR)/6_place_detail.odb
 
 # Floorplan and scan targets on the placed design
-.PHONY: check-floorplan test-check-floorplan loop-slack
+.PHONY: check-floorplan test-check-floorplan loop-slack loop-slack-placed
 check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_scan_stitch.def
 
@@ -91,9 +91,10 @@ check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 test-check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
 	sh tests/cases/floorplan_rotated_macro/run.sh $(FLOW_DIR)/5_scan_stitch.def
 
-# Worst setup and hold slack of the matcher's update loop at both corners
-loop-slack: $(FLOW_DIR)/6_place_detail.odb
-	$(STA_RUN) scripts/loop_slack.tcl | tee $(FLOW_DIR)/loop_slack.rpt
+# Worst setup and hold slack of the matcher's update loop at both corners, on the placed design's estimates
+loop-slack-placed: $(FLOW_DIR)/6_place_detail.odb
+	@$(STA_RUN) scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack_placed.rpt 2>&1; status=$$?; \
+	grep '^loop:' $(FLOW_DIR)/loop_slack_placed.rpt; exit $$status
 
 # CI: synthesis and the flow through global placement and stitching, the floorplan check,
 # equivalence of the stitched netlist with the RTL, and sign-off's early checks on the placed DEF
@@ -138,6 +139,11 @@ $(FLOW_DIR)/final.hash: $(FLOW_DIR)/10_eco.odb FORCE
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call run_stage,final)
 	@cat $(FLOW_DIR)/final.timing.rpt
+
+# The same on the routed design, with the final parasitics of each corner
+loop-slack: $(FLOW_DIR)/final.odb
+	@LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(FLOW_DIR)/final $(STA_RUN) scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack.rpt 2>&1; \
+	status=$$?; grep '^loop:' $(FLOW_DIR)/loop_slack.rpt; exit $$status
 
 # Stream the final DEF with the kit's cell and SRAM layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/stream_gds.py

@@ -115,3 +115,15 @@ proc check_timing_constraints {} {
     }
     puts "flow: every endpoint is constrained"
 }
+
+# Find each planned macro by its master and its unit's name
+proc find_macro {name} {
+    global sram_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters && [regexp "^${name}\[./\]" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "floorplan: [llength $found] SRAMs match $name" }
+    return [lindex $found 0]
+}
