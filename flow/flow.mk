@@ -193,7 +193,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 
 # Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
-SIGNOFF_SCRIPTS ?= check-floorplan loop-slack scan-sim xprop-sim
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim
 SIGNOFF_OUT ?= build/signoff/salal
 
 .PHONY: signoff signoff-clean signoff-scripts
@@ -208,3 +208,12 @@ signoff-clean:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+# Synthesized cell count against the planned size
+.PHONY: cell-count test-cell-count
+cell-count: $(SYNTH_DIR)/salal.v
+	python3 scripts/cell_count.py $(SYNTH_DIR)/units.rpt
+
+# Show that the count check fails on a report far over the plan
+test-cell-count:
+	sh tests/cases/cell_count_over/run.sh

@@ -27,6 +27,8 @@ step cases-current bash -c "make --no-print-directory cases >/dev/null && git di
 step function signoff run signoff/salal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xprop make --no-print-directory xprop-sim
 step flow make --no-print-directory ci-flow
+step cells make --no-print-directory cell-count
+step cells-check-fails make --no-print-directory test-cell-count
 step floorplan-check-fails make --no-print-directory test-check-floorplan
 step scan make --no-print-directory scan-sim SCAN_NETLIST=build/flow/5_scan_stitch.v
 step scan-check-fails make --no-print-directory test-scan-sim SCAN_NETLIST=build/flow/5_scan_stitch.v
