@@ -195,12 +195,14 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
 SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim
 SIGNOFF_OUT ?= build/signoff/salal
+# Extra options of the sign-off run, such as --record after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-clean signoff-scripts
 signoff: signoff-clean
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory -k signoff-scripts SCAN_NETLIST=$(FLOW_DIR)/final.v; scripts=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	if [ $$scripts -ne 0 ]; then echo "signoff: a project script failed"; fi; \
 	exit $$(( status || scripts ))
 
