@@ -11,35 +11,211 @@ better than sign-off. From run 09 on the flow extracts as sign-off does. Overflo
 the global router's adjusted capacity. No run had a gcell edge over its real track count. DRC is the router's
 count of markers after detailed routing. Area is the cell area of the final database.
 
-=====  ================================  ============  ========  ========  ==========  ==========  ========  =====  ===========  =====
-Run    Change                            Stage         WNS       TNS       Hold        Sign-off    Overflow  DRC    Area (um2)   Hold
-                                                                           (fast)      WNS/hold                                 cells
-=====  ================================  ============  ========  ========  ==========  ==========  ========  =====  ===========  =====
-01     balanced tree                     cts           -0.267    -1.479    +0.100                                  1,056,105    502
-02     SRAM clocks early                 cts           +0.347    0.000     +0.100                                  1,050,089    126
-03     lower layer adjustments           grt           -0.596    -0.632    +0.034                1,148               1,056,218
-04     first routed database             final         +0.002    0.000     +0.141      -0.263    1,325     0
-                                                                                       / +0.130
-05     port buffers, ECO margin          final         +0.119    0.000     +0.117      -0.129    1,495     0                    861
-                                                                                       / +0.086
-06     slew target 0.5 ns                grt           failed (GRT-0232)
-07     ECO price on slack                final         +0.189    0.000     +0.115      -0.220    1,285     0      1,071,869    1,367
-                                                                                       / +0.111
-08     channel regions (trial)           grt           -0.400    -5.817    +0.057                309
-09     extraction as sign-off            final         -0.290    -4.100    +0.113      -0.220
-10     routed design aligned             final         -0.093    -1.040    +0.092      -0.095    1,285     0      1,061,193    352
-                                                                                       / +0.090
-11     margin before routing             final         -0.029    -0.042    +0.092      +0.022    1,279     0      1,078,443    663
-                                                                                       / +0.090
-12     slew and load margins             final         +0.031    0.000     +0.089      +0.093    1,271     0      1,079,929    679
-                                                                                       / +0.088
-13     scan controls free in repair      final         +0.059    0.000     +0.089      +0.112    1,242     0      1,079,555    598
-                                                                                       / +0.088
-14     channel regions in the flow       grt           failed (GRT-0116)
-=====  ================================  ============  ========  ========  ==========  ==========  ========  =====  ===========  =====
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - WNS
+     - TNS
+     - Hold (fast)
+     - Sign-off WNS / hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Hold cells
+   * - 00
+     - first synthesis, SLOTS chosen
+     - synth
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 01
+     - balanced tree
+     - cts
+     - -0.267
+     - -1.479
+     - +0.100
+     -
+     -
+     -
+     - 1,056,105
+     - 502
+   * - 02
+     - SRAM clocks early
+     - cts
+     - +0.347
+     - 0.000
+     - +0.100
+     -
+     -
+     -
+     - 1,050,089
+     - 126
+   * - 03
+     - lower layer adjustments
+     - grt
+     - -0.596
+     - -0.632
+     - +0.034
+     -
+     - 1,148
+     -
+     - 1,056,218
+     -
+   * - 04
+     - first routed database
+     - final
+     - +0.002
+     - 0.000
+     - +0.141
+     - -0.263 / +0.130
+     - 1,325
+     - 0
+     -
+     -
+   * - 05
+     - port buffers, ECO margin
+     - final
+     - +0.119
+     - 0.000
+     - +0.117
+     - -0.129 / +0.086
+     - 1,495
+     - 0
+     -
+     - 861
+   * - 06
+     - slew target 0.5 ns
+     - grt
+     - failed (GRT-0232)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 07
+     - ECO price on slack
+     - final
+     - +0.189
+     - 0.000
+     - +0.115
+     - -0.220 / +0.111
+     - 1,285
+     - 0
+     - 1,071,869
+     - 1,367
+   * - 08
+     - channel regions (trial)
+     - grt
+     - -0.400
+     - -5.817
+     - +0.057
+     -
+     - 309
+     -
+     -
+     -
+   * - 09
+     - extraction as sign-off
+     - final
+     - -0.290
+     - -4.100
+     - +0.113
+     - -0.220
+     -
+     -
+     -
+     -
+   * - 10
+     - routed design aligned
+     - final
+     - -0.093
+     - -1.040
+     - +0.092
+     - -0.095 / +0.090
+     - 1,285
+     - 0
+     - 1,061,193
+     - 352
+   * - 11
+     - margin before routing
+     - final
+     - -0.029
+     - -0.042
+     - +0.092
+     - +0.022 / +0.090
+     - 1,279
+     - 0
+     - 1,078,443
+     - 663
+   * - 12
+     - slew and load margins
+     - final
+     - +0.031
+     - 0.000
+     - +0.089
+     - +0.093 / +0.088
+     - 1,271
+     - 0
+     - 1,079,929
+     - 679
+   * - 13
+     - scan controls free in repair
+     - final
+     - +0.059
+     - 0.000
+     - +0.089
+     - +0.112 / +0.088
+     - 1,242
+     - 0
+     - 1,079,555
+     - 598
+   * - 14
+     - channel regions in the flow
+     - grt
+     - failed (GRT-0116)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - 170 um pair-mask channels
+     - final
+     - +0.029
+     - 0.000
+     - +0.094
+     -
+     - 46
+     - 0
+     -
+     - 172
+   * - 16
+     - whole sign-off of run 15
+     - signoff
+     - +0.029
+     - 0.000
+     - +0.094
+     - +0.041 / +0.090
+     - 46
+     - 0
+     - 640,888
+     - 172
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
-database, not a run of its own.
+database, not a run of its own. Up to run 13 the area is the flow's design area, which
+includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill.
 
 How to reproduce
 ----------------

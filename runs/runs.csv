@@ -14,3 +14,4 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 13,scan_controls_free,final,0.059,0.000,0.089,0.112,0.088,1242,0,1079555,598
 14,channel_regions_flow,route_global,,,,,,,,,
 15,wide_stack_channels,final,0.029,0.000,0.094,,,46,0,,172
+16,full_signoff,signoff,0.029,0.000,0.094,0.041,0.090,46,0,640888,172
