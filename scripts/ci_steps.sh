@@ -24,6 +24,7 @@ step() {
 
 step model make --no-print-directory model-test
 step cases-current bash -c "make --no-print-directory cases >/dev/null && git diff --exit-code --stat tests/cases"
+step bench make --no-print-directory bench
 step function signoff run signoff/salal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xprop make --no-print-directory xprop-sim
 step flow make --no-print-directory ci-flow
