@@ -295,6 +295,16 @@ single port. The register port is served first, and the weight fetch waits.
 Which arrivals see an entry before or after a write while decoding runs is
 free. Load the tables while ``CTRL.ENABLE`` is 0 and the block is idle.
 
+Shared resources
+----------------
+
+The residual queue has a single port, shared by compaction, the matcher's
+reads, the results of traces and commit. Its arbitration decides only when
+records leave, never which records leave or their order. The same holds for
+the pair store, where a row write for a newly finalized round goes before a
+commit read. A ``STATUS`` clear and an escalation event in the same cycle
+leave the bit set, as the register map states.
+
 Flush
 -----
 
