@@ -237,3 +237,20 @@ control logic. These survived:
    * - Control: the back half's held-round limit stuck true
      - The front half holds ``syn_ready`` low at 62 held rounds, so the back
        half's own limit is never the one that binds.
+
+Findings on the frozen RTL
+--------------------------
+
+The equivalence flow's reference step reports two findings that no test has
+turned into a failure. They are listed here until an RTL change fixes them.
+
+* The sequencer's slot-field functions (``seq_in``, ``det_in`` and the like)
+  read the slot arrays directly rather than through an argument. Synthesis
+  follows such a read at once, but an event-driven simulator re-evaluates a
+  continuous assignment only when the function's arguments change, so it can
+  show a stale field. Verilator and the simulator the project uses both pass
+  every run, and gate-level runs pass, but the hazard stays until the arrays
+  are passed as flat vectors.
+* The reference reads an x constant somewhere in the flattened RTL, so the
+  equivalence job compares with x in the RTL taken as any value. The source of
+  that constant is not yet located.
