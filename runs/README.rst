@@ -212,6 +212,17 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 640,888
      - 172
+   * - 17
+     - make signoff, clean checkout, recorded
+     - signoff
+     - +0.029
+     - 0.000
+     - +0.094
+     - +0.041 / +0.090
+     - 46
+     - 0
+     - 640,888
+     - 172
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which

@@ -10,10 +10,9 @@ macros. It is hardened once and placed twice on the chip.
 
 ![Layout of salal, run 15](doc/salal_layout.png)
 
-The block is **not signed off**. Run 16, the whole sign-off run, passed every
-check but `record`, which needs the main figures committed in
-`runs/signoff.csv` by a run with `--record`; that check stands in
-`signoff/pending` until such a run lands.
+The block is **signed off**: `make signoff` from a clean checkout of commit
+04cd899 (run 17) gave `SIGNOFF PASS` with every project check passing, and
+recorded its main figures in `runs/signoff.csv`.
 
 The RTL is frozen at commit c3f3bd1 (`SLOTS` = 5). The frozen outline is a
 core of 2,877.12 by 638.82 um inside a die of 2,886.72 by 646.38 um
@@ -21,7 +20,8 @@ core of 2,877.12 by 638.82 um inside a die of 2,886.72 by 646.38 um
 
 Figures come from run 16, the whole sign-off run on the database that commit
 8efe756 builds (`runs/16_full_signoff.rst`), unless the row names another
-source.
+source. Run 17 (`runs/17_clean_signoff_record.rst`) rebuilt the same database
+from a clean checkout of 04cd899 and gave the same figures.
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
