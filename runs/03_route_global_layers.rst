@@ -20,9 +20,9 @@ west mouth together with the SRAM's own buses.
 The second route lowered the adjustments to 0.45, 0.3, 0.1 and 0.1, which gives the horizontal layers in the
 mouth about 40% more tracks.
 
-=====================  ==================  ==================
-Figure                 Adjustments 0.65    Adjustments 0.45
-=====================  ==================  ==================
+======================  ==================  ==================
+Figure                  Adjustments 0.65    Adjustments 0.45
+======================  ==================  ==================
 Over adjusted capacity  4,058 tracks        1,148 tracks
 Over the track count    0                   0
 Tightest area           136%                131%
@@ -31,7 +31,7 @@ func fast hold          +0.034 ns           +0.034 ns
 Wire length             4.84 m              4.68 m
 Antenna violations      6                   0
 Run time                about 3 min         about 1 min
-=====================  ==================  ==================
+======================  ==================  ==================
 
 Every gcell edge stays within its tracks, and detailed routing closed with no violation in about a minute,
 so the flow keeps the lower adjustments. The overflow against the adjusted capacity is still there, and the
