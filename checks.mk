@@ -35,3 +35,35 @@ xprop-sim:
 # Show that the reset test fails on RTL where one output register has no reset
 test-xprop-sim:
 	@MAKE="$(MAKE)" sh tests/cases/xprop_missing_reset/run.sh
+
+.PHONY: reset-check-sim test-reset-check-sim
+
+# Reset and crossing assertions bound into the RTL, over the testbench's reset runs
+RESET_CHECK_RTL ?= rtl
+RESET_CHECK_WORK ?= $(CHECKS_DIR)/reset_check
+RESET_CHECK_TESTS = reset_dec reset_cfg
+
+reset-check-sim:
+	@mkdir -p $(RESET_CHECK_WORK)
+	@{ echo +define+FUNCTIONAL; echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo tb/models/sg13g2_slgcp_1.v; \
+	   sed -n 's|^-f rtl/||p' $(RESET_CHECK_RTL)/files.f | while read list; do cat $(RESET_CHECK_RTL)/$$list; done; \
+	   grep -v '^-f' $(RESET_CHECK_RTL)/files.f; \
+	   echo tb/salal_tb.sv; echo tb/reset_checks.sv; } | sed 's|^rtl/|$(RESET_CHECK_RTL)/|' > $(RESET_CHECK_WORK)/files.f
+	@failed=0; for test in $(RESET_CHECK_TESTS); do \
+	    log=$(RESET_CHECK_WORK)/$$test.log; \
+	    echo "reset-check: running $$test, log in $$log"; \
+	    timeout 600 $(call sim_run,salal_tb,$(RESET_CHECK_WORK)/files.f) +test=$$test +period_ns=7.14 > $$log 2>&1; \
+	    status=$$?; \
+	    grep -o 'reset_check: .*' $$log | head -n 20; \
+	    count=$$(grep -c 'reset_check: ' $$log); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	    echo "reset-check: $$test: $$count assertion failures, exit $$status, $${verdict:-no verdict}"; \
+	    [ $$status -eq 0 ] && [ $$count -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESET CHECK PASS"; else echo "RESET CHECK FAIL"; exit 1; fi
+
+# Show that the assertions fail on RTL whose reset synchronizer asserts at once
+test-reset-check-sim:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/reset_assert_at_once/run.sh

@@ -51,7 +51,9 @@ Matching
 --------
 
 The residual defects enter the matcher in round order, and within a round in
-increasing detector order. Each round's marker enters before its defects.
+increasing detector order. Each round's marker enters before its defects, and
+the marker of round ``t + 1`` enters only after every residual defect of round
+``t``, however long those defects wait for their weights.
 The matcher has ``SLOTS`` open-defect slots (5 in this block) and keeps for
 every non-empty subset ``S`` of slots the least cost ``cost[S]`` of pairing
 every member of ``S`` with another member or with its boundary.
@@ -97,6 +99,13 @@ takes a defect, while ``U`` is 192 or more, the oldest round that has not
 aged ages at once: its open defects age oldest first as above, and the round
 counts as aged. Each such round is an escalation event, also when it holds no
 open defect.
+
+``U`` counts only defects that the matcher has taken, so it follows from the
+beats alone. Entries of rounds that have aged but wait for ``cor_ready`` are
+not in ``U``. When such entries fill the queue memory, compaction stalls until
+records leave, and the stall reaches ``syn_ready`` through the local rule
+engine and ingress. No round ages early because of it. With 12 residual defects in every round, ``U`` reaches
+at most 191 before a defect is taken, so that load never ages a round early.
 
 Flush
 -----

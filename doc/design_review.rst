@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started.
 Each row below is a fault that was shown with a concrete failing case, the fix
 that the plan and the specification now carry, and the test or run that covers
 the fix. Tests are the runs of the top-level testbench (*Verification*), runs
-are flow runs recorded in ``runs/``.
+are flow runs recorded in ``runs/``. Rows R12 to R16 come from a second review of the
+plan after the RTL existed. Each was run on the design as it stood, and the
+fix column says where the design already held.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +120,76 @@ are flow runs recorded in ``runs/``.
        physical queue level. A full queue only stalls the compactor.
      - Tests ``queue_burst`` and ``backpressure`` compare every record with the
        model.
+   * - R12
+     - Every round has 12 residual defects, and ``cor_ready`` falls as round 0
+       ages. Aged rounds keep their entries until they are emitted, so rounds
+       0 to 20 fill 252 of the 256 entries and a defect of round 21 finds the
+       queue full. A rule that ages on a full queue then ages round 6, which
+       frees nothing, and fires again on every later round, so the records
+       depend on output timing.
+     - Serious
+     - The rule of R11 already covers it: early aging counts only taken
+       defects of rounds that have not aged, and with 12 a round that count
+       stays at 191 or less. A full queue memory stalls compaction, and
+       ``syn_ready`` falls once 62 rounds are held.
+     - Test ``backpressure``, full-load phase: ``cor_ready`` held low until the
+       queue memory is full and ``syn_ready`` is low. Records and
+       ``ESC_COUNT`` equal the model.
+   * - R13
+     - ``rst_cfg_n`` falls while ``clk_dec`` has synchronized a table write's
+       request and is about to capture its fields. The fields were reset on
+       the next ``clk_cfg`` edge, so ``clk_dec`` could capture a mix of old and
+       cleared bits and write a wrong word or register. The maximum delay on the
+       crossing assumes data that holds still.
+     - Serious
+     - The request fields and the reply data have no reset and change only
+       with a new request. After a ``clk_cfg`` reset the port takes no request
+       until the synchronized reply has been low on eight ``clk_cfg`` edges,
+       so the ``clk_dec`` side has finished the request that the reset cut off.
+     - Test ``reset_cfg``: the reset at offsets across a table write and a
+       register write, the entry or register read back as old or new value, and
+       an access in the first cycle after the reset. The reset check
+       simulation asserts that the fields change only while the receiving
+       synchronizer holds 0.
+   * - R14
+     - ``rst_dec_n`` falls just before a ``clk_dec`` edge during a table write.
+       The synchronizer cleared at once, and its output reached the data inputs
+       of the synchronously reset port and SRAM control registers inside their
+       setup window. The state behind ``syn_ready`` was cleared one edge before
+       ``syn_ready`` fell, so a beat could transfer into logic in reset.
+     - Serious
+     - Each reset pin is sampled by its two-stage synchronizer in assertion as
+       well as release, and the second stage drives the reset pin of every
+       register of the domain. Ports, SRAM controls and state enter reset
+       together, just after a clock edge.
+     - Test ``reset_dec``: resets at several offsets in traffic and in a table
+       write, ports low while the domain is in reset, the tables read back. The
+       reset check simulation asserts that each synchronized reset changes only
+       at its clock's edge and that no transfer meets logic in reset.
+   * - R15
+     - The host starts a flush while the readout offers the next experiment's
+       first beat. If ingress took it, the beat would be differenced against
+       the old last round and then erased by the flush's final clear, and the
+       count of held rounds would never return to zero.
+     - Serious
+     - ``syn_ready`` falls on the edge that takes the ``CTRL`` write and stays
+       low until the flush completes. A beat taken on that edge or earlier
+       belongs to the ending experiment. The RTL did this already, and the
+       interface now states it.
+     - Test ``flush``: a beat held offered through the flush is taken only
+       after it, as the new experiment's first round.
+   * - R16
+     - Round 0 has 12 residual defects and rounds 1 to 18 none, sent back to
+       back. If markers and defects were taken from their two FIFOs in arrival
+       order, marker 16 would age round 0 while some of its defects still wait
+       in the queue.
+     - Serious
+     - Compaction sends markers and defects as one ordered stream, and the
+       matcher takes the next marker only after it has taken as many defects
+       as the marker FIFO counted for the current round. The decoding rules
+       now state the order.
+     - Test ``burst``: the 12 defects of round 0 and 18 empty rounds back to
+       back, records equal the model.
 
 No fault was found in the matcher's subset update, its tie rule or the
 back-pointer trace when they were followed over several rounds with slot

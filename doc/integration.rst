@@ -76,8 +76,8 @@ hold.
 Resets and start-up
 -------------------
 
-Each reset is asynchronous in assertion and synchronized in release inside the
-block. The cost tables live in SRAM, are not cleared by a reset, and must be
+Each reset pin is synchronized inside the block in assertion and in release,
+so hold it low for at least three cycles of its clock, with the clock running. The cost tables live in SRAM, are not cleared by a reset, and must be
 loaded over the register port before ``CTRL.ENABLE`` is set. Set
 ``CTRL.FIRST_REF`` in the instance whose first-round outcomes are random, and
 leave it clear in the other.

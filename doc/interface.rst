@@ -124,7 +124,7 @@ offered.
 
 ``syn_ready`` is low when any of these holds:
 
-* the ``clk_dec`` domain is in reset, or ``CTRL.ENABLE`` is 0
+* the ``clk_dec`` domain is in reset (see *Resets*), or ``CTRL.ENABLE`` is 0
 * a flush is in progress (``STATUS.FLUSH_BUSY``)
 * 62 rounds have been accepted and not yet emitted (see *Round accounting*)
 * the ingress stage still holds the previous beat
@@ -308,8 +308,11 @@ leave the bit set, as the register map states.
 Flush
 -----
 
-Writing 1 to ``CTRL.FLUSH`` starts a flush. ``syn_ready`` falls at once and
-stays low until the flush completes. The block finalizes the last two rounds
+Writing 1 to ``CTRL.FLUSH`` starts a flush. ``syn_ready`` falls just after
+the ``clk_dec`` edge at which the block takes the write, and stays low until
+the flush completes. A beat that transfers on that edge or earlier belongs to
+the ending experiment and is flushed with it. No beat transfers during the
+flush, so the first beat after it always starts the new experiment. The block finalizes the last two rounds
 as if two beats without defects had followed them, ages every open defect and
 emits every held round, and then clears the previous-round register and the
 local rule engine. ``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` read 0 only after
@@ -322,20 +325,28 @@ previous-round register.
 Resets
 ------
 
-Each domain has its own reset. A reset is asserted asynchronously and released
-through a two-stage synchronizer, so the domain leaves reset on the second
-rising edge of its clock after the pin rises. Every register that drives a
-port, holds data for the crossing, or drives an SRAM control is reset on a
-clock edge, so a port output changes only at an edge. A beat or record that
-transfers on the first edge after the reset pin falls is discarded by the
-reset.
+Each domain has its own reset pin, which is sampled by a two-stage
+synchronizer on its own clock, both when it falls and when it rises. Call the
+first rising edge at which the pin is sampled low edge *k*. The domain enters
+reset just after edge *k* + 1, and every register of the domain takes the
+reset at that moment, so ports, crossing handshakes and SRAM controls change
+only just after a clock edge. ``syn_ready``, ``cor_valid`` and ``cfg_ack``
+fall together with the logic behind them. A beat or record that transfers on
+edge *k* + 1 or earlier was taken by logic that was not in reset, and the
+reset then discards it. No transfer completes while the domain is in reset.
+The domain leaves reset just after the second rising edge at which the pin is
+sampled high, and ``syn_ready`` can rise one edge later.
+
+Hold a reset pin low for at least three cycles of its clock, with the clock
+running. A shorter pulse may be missed. At power-up both clocks must run while
+their resets are low.
 
 ``rst_dec_n`` alone
    Clears every decoder state, the registers and counters, ``cor_valid`` and
-   ``syn_ready``. The cost tables keep their contents, and an SRAM write in
-   progress when the pin falls completes. The register port: a request that
-   was not yet acknowledged stays pending while the domain is in reset and is
-   carried out after it, with its write applied to the freshly reset
+   ``syn_ready``. The cost tables keep their contents, and no SRAM access
+   starts after the domain has entered reset. The register port: a request
+   that was not yet acknowledged stays pending while the domain is in reset
+   and is carried out after it, with its write applied to the freshly reset
    registers. A request that was acknowledged before the reset took effect
    before it. A ``TBL_DATA`` write can therefore land twice: at its entry
    before the reset, and again at entry 0 of the pair-cost table after it,
@@ -343,11 +354,16 @@ reset.
    meets a table write.
 
 ``rst_cfg_n`` alone
-   Clears ``cfg_ack`` and ``cfg_rdata``, and the block takes no request while
-   the domain is in reset. Decoding goes on. A write whose request was in
-   flight when the pin fell may or may not take effect, so the host must
-   repeat it. The ``clk_dec`` side finishes that request before it accepts the
-   next one.
+   Clears ``cfg_ack`` and ``cfg_rdata`` and the request level, and the block
+   takes no request while the domain is in reset. Decoding goes on. The
+   request's address, data and direction are held, not reset, so the
+   ``clk_dec`` side always sees the fields of the request that it was given.
+   A request that was in flight when the reset took effect is therefore
+   carried out in full or not at all, and the host must repeat it. After the
+   reset the port waits until the ``clk_dec`` side has finished with that
+   request: it takes no new request until the synchronized reply has been low
+   on eight consecutive ``clk_cfg`` edges. The wait is long enough for any
+   ``clk_dec`` that runs at least as fast as ``clk_cfg``.
 
 Scan
 ----

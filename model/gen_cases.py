@@ -24,6 +24,7 @@ OP_END = 0xFF
 
 ENABLE = 1
 FIRST_REF = 2
+FLUSH_HELD = 1
 
 
 # Cost tables
@@ -164,6 +165,14 @@ def run_phase(model, phase, control):
         elif name == "flush":
             model.flush()
             words.append(OP_FLUSH << 120 | len(model.records))
+            words.append(OP_CHECK << 120 | check_payload(model))
+        elif name == "flush_held":
+            # The next beat is offered during the flush, so its state is checked after it
+            _, bits, syn_round = operation[1]
+            model.flush()
+            words.append(OP_FLUSH << 120 | FLUSH_HELD << 64 | len(model.records))
+            model.beat(bits, syn_round, first_reference)
+            words.append(OP_BEAT << 120 | syn_round << 112 | bits)
             words.append(OP_CHECK << 120 | check_payload(model))
         elif name == "ctrl":
             control = operation[1]
@@ -509,7 +518,21 @@ def case_backpressure():
         planes.append(previous)
     operations = beats_from_planes(planes)
     phase.operations = operations[:40] + [("hook", 1)] + operations[40:] + [("flush",)]
-    write_case("backpressure", pair, boundary, [phase])
+
+    # Full load: two disjoint sets of 12 isolated detectors in turn, so nothing pairs
+    full = Phase("b")
+    first = isolated_plane(generator, 12, 0, 0)
+    second = isolated_plane(generator, 12, 0, first)
+    loaded = beats_from_planes([first if number % 2 == 0 else second for number in range(100)], first_round=5)
+    full.operations = loaded[:16] + [("hook", 2)] + loaded[16:] + [("flush",)]
+
+    def check(name, model, kinds):
+        if name != "b":
+            return
+        require(all(len(r.residual) == 12 for r in model.history), "full load round without 12 residuals")
+        require(kinds[1] + kinds[2] + kinds[3] == 0, "full load has local pairs")
+        require(model.early_aged == 0, "full load reached queue pressure")
+    write_case("backpressure", pair, boundary, [phase, full], check)
 
 
 def case_burst():
@@ -527,7 +550,14 @@ def case_burst():
         planes.append(previous)
     phase.operations = beats_from_planes(planes, first_round=100) + [("flush",)]
 
+    # Markers of empty rounds right behind a round of 12 residual defects
+    crowded = isolated_plane(generator, 12, 0, 0)
+    phase.operations += ([("hook", 1)] + beats_from_planes([crowded] + [0] * 18, first_round=40)
+                         + [("flush",)])
+
     def check(_, model, kinds):
+        crowded_round = model.history[-19]
+        require(len(crowded_round.residual) == 12, "crowded round without 12 residuals")
         survivors = len(model.history[2].residual)
         require(survivors >= 95, "burst round has only %d survivors" % survivors)
         require(model.early_aged >= 5, "burst case reached no queue pressure")
@@ -562,12 +592,32 @@ def case_flush():
     phase.operations = (first + [("flush",)] + second + [("flush",), ("flush",)] + third
                         + [("flush",)])
 
+    # Next experiment's first beat offered while a flush runs, with a defect on the marked detector
+    fourth = held_experiment(generator, marked, 120)
+    fifth = held_experiment(generator, marked, 150)
+    sixth = held_experiment(generator, marked, 180)
+    phase.operations += (fourth + [("flush_held", fifth[0])] + fifth[1:]
+                         + [("ctrl", ENABLE | FIRST_REF), ("flush_held", sixth[0])] + sixth[1:]
+                         + [("flush",), ("ctrl", ENABLE)])
+
     def check(_, model, kinds):
         require(not model.round_gap, "flush case has a round gap")
         pairs = [sm.decode_record(w) for _, w in model.records]
         require(not [r for r in pairs if r["kind"] == 3 and r["detector"] == marked and r["round"] == 0],
                 "flush case pairs across experiments")
     write_case("flush", pair, boundary, [phase], check)
+
+
+def held_experiment(generator, marked, first_round):
+    """Twelve rounds whose first and last both hold the marked detector."""
+    planes = []
+    previous = 0
+    for _ in range(12):
+        previous = isolated_plane(generator, 2, 1, previous | 1 << marked)
+        planes.append(previous)
+    planes[0] |= 1 << marked
+    planes[-1] |= 1 << marked
+    return beats_from_planes(planes, first_round=first_round)
 
 
 def case_reference():
@@ -644,7 +694,12 @@ def case_reset_dec():
     table = Phase("c")
     third = traffic(24, 0)
     table.operations = third[:2] + [("hook", 1)] + third[2:] + [("flush",)]
-    write_case("reset_dec", pair, boundary, [before, after, table])
+    stalled = Phase("d")
+    fourth = traffic(31, 90)
+    stalled.operations = fourth[:30] + [("stop",)] + fourth[30:]
+    restart = Phase("e")
+    restart.operations = traffic(30, 140) + [("flush",)]
+    write_case("reset_dec", pair, boundary, [before, after, table, stalled, restart])
 
 
 def case_reset_cfg():
@@ -653,12 +708,12 @@ def case_reset_cfg():
     phase = Phase("a")
     planes = []
     previous = 0
-    for _ in range(70):
+    for _ in range(200):
         previous = isolated_plane(generator, generator.randrange(2, 7), 1, previous)
         planes.append(previous)
     operations = beats_from_planes(planes)
-    phase.operations = (operations[:25] + [("hook", 1)] + operations[25:50] + [("flush",), ("hook", 2)]
-                        + operations[50:] + [("flush",)])
+    phase.operations = (operations[:25] + [("hook", 1)] + operations[25:50] + [("flush",), ("hook", 2),
+                        ("hook", 3)] + operations[50:] + [("flush",)])
     write_case("reset_cfg", pair, boundary, [phase])
 
 

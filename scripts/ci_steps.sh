@@ -27,6 +27,7 @@ step cases-current bash -c "make --no-print-directory cases >/dev/null && git di
 step bench make --no-print-directory bench
 step function signoff run signoff/salal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xprop make --no-print-directory xprop-sim
+step reset-check make --no-print-directory reset-check-sim
 step flow make --no-print-directory ci-flow
 step cells make --no-print-directory cell-count
 step cells-check-fails make --no-print-directory test-cell-count
@@ -34,6 +35,7 @@ step floorplan-check-fails make --no-print-directory test-check-floorplan
 step scan make --no-print-directory scan-sim SCAN_NETLIST=build/flow/5_scan_stitch.v
 step scan-check-fails make --no-print-directory test-scan-sim SCAN_NETLIST=build/flow/5_scan_stitch.v
 step xprop-check-fails make --no-print-directory test-xprop-sim
+step reset-check-fails make --no-print-directory test-reset-check-sim
 
 if [ -n "$failures" ]; then
     echo "ci: failed:${failures}"

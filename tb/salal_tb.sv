@@ -124,8 +124,13 @@ module salal_tb;
   bit dec_in_reset = 1'b1;
   bit cfg_in_reset = 1'b1;
   longint dec_fall_cycle = -10;
-  int dec_reset_edges = 0;
-  int cfg_reset_edges = 0;
+
+  // Each domain's reset as the ports see it: the pin through two stages on its
+  // own clock, and the state one cycle earlier for the syn_ready release
+  logic [1:0] dec_stages = 2'b11;
+  logic dec_was_out = 1'b1;
+  logic [1:0] cfg_stages = 2'b11;
+  int phase_beat_base = 0;
   bit pending_offer = 1'b0;
   int offer_mark = 0;
   bit cor_pending = 1'b0;
@@ -154,31 +159,28 @@ module salal_tb;
   always @(posedge clk_dec) begin
     cycle <= cycle + 1;
 
-    if (rst_dec_n)
-      dec_reset_edges <= 0;
-    else
-      dec_reset_edges <= dec_reset_edges + 1;
+    // Judge this edge by the domain's state in the cycle before it
+    if (watch_resets && !dec_stages[1]) begin
+      if (syn_valid === 1'b1 && syn_ready === 1'b1)
+        fail("beat transferred while the decoder domain is in reset");
+      if (cor_valid !== 1'b0)
+        fail("cor_valid high while the decoder domain is in reset");
+    end
+    if (watch_resets && (!dec_stages[1] || !dec_was_out) && syn_ready !== 1'b0)
+      fail("syn_ready high before one edge has passed since the decoder domain left reset");
 
-    if (syn_valid === 1'b1 && syn_ready === 1'b1 && !(cycle == dec_fall_cycle)) begin
+    if (syn_valid === 1'b1 && syn_ready === 1'b1 && dec_stages[1]) begin
       if (beats_accepted < MAX_BEATS)
         accept_cycle[beats_accepted] = cycle;
       beats_accepted = beats_accepted + 1;
     end
     if (flush_guard >= 0 && record_index < flush_guard && syn_ready !== 1'b0)
       fail($sformatf("syn_ready high during a flush, after %0d of %0d records", record_index, flush_guard));
-
-    // Ports must be quiet from the second edge of a decoder reset on
-    if (!rst_dec_n && dec_reset_edges >= 1 && watch_resets) begin
-      if (cor_valid !== 1'b0)
-        fail("cor_valid high while rst_dec_n is low");
-      if (syn_ready !== 1'b0)
-        fail("syn_ready high while rst_dec_n is low");
-    end
     if (!dec_in_reset && (cor_valid === 1'bx || syn_ready === 1'bx || esc_flag === 1'bx))
       fail("unknown value on a decoder output");
 
-    // A record once offered stays until it is taken
-    if (rst_dec_n && watch_resets && !(cycle == dec_fall_cycle)) begin
+    // Hold a record once offered until it is taken or the domain enters reset
+    if (watch_resets && dec_stages[1]) begin
       if (cor_pending && (cor_valid !== 1'b1 || cor_data !== cor_held))
         fail($sformatf("record %08h withdrawn or changed before it was taken", cor_held));
       cor_pending = cor_valid === 1'b1 && cor_ready !== 1'b1;
@@ -188,6 +190,9 @@ module salal_tb;
     end else begin
       cor_pending = 1'b0;
     end
+
+    dec_was_out = dec_stages[1];
+    dec_stages = {dec_stages[0], rst_dec_n};
   end
 
   task automatic take_record(input logic [31:0] data);
@@ -227,12 +232,9 @@ module salal_tb;
 
   // Register port side monitor
   always @(posedge clk_cfg) begin
-    if (rst_cfg_n)
-      cfg_reset_edges <= 0;
-    else
-      cfg_reset_edges <= cfg_reset_edges + 1;
-    if (!rst_cfg_n && cfg_reset_edges >= 1 && watch_resets && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
-      fail("cfg_ack or cfg_rdata not cleared while rst_cfg_n is low");
+    if (!cfg_stages[1] && watch_resets && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
+      fail("cfg_ack or cfg_rdata not cleared while the register port is in reset");
+    cfg_stages = {cfg_stages[0], rst_cfg_n};
   end
 
   // Register access
@@ -432,6 +434,65 @@ module salal_tb;
     flush_guard = -1;
   endtask
 
+  // Flush with the next experiment's first beat offered from the cycle after
+  // syn_ready falls, so that the beat must wait for the flush to complete
+  task automatic do_flush_held(input int records_after);
+    logic [127:0] next = ops[op_index];
+    logic [31:0] data;
+    bit write_done = 1'b0;
+    bit taken_before;
+    int polls = 0;
+    int waited = 0;
+    int mark;
+    $display("flush with %0d records expected and the next beat held through it", records_after);
+
+    // Wait for the ingress to empty so that syn_ready falls only for the flush
+    while (syn_ready !== 1'b1 && waited < 5000) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    check(syn_ready === 1'b1, "syn_ready high before the flush");
+
+    fork
+      begin
+        reg_write(ADDR_CTRL, control | 32'h4);
+        write_done = 1'b1;
+      end
+      begin
+        while (syn_ready !== 1'b0 && !write_done)
+          @(negedge clk_dec);
+        check(syn_ready === 1'b0, "syn_ready falls when the flush write is taken");
+        offer_beat(next[111:0], next[119:112]);
+        mark = offer_mark;
+        flush_guard = records_after;
+      end
+    join
+
+    // Poll the flush, with the beat still waiting while it reads 1
+    do begin
+      taken_before = beats_accepted != mark;
+      reg_read(ADDR_CTRL, data);
+      if (data[2] === 1'b1 && taken_before)
+        fail("held beat transferred while CTRL.FLUSH still reads 1");
+      polls++;
+    end while (data[2] === 1'b1 && polls < 20000);
+    check(data[2] === 1'b0, "flush with a held beat completes");
+    check(record_index == records_after,
+          $sformatf("all %0d records out when the flush completes (%0d seen)", records_after, record_index));
+    flush_guard = -1;
+
+    // Wait for the held beat, the new experiment's first
+    waited = 0;
+    while (beats_accepted == mark && waited < 20000) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    check(beats_accepted == mark + 1, "held beat transfers once after the flush");
+    syn_valid = 1'b0;
+    pending_offer = 1'b0;
+    op_index++;
+  endtask
+
   task automatic check_state(input logic [127:0] word, input bit with_records);
     logic [31:0] data;
     logic [3:0] status = word[99:96];
@@ -460,7 +521,7 @@ module salal_tb;
           control = word[31:0];
           reg_write(ADDR_CTRL, control);
         end
-        OP_FLUSH: do_flush(word[31:0]);
+        OP_FLUSH: if (word[64]) do_flush_held(word[31:0]); else do_flush(word[31:0]);
         OP_CHECK: check_state(word, 1'b0);
         OP_HOOK: hook(word[7:0], word[39:8]);
         OP_STOP: return;
@@ -511,27 +572,33 @@ module salal_tb;
     @(negedge clk_dec);
   endtask
 
-  task automatic dec_reset_fall;
+  // Decoder reset pin moves at a fraction of the cycle after a rising edge
+  task automatic dec_reset_fall(input real fraction = 0.3);
     @(posedge clk_dec);
-    #(period_ns * 0.3);
+    #(period_ns * fraction);
     rst_dec_n = 1'b0;
     dec_fall_cycle = cycle;
     dec_in_reset = 1'b1;
-    $display("rst_dec_n falls in mid-cycle at cycle %0d", cycle);
+    $display("rst_dec_n falls at %0.2f of cycle %0d", fraction, cycle);
+  endtask
+
+  // Return just after the edge at which the domain leaves reset
+  task automatic dec_reset_release(input real fraction);
+    @(posedge clk_dec);
+    #(period_ns * fraction);
+    rst_dec_n = 1'b1;
+    $display("rst_dec_n rises at %0.2f of cycle %0d", fraction, cycle);
+    repeat (2) @(posedge clk_dec);
+    dec_in_reset = 1'b0;
   endtask
 
   task automatic dec_reset_rise;
-    @(posedge clk_dec);
-    #(period_ns * 0.6);
-    rst_dec_n = 1'b1;
-    $display("rst_dec_n rises in mid-cycle");
-    repeat (2) @(posedge clk_dec);
-    dec_in_reset = 1'b0;
+    dec_reset_release(0.6);
     @(negedge clk_dec);
   endtask
 
-  task automatic pulse_dec_reset(input int length);
-    dec_reset_fall();
+  task automatic pulse_dec_reset(input int length, input real fraction = 0.3);
+    dec_reset_fall(fraction);
     repeat (length) @(posedge clk_dec);
     dec_reset_rise();
   endtask
@@ -562,6 +629,11 @@ module salal_tb;
   task automatic hook(input logic [7:0] id, input logic [31:0] argument);
     case (test_name)
       "backpressure": if (id == 1) fork stall_corrections(); join_none
+        else fork stall_full_load(); join_none
+      "burst": begin
+        ready_mode = 3'd0;
+        fork table_port_reads(40); join_none
+      end
       "escalate": if (id == 1) begin
         wait_records(1, 200000);
         check(esc_flag === 1'b1, "esc_flag high after forced matches");
@@ -592,6 +664,39 @@ module salal_tb;
     check(syn_ready === 1'b0, "syn_ready low at the end of the stall");
     ready_mode = 3'd1;
     $display("cor_ready released after %0d records", record_index);
+  endtask
+
+  // Table reads from the register port, so that weight fetches wait for the table port
+  task automatic table_port_reads(input int count);
+    logic [31:0] data;
+    bit done;
+    cfg_lock();
+    reg_write_unlocked(ADDR_TBL_ADDR, 32'h100 | 32'd112);
+    repeat (count)
+      cfg_access(1'b0, ADDR_TBL_DATA, 32'h0, data, done);
+    cfg_unlock();
+  endtask
+
+  // Correction stall under 12 residual defects a round, until the queue
+  // memory has filled and syn_ready has stayed low for a while
+  task automatic stall_full_load;
+    int low_run = 0;
+    int waited = 0;
+    int stuck_round;
+    int held;
+    $display("cor_ready held low under full load");
+    ready_mode = 3'd3;
+    while (low_run < 3000 && waited < 80000) begin
+      @(negedge clk_dec);
+      waited++;
+      low_run = syn_ready === 1'b0 ? low_run + 1 : 0;
+    end
+    stuck_round = expected_records[record_index][47:32];
+    held = beats_accepted - phase_beat_base - stuck_round;
+    check(low_run >= 3000, $sformatf("syn_ready low for 3000 cycles in a row within %0d cycles", waited));
+    $display("%0d rounds held when the full-load stall ends", held);
+    ready_mode = 3'd0;
+    $display("cor_ready released after %0d cycles and %0d records", waited, record_index);
   endtask
 
   // Register port checks
@@ -808,8 +913,96 @@ module salal_tb;
         read_tables(112, mismatches, -1, -1);
         check(mismatches == 0, "tables intact after the idle register port reset");
       end
+      3: fork cfg_reset_sweep(); join_none
       default: fail("unknown reset_cfg hook");
     endcase
+  endtask
+
+  // Register port resets at offsets spread over a whole handshake, under traffic
+  task automatic cfg_reset_sweep;
+    realtime span;
+    cfg_task_running = 1'b1;
+    cfg_lock();
+    for (int pass = 0; pass < 2; pass++) begin
+      timed_access(pass == 0, span);
+      $display("%s handshake takes %0.1f ns", pass == 0 ? "table write" : "register write", span);
+      for (int step = 0; step < 8; step++)
+        cfg_cut_access(pass == 0, step, span * step / 8.0 + 0.9 * step);
+    end
+    cfg_unlock();
+    cfg_task_running = 1'b0;
+  endtask
+
+  task automatic timed_access(input bit table_write, output realtime span);
+    realtime start;
+    logic [31:0] result;
+    bit done;
+    reg_write_unlocked(ADDR_TBL_ADDR, 32'h100 | 32'd112);
+    fork
+      cfg_access(1'b1, table_write ? ADDR_TBL_DATA : ADDR_TBL_ADDR, table_write ? 32'h0 : 32'h100 | 32'd112,
+                 result, done);
+      begin
+        @(posedge cfg_req);
+        start = $realtime;
+      end
+    join
+    span = $realtime - start;
+  endtask
+
+  task automatic cfg_cut_access(input bit table_write, input int step, input realtime offset);
+    logic [8:0] entry = 9'h100 | 9'(120 + step);
+    logic [31:0] old_value, new_value, result, data;
+    realtime fall_time;
+    bit done;
+
+    // Store a known old value, then start the write that the reset cuts
+    if (table_write) begin
+      old_value = {16'h0, 16'(step * 7919) ^ 16'h3C3C};
+      new_value = old_value ^ 32'h0000_A5A5;
+      reg_write_unlocked(ADDR_TBL_ADDR, {23'h0, entry});
+      reg_write_unlocked(ADDR_TBL_DATA, old_value);
+      reg_write_unlocked(ADDR_TBL_ADDR, {23'h0, entry});
+    end else begin
+      old_value = 32'h100 | 32'd200;
+      new_value = {23'h0, entry};
+      reg_write_unlocked(ADDR_TBL_ADDR, old_value);
+    end
+    fork
+      cfg_access(1'b1, table_write ? ADDR_TBL_DATA : ADDR_TBL_ADDR, new_value, result, done);
+      begin
+        @(posedge cfg_req);
+        #(offset);
+        rst_cfg_n = 1'b0;
+        fall_time = $realtime;
+        cfg_abort = 1'b1;
+        cfg_in_reset = 1'b1;
+        $display("rst_cfg_n falls %0.1f ns into a %s write", offset, table_write ? "table" : "register");
+      end
+    join
+
+    // Hold the pin low for just over the minimum three cycles
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    #(fall_time + 61.0 + 1.7 * step - $realtime);
+    rst_cfg_n = 1'b1;
+    repeat (2) @(posedge clk_cfg);
+    cfg_abort = 1'b0;
+    cfg_in_reset = 1'b0;
+
+    // Read ID from the first cycle after the reset
+    cfg_access(1'b0, ADDR_ID, 32'h0, result, done);
+    check(done && result === (32'h5A1A0100 | SLOTS),
+          $sformatf("read from the first cycle after the register port reset returns ID (%08h)", result));
+
+    if (table_write) begin
+      reg_write_unlocked(ADDR_TBL_ADDR, {23'h0, entry});
+      cfg_access(1'b0, ADDR_TBL_DATA, 32'h0, data, done);
+    end else begin
+      cfg_access(1'b0, ADDR_TBL_ADDR, 32'h0, data, done);
+    end
+    check(data === old_value || data === new_value,
+          $sformatf("%s write cut at %0.1f ns reads %08h, old %08h or new %08h", table_write ? "table" : "register",
+                    offset, data, old_value, new_value));
   endtask
 
   task automatic reg_write_unlocked(input logic [7:0] address, input logic [31:0] data);
@@ -866,7 +1059,46 @@ module salal_tb;
     run_ops(1);
   endtask
 
-  task automatic dec_reset_during_table_write(input int delay);
+  // Fall just before an edge while cor_ready holds a record, then start the
+  // next experiment with a beat and a register write from the first cycle
+  // after the domain leaves reset
+  task automatic dec_reset_with_record_waiting;
+    logic [127:0] last;
+    int waited = 0;
+    last = ops[op_index];
+    offer_beat(last[111:0], last[119:112]);
+    ready_mode = 3'd3;
+    while (cor_valid !== 1'b1 && waited < 20000) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    check(cor_valid === 1'b1, "a record waits for cor_ready");
+    repeat (4) @(negedge clk_dec);
+    dec_reset_fall(0.97);
+    repeat (12) @(posedge clk_dec);
+    check(1'b1, $sformatf("%0d records before the reset, each equal to the model", record_index));
+    load_phase("e");
+    ready_mode = 3'd1;
+    dec_reset_release(0.45);
+    fork
+      begin
+        @(negedge clk_dec);
+        last = ops[0];
+        offer_beat(last[111:0], last[119:112]);
+      end
+      reg_write(ADDR_CTRL, control);
+    join
+    waited = 0;
+    while (pending_offer && waited < 20000) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    check(!pending_offer, "beat offered in the first cycle after the decoder reset transfers");
+    expect_reg(ADDR_CTRL, control, 32'hFFFFFFFF, "CTRL written in the first cycle after the decoder reset");
+    run_ops(1);
+  endtask
+
+  task automatic dec_reset_during_table_write(input int delay, input real fraction);
     logic [31:0] boundary_old, pair_old, changed, data;
     logic [31:0] ignored;
     bit done;
@@ -881,7 +1113,7 @@ module salal_tb;
       begin
         @(posedge cfg_req);
         repeat (delay) @(posedge clk_dec);
-        pulse_dec_reset(12);
+        pulse_dec_reset(12, fraction);
       end
     join
     cfg_unlock();
@@ -963,7 +1195,7 @@ module salal_tb;
   initial begin
     #1;
     case (test_name)
-      "workload", "match", "regs", "reset_dec", "reset_cfg": watchdog_us = 1200;
+      "workload", "match", "regs", "reset_dec", "reset_cfg", "backpressure": watchdog_us = 1200;
       default: watchdog_us = 800;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -998,6 +1230,18 @@ module salal_tb;
         if (test_name == "flush" || test_name == "burst")
           ready_mode = 3'd1;
         run_ops();
+        if (test_name == "backpressure") begin
+          $display("full load with a correction stall, after a decoder reset");
+          control = 32'h0;
+          reg_write(ADDR_CTRL, control);
+          pulse_dec_reset(8);
+          control = 32'h1;
+          reg_write(ADDR_CTRL, control);
+          load_phase("b");
+          phase_beat_base = beats_accepted;
+          ready_mode = 3'd0;
+          run_ops();
+        end
         if (test_name == "match") begin
           $display("matching stress under tables of its own, after a decoder reset");
           control = 32'h0;
@@ -1034,7 +1278,11 @@ module salal_tb;
         run_ops();
         dec_reset_in_traffic();
         for (int delay = 1; delay <= 10; delay += 3)
-          dec_reset_during_table_write(delay);
+          dec_reset_during_table_write(delay, 0.3);
+        dec_reset_during_table_write(2, 0.97);
+        dec_reset_during_table_write(5, 0.97);
+        dec_reset_during_table_write(3, 0.6);
+        dec_reset_during_table_write(8, 0.02);
         read_tables(112, mismatches, -1, -1);
         check(mismatches == 0, "tables keep their contents through the decoder resets");
         dec_reset_register_write(ADDR_TBL_ADDR, 32'h1A5);
@@ -1045,6 +1293,17 @@ module salal_tb;
         ready_mode = 3'd1;
         run_ops();
         check_spare_entries();
+
+        $display("traffic with a record waiting when rst_dec_n falls, after a decoder reset");
+        control = 32'h0;
+        reg_write(ADDR_CTRL, control);
+        pulse_dec_reset(8);
+        control = 32'h1;
+        reg_write(ADDR_CTRL, control);
+        load_phase("d");
+        ready_mode = 3'd1;
+        run_ops();
+        dec_reset_with_record_waiting();
       end
       "reset_cfg": begin
         basic_start(112);
