@@ -100,8 +100,13 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
 
 # Asynchronous resets
-# Each reset is asserted asynchronously and released through its own two-stage synchronizer (bypassed in
-# shift mode), so it has no clock of its own: its delay to every reset pin is bounded to one decoder period.
+# Each reset pin is sampled by its own two-stage synchronizer, in assertion and release, and reaches every
+# reset pin directly only in shift mode, where the synchronizers are bypassed. It has no clock of its own,
+# so its delay is bounded to one decoder period.
+# The zero input delays only give each path a start, because a path from a port with no clock gets no
+# maximum delay. The pins stay asynchronous.
+set_input_delay 0.0 -clock clk_dec [get_ports rst_dec_n]
+set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_dec_n rst_cfg_n}]
-# Removal at the synchronizers is met by their second stage, not by the arrival of the port.
+# Hold at the first synchronizer stage is meaningless for a pin that is asynchronous to its clock.
 set_false_path -hold -from [get_ports {rst_dec_n rst_cfg_n}]

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $domain_flops(clk_dec)] flops on clk_dec, [llength $domain_flops(clk_cfg)] on clk_cfg"
 
-# Find the first stages of synchronizers: data from the other clock, or a raw reset from a port
+# Find the first stages of synchronizers: data from the other clock, or a pin or raw reset from a port
 set follower [dict create]
 foreach root {clk_dec clk_cfg} {
     foreach item $domain_flops($root) {
@@ -86,6 +86,7 @@ foreach root {clk_dec clk_cfg} {
         if {$driver ne "NULL" && [info exists domain([$driver getInst])] && $domain([$driver getInst]) ne $root} {
             set first 1
         }
+        if {$data ne "NULL" && [from_port $data]} { set first 1 }
         set reset [$inst findITerm RESET_B]
         if {$reset ne "NULL" && [from_port [$reset getNet]]} { set first 1 }
         if {!$first} continue

@@ -108,7 +108,7 @@ proc check_supply_pins {} {
 
 # Check that every timing endpoint is constrained and every clock reaches its registers
 proc check_timing_constraints {} {
-    set report [with_output_to_variable text {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+    set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
     if {[string trim $text] ne ""} {
         puts $text
         error "flow: the constraints leave paths open"

@@ -368,7 +368,7 @@ module salal_back #(
   );
 
   // flush ends once every held round has left
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_done_reg <= 1'b0;
     end else begin

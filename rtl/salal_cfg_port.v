@@ -23,11 +23,15 @@ module salal_cfg_port (
   input  [31:0] reply_data
 );
 
-  localparam [1:0] PORT_IDLE = 2'd0;
-  localparam [1:0] PORT_WAIT = 2'd1;
-  localparam [1:0] PORT_ACK  = 2'd2;
+  localparam [1:0] PORT_DRAIN = 2'd0;
+  localparam [1:0] PORT_IDLE  = 2'd1;
+  localparam [1:0] PORT_WAIT  = 2'd2;
+  localparam [1:0] PORT_ACK   = 2'd3;
+
+  localparam [2:0] DRAIN_EDGES = 3'd7;
 
   reg  [1:0]  state;
+  reg  [2:0]  quiet_count;
   reg         request_reg;
   reg         we_reg;
   reg  [7:0]  addr_reg;
@@ -44,26 +48,33 @@ module salal_cfg_port (
     .q     (done_sync)
   );
 
+  wire launch = (state == PORT_IDLE) & cfg_req & ~done_sync;
+
   // step the handshake
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= PORT_IDLE;
+      state       <= PORT_DRAIN;
+      quiet_count <= 3'd0;
       request_reg <= 1'b0;
-      we_reg      <= 1'b0;
-      addr_reg    <= 8'd0;
-      wdata_reg   <= 32'd0;
       ack_reg     <= 1'b0;
       rdata_reg   <= 32'd0;
     end else begin
       case (state)
-        // Start only once the last reply has fallen, so that a reply left over
-        // from before a reset is never taken for the new request.
+        // Wait after a reset until the reply has been low for eight edges, because
+        // the clk_dec side may still finish a request that the reset cut off.
+        PORT_DRAIN: begin
+          if (done_sync) begin
+            quiet_count <= 3'd0;
+          end else if (quiet_count == DRAIN_EDGES) begin
+            state <= PORT_IDLE;
+          end else begin
+            quiet_count <= quiet_count + 3'd1;
+          end
+        end
+        // Start only once the last reply has fallen.
         PORT_IDLE: begin
-          if (cfg_req & ~done_sync) begin
+          if (launch) begin
             request_reg <= 1'b1;
-            we_reg      <= cfg_we;
-            addr_reg    <= cfg_addr;
-            wdata_reg   <= cfg_wdata;
             state       <= PORT_WAIT;
           end
         end
@@ -82,6 +93,17 @@ module salal_cfg_port (
           end
         end
       endcase
+    end
+  end
+
+  // hold the request fields for clk_dec
+  // These registers have no reset, so that a clk_cfg reset never changes
+  // fields that clk_dec may be capturing.
+  always @(posedge clk) begin
+    if (launch) begin
+      we_reg    <= cfg_we;
+      addr_reg  <= cfg_addr;
+      wdata_reg <= cfg_wdata;
     end
   end
 

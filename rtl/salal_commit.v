@@ -100,7 +100,7 @@ module salal_commit (
   assign output_free = ~cor_valid_reg | cor_ready;
 
   // request the round's pair-store row
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ps_request_reg <= 1'b0;
       ps_seq_reg <= 6'd0;
@@ -265,7 +265,7 @@ module salal_commit (
   end
 
   // correction link register
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cor_valid_reg <= 1'b0;
       cor_data_reg <= 32'd0;

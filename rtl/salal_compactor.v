@@ -87,7 +87,7 @@ module salal_compactor (
   end
 
   // send the marker, then each survivor in detector order
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_marker <= 1'b0;

@@ -86,7 +86,7 @@ module salal_ingress (
 
   // Compute syn_ready from next-state values, so that it falls on the very edge
   // that disables the block, starts a flush or takes the 62nd round.
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_reg <= 1'b0;
     end else begin
@@ -210,7 +210,7 @@ module salal_ingress (
   end
 
   // hold flush_drain until the back half has emitted every round
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_reg <= 1'b0;
     end else if (drain_start) begin

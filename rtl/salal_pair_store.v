@@ -35,7 +35,7 @@ module salal_pair_store (
   wire read_busy  = grant_reg | access_reg | valid_reg;
   wire read_start = read_req & ~write_valid & ~read_busy;
 
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_reg  <= 1'b0;
       access_reg <= 1'b0;
@@ -57,7 +57,7 @@ module salal_pair_store (
       reg [5:0]  addr_reg;
       reg [63:0] din_reg;
 
-      always @(posedge clk) begin
+      always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           men_reg  <= 1'b0;
           wen_reg  <= 1'b0;

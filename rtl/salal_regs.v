@@ -108,12 +108,11 @@ module salal_regs #(
     endcase
   end
 
-  // step the access and hold the reply for clk_cfg
-  always @(posedge clk) begin
+  // step the access
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= ACCESS_IDLE;
       done_reg     <= 1'b0;
-      reply_reg    <= 32'd0;
       request_lost <= 1'b0;
     end else begin
       case (state)
@@ -122,9 +121,8 @@ module salal_regs #(
           if (table_go) begin
             state <= ACCESS_TABLE;
           end else if (access) begin
-            done_reg  <= 1'b1;
-            reply_reg <= reg_read ? read_value : 32'd0;
-            state     <= ACCESS_DONE;
+            done_reg <= 1'b1;
+            state    <= ACCESS_DONE;
           end
         end
         // Drop the reply of a table access whose request fell meanwhile, because after
@@ -134,7 +132,6 @@ module salal_regs #(
             request_lost <= 1'b1;
           end
           if (tbl_done) begin
-            reply_reg <= tbl_we_reg ? 32'd0 : tbl_rdata;
             if (request_lost | ~request_sync) begin
               state <= ACCESS_IDLE;
             end else begin
@@ -153,8 +150,19 @@ module salal_regs #(
     end
   end
 
-  // issue one table access at a time
+  // hold the reply data for clk_cfg
+  // The reply has no reset, so that a clk_dec reset never changes data that
+  // clk_cfg may be capturing.
   always @(posedge clk) begin
+    if (access & ~table_go) begin
+      reply_reg <= reg_read ? read_value : 32'd0;
+    end else if ((state == ACCESS_TABLE) & tbl_done) begin
+      reply_reg <= tbl_we_reg ? 32'd0 : tbl_rdata;
+    end
+  end
+
+  // issue one table access at a time
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_req_reg   <= 1'b0;
       tbl_we_reg    <= 1'b0;
@@ -188,7 +196,7 @@ module salal_regs #(
   end
 
   // keep sticky status, set winning over clear
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       esc_reg <= 1'b0;
       gap_reg <= 1'b0;

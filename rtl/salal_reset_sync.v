@@ -10,15 +10,12 @@ module salal_reset_sync (
   reg stage1;
   reg stage2;
 
-  // assert at once, release on the second edge
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // sample the pin on both edges of the reset
+  // Assertion is synchronized as well as release, so that every register of
+  // the domain enters reset just after a clock edge and together.
+  always @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // bypass in scan test so that the tester controls every reset

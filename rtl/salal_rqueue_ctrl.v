@@ -124,7 +124,7 @@ module salal_rqueue_ctrl (
   assign write_pointer_next = write_pointer_reg + {8'd0, staging_issue};
   assign used_next = write_pointer_next + {7'd0, staging_next} - free_pointer;
 
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_reg <= 1'b0;
     end else begin
@@ -175,7 +175,7 @@ module salal_rqueue_ctrl (
   assign result_empty = result_count == 3'd0;
 
   // memory controls
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_reg <= 1'b0;
       wen_reg <= 1'b0;

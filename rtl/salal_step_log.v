@@ -105,7 +105,7 @@ module salal_step_log #(
   end
 
   // memory controls
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_reg <= 1'b0;
       wen_reg <= 1'b0;

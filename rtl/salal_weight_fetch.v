@@ -326,7 +326,7 @@ module salal_weight_fetch #(
   end
 
   // table answers
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_done_reg <= 1'b0;
       tbl_rdata_reg <= 32'd0;
@@ -339,7 +339,7 @@ module salal_weight_fetch #(
   end
 
   // pair-cost memory controls
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc_men_reg <= 1'b0;
       pc_wen_reg <= 1'b0;
@@ -360,7 +360,7 @@ module salal_weight_fetch #(
   end
 
   // boundary-cost memory controls
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_men_reg <= 1'b0;
       bc_wen_reg <= 1'b0;

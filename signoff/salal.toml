@@ -222,7 +222,7 @@ sources.VSS = [
     ["TopMetal1", 2815.60, 485.00]
 ]
 
-# Crossings between clk_dec and clk_cfg, and the asynchronous resets
+# Crossings between clk_dec and clk_cfg, and the reset pins
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request_reg", "u_regs.done_reg"]
@@ -231,24 +231,24 @@ reason = "the request and reply levels of the four-phase handshake, each through
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.addr_reg", "u_cfg_port.wdata_reg", "u_cfg_port.we_reg"]
-reason = "request fields, held from the request level's rise until the synchronized reply is seen"
+reason = "request fields, loaded only with a new request and never reset, so they hold still from the request level's rise until the next request, which starts only after the synchronized reply has fallen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.reply_reg"]
 to = ["u_cfg_port.rdata_reg"]
-reason = "reply data, held from the reply level's rise until the request falls, and taken when the synchronized reply is seen"
+reason = "reply data, never reset and loaded only as the reply level rises or while it is low, and taken when the synchronized reply is seen"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_dec_n"]
-to = ["u_dec_reset.stage1", "u_dec_reset.stage2"]
+to = ["u_dec_reset.stage1"]
 modes = ["func"]
-reason = "decoder reset, asserted at once and released through its two-stage synchronizer"
+reason = "decoder reset, sampled in assertion and release by its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
+to = ["u_cfg_reset.stage1"]
 modes = ["func"]
-reason = "register port reset, asserted at once and released through its two-stage synchronizer"
+reason = "register port reset, sampled in assertion and release by its two-stage synchronizer"
