@@ -23,6 +23,15 @@ The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5, 34,198 synthesized
 cells and 4,636 registers. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
 
+The RTL has changed once since the freeze, for design review rows R13 and R14
+and for the sequencer finding of *Salal-QEC verification*: the reset
+synchronizers sample the pin in assertion too and every register takes the
+synchronized reset on its reset pin, the register request's fields and the
+reply data lost their reset, the register port waits after its own reset, and
+the sequencer's slot-field functions take the slot fields as arguments.
+Synthesis then gave 34,401 cells and 4,639 registers. The outline did not
+change.
+
 Data flow
 ---------
 
@@ -179,11 +188,18 @@ register and each cost row of the matcher.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously through a
-two-stage synchronizer and released through it. ``scan_mode`` bypasses the
-synchronizers. Registers that drive a port, hold data for the crossing, or
-drive an SRAM's controls are reset synchronously from the synchronized reset,
-so that they change only at clock edges. What a reset of each domain does to
+Each domain has its own active-low reset. A two-stage synchronizer samples
+the pin on the domain's clock, in assertion as well as in release, and its
+second stage drives the reset pin of every register in the domain. The reset
+therefore changes only just after a clock edge, and a port output, a crossing
+handshake or an SRAM control falls on the same edge as the state behind it.
+Assertion is synchronized too because an asynchronous assertion would change
+the inputs of these registers inside their setup window and would clear the
+state behind a port one edge before the port's own register. The address,
+data and direction of a register request into ``clk_dec``, and the reply data
+back, have no reset, so a reset of one domain never changes data that the
+other domain is capturing. ``scan_mode`` bypasses the synchronizers.
+What a reset of each domain does to
 the other is given in *Salal-QEC interface*, section *Resets*.
 
 Modes

@@ -115,16 +115,27 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
    * - ``+test=backpressure``
      - ``cor_ready`` held low for 12,000 cycles under sparse traffic.
        ``syn_ready`` must fall, exactly 62 rounds must be held when it does,
-       and every record must arrive once, unchanged, after the stall.
+       and every record must arrive once, unchanged, after the stall. After a
+       decoder reset, phase ``b`` plays 100 rounds of 12 residual defects each
+       (two disjoint sets of isolated detectors in turn) with ``cor_ready`` low
+       from round 16 until ``syn_ready`` has been low for 3,000 cycles, so the
+       queue memory fills with aged rounds. Records, ``ESC_COUNT`` and
+       ``STATUS`` must equal the model, with no early aging.
    * - ``+test=burst``
      - A round of about 100 survivors followed by rounds of 16. The block must
        not hang, early aging must set ``esc_flag``, and every record must
-       appear once and equal the model.
+       appear once and equal the model. After a flush, one round of 12
+       residual defects and 18 empty rounds follow back to back while 40 table
+       reads hold up the weight fetch, so the markers arrive well before the
+       defects are matched. The records must equal the model.
    * - ``+test=flush``
      - Two experiments separated by a flush, with a defect on the same
        detector in the last round of the first and the first round of the
        second, then a flush while idle and a short third experiment. No pair
-       may cross a flush.
+       may cross a flush. In two further flushes the next experiment's first
+       beat is offered from the cycle after ``syn_ready`` falls and held until
+       it is taken. It must transfer only after ``CTRL.FLUSH`` reads 0, and is
+       compared with zeros in one experiment and is a reference in the other.
    * - ``+test=reference``
      - A random first beat with ``CTRL.FIRST_REF`` set gives no records, no
        escalation and no round. With the bit clear the same kind of first round
@@ -146,12 +157,25 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
        during a decoder reset and held through its release, each read back.
        In a third phase of traffic, boundary-cost entries 112 to 255 are
        written while the weight fetch uses the table port, and read back at the
-       end.
+       end. Four more table writes meet the pin falling at 0.02 to 0.97 of a
+       cycle. Phase ``d`` drops the pin 0.97 of a cycle into a cycle while a
+       record waits for ``cor_ready``, and phase ``e`` offers a beat and a
+       ``CTRL`` write in the first cycle after the domain leaves reset. In
+       every phase the monitors apply the reset timing of *Salal-QEC
+       interface*, section *Resets*: transfers up to the second edge at which
+       the pin is sampled low count, and from then until the domain leaves
+       reset ``syn_ready`` and ``cor_valid`` must be low and an offered record
+       may be withdrawn.
    * - ``+test=reset_cfg``
      - ``rst_cfg_n`` alone during a table rewrite in mid-traffic, and during a
        table write while idle. Decoding must go on unchanged, no acknowledge
        may come during the reset, a request held through the reset must be
        served from the first cycle after it, and the tables must read back.
+       Then the pin falls at 8 offsets across one table-write handshake and 8
+       across one register-write handshake, each time for just over three
+       cycles while decoding runs. The entry or register must read back as its
+       old or its new value, and an ``ID`` read raised in the first cycle after
+       each reset must return ``ID``.
    * - ``+test=random``
      - Four experiments with random defect densities, random gaps, random
        ``cor_ready`` stalls and ``FIRST_REF`` set in two of them.
@@ -175,6 +199,28 @@ You can point a run at another case folder with ``+cases=DIR/`` and change its
 watchdog with ``+watchdog_us=N``. All twelve runs take about 3 seconds together
 in Verilator.
 
+Reset check
+-----------
+
+``make reset-check-sim`` runs ``reset_dec`` and ``reset_cfg`` in the
+simulator with ``tb/reset_checks.sv`` bound into the block. It reads internal
+signals, so it is not part of the sign-off testbench. Its assertions are:
+
+* each synchronized reset (``dec_rst_n``, ``cfg_rst_n``) changes only at a
+  rising edge of its own clock while ``scan_mode`` is 0
+* no beat, record or register handshake completes at an edge at which the
+  logic behind the port is in reset
+* the register request's fields change only while both stages of the
+  ``clk_dec`` request synchronizer hold 0, and the reply data only while both
+  stages of the ``clk_cfg`` reply synchronizer hold 0
+
+``make test-reset-check-sim`` runs it on a copy of the RTL whose reset
+synchronizer asserts at once again, and passes only if the check fails there
+on a synchronized reset that moves between clock edges. On the RTL before the
+reset change (commit 1a4b362) the check failed with 59 assertion failures on
+the first and third rules, and ``reset_dec`` failed at the ports because
+``cor_valid`` fell as soon as the pin fell.
+
 Readings of the specification
 -----------------------------
 
@@ -188,6 +234,12 @@ room:
 * A forced arrival takes no step in the step log.
 * Unlisted bits of ``TBL_ADDR`` read 0, as the other registers state.
 * The held-round limit is exact, so a long stall holds exactly 62 rounds.
+  Under full load the stall can reach ``syn_ready`` earlier, through a full
+  queue memory and ingress (phase ``b`` of ``backpressure`` stalled with 26
+  rounds held), so that figure is only printed there.
+* The flush starts at the first falling ``clk_dec`` edge with ``syn_ready``
+  low after the ``CTRL`` write is raised. A held beat is too early only if a
+  poll that began after it transferred still reads ``FLUSH`` as 1.
 * A ``TBL_DATA`` write whose request is still unacknowledged when
   ``rst_dec_n`` falls can be written twice: once by the write in progress and
   once after the reset, at index 0 of the pair-cost table. The testbench
@@ -238,19 +290,16 @@ control logic. These survived:
      - The front half holds ``syn_ready`` low at 62 held rounds, so the back
        half's own limit is never the one that binds.
 
-Findings on the frozen RTL
---------------------------
+Findings of the equivalence reference
+-------------------------------------
 
-The equivalence flow's reference step reports two findings that no test has
-turned into a failure. They are listed here until an RTL change fixes them.
+The equivalence flow's reference step reported two findings that no test had
+turned into a failure. The first is fixed, the second stays open.
 
 * The sequencer's slot-field functions (``seq_in``, ``det_in`` and the like)
-  read the slot arrays directly rather than through an argument. Synthesis
-  follows such a read at once, but an event-driven simulator re-evaluates a
-  continuous assignment only when the function's arguments change, so it can
-  show a stale field. Verilator and the simulator the project uses both pass
-  every run, and gate-level runs pass, but the hazard stays until the arrays
-  are passed as flat vectors.
+  read the slot arrays directly rather than through an argument, so an
+  event-driven simulator could show a stale field. They now take the fields
+  as flat vectors, and the reference step no longer reports them.
 * The reference reads an x constant somewhere in the flattened RTL, so the
   equivalence job compares with x in the RTL taken as any value. The source of
-  that constant is not yet located.
+  that constant is not yet located. No ``x`` literal appears in the RTL.

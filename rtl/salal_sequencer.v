@@ -86,6 +86,9 @@ module salal_sequencer #(
   reg  [3:0]             slot_column [0:SLOTS-1];
   reg  [SLOTS-1:0]       slot_side;
   reg  [SLOTS*SLOTS-1:0] older;
+  wire [SLOTS*7-1:0]     slot_det_flat;
+  wire [SLOTS*8-1:0]     slot_index_flat;
+  wire [SLOTS*8-1:0]     slot_step_flat;
 
   // rounds and steps
   reg  [6:0]             match_pointer;
@@ -208,12 +211,13 @@ module salal_sequencer #(
   // fields of one slot; a slot number past the last slot reads 0
   function automatic [5:0] seq_in;
     input [2:0] slot;
+    input [SLOTS*6-1:0] fields;
     integer x;
     begin
       seq_in = 6'd0;
       for (x = 0; x < SLOTS; x = x + 1) begin
         if (slot == x[2:0]) begin
-          seq_in = slot_seq[x];
+          seq_in = fields[x*6 +: 6];
         end
       end
     end
@@ -221,12 +225,13 @@ module salal_sequencer #(
 
   function automatic [6:0] det_in;
     input [2:0] slot;
+    input [SLOTS*7-1:0] fields;
     integer x;
     begin
       det_in = 7'd0;
       for (x = 0; x < SLOTS; x = x + 1) begin
         if (slot == x[2:0]) begin
-          det_in = slot_det[x];
+          det_in = fields[x*7 +: 7];
         end
       end
     end
@@ -234,12 +239,13 @@ module salal_sequencer #(
 
   function automatic [7:0] index_in;
     input [2:0] slot;
+    input [SLOTS*8-1:0] fields;
     integer x;
     begin
       index_in = 8'd0;
       for (x = 0; x < SLOTS; x = x + 1) begin
         if (slot == x[2:0]) begin
-          index_in = slot_index[x];
+          index_in = fields[x*8 +: 8];
         end
       end
     end
@@ -247,12 +253,13 @@ module salal_sequencer #(
 
   function automatic [7:0] step_in;
     input [2:0] slot;
+    input [SLOTS*8-1:0] fields;
     integer x;
     begin
       step_in = 8'd0;
       for (x = 0; x < SLOTS; x = x + 1) begin
         if (slot == x[2:0]) begin
-          step_in = slot_step[x];
+          step_in = fields[x*8 +: 8];
         end
       end
     end
@@ -260,12 +267,13 @@ module salal_sequencer #(
 
   function automatic side_in;
     input [2:0] slot;
+    input [SLOTS-1:0] fields;
     integer x;
     begin
       side_in = 1'b0;
       for (x = 0; x < SLOTS; x = x + 1) begin
         if (slot == x[2:0]) begin
-          side_in = slot_side[x];
+          side_in = fields[x];
         end
       end
     end
@@ -299,7 +307,7 @@ module salal_sequencer #(
     end
   end
 
-  assign oldest_gap = current_seq - seq_in(oldest_slot);
+  assign oldest_gap = current_seq - seq_in(oldest_slot, slot_seq_flat);
   assign aged_gap = current_seq - aged_seq;
 
   // choose the next step
@@ -325,7 +333,7 @@ module salal_sequencer #(
           end
         end
         MODE_EARLY: begin
-          if (any_open && seq_in(oldest_slot) == aged_seq) begin
+          if (any_open && seq_in(oldest_slot, slot_seq_flat) == aged_seq) begin
             start_trace = 1'b1;
           end else begin
             age_round = 1'b1;
@@ -445,7 +453,7 @@ module salal_sequencer #(
   end
 
   assign log_request = (start_trace & (remaining != {SLOTS{1'b0}})) | trace_continue;
-  assign log_step = step_in(request_newest);
+  assign log_step = step_in(request_newest, slot_step_flat);
   assign log_index = request_index;
 
   // results of a finished trace or a forced match
@@ -453,17 +461,17 @@ module salal_sequencer #(
   wire [3:0] back_gap;
 
   assign finish_write = (state == STATE_DONE) & result_space;
-  assign pair_gap = seq_in(trace_partner) - seq_in(target);
+  assign pair_gap = seq_in(trace_partner, slot_seq_flat) - seq_in(target, slot_seq_flat);
   assign back_gap = (pair_gap > 6'd15) ? 4'd15 : pair_gap[3:0];
 
   assign result_push_first = finish_write | do_forced;
-  assign result_index_first = do_forced ? head_index : index_in(target);
+  assign result_index_first = do_forced ? head_index : index_in(target, slot_index_flat);
   assign result_data_first = do_forced ? {KIND_FORCED, NO_PARTNER, 4'd0, head_side, head_det, head_seq} :
-                             trace_boundary ? {KIND_BOUNDARY, NO_PARTNER, 4'd0, side_in(target), det_in(target), seq_in(target)} :
-                             {KIND_NONE, 7'd0, 4'd0, 1'b0, det_in(target), seq_in(target)};
+                             trace_boundary ? {KIND_BOUNDARY, NO_PARTNER, 4'd0, side_in(target, slot_side), det_in(target, slot_det_flat), seq_in(target, slot_seq_flat)} :
+                             {KIND_NONE, 7'd0, 4'd0, 1'b0, det_in(target, slot_det_flat), seq_in(target, slot_seq_flat)};
   assign result_push_second = finish_write & ~trace_boundary;
-  assign result_index_second = index_in(trace_partner);
-  assign result_data_second = {KIND_MATCHED, det_in(target), back_gap, 1'b0, det_in(trace_partner), seq_in(trace_partner)};
+  assign result_index_second = index_in(trace_partner, slot_index_flat);
+  assign result_data_second = {KIND_MATCHED, det_in(target, slot_det_flat), back_gap, 1'b0, det_in(trace_partner, slot_det_flat), seq_in(trace_partner, slot_seq_flat)};
 
   // mark every other slot older than the arriving one
   // The order is decoded here rather than in the register process, so that no loop
@@ -560,11 +568,14 @@ module salal_sequencer #(
     end
   end
 
-  // slot views for weight fetch
+  // flat slot views for weight fetch and the field reads
   genvar g;
   generate
     for (g = 0; g < SLOTS; g = g + 1) begin : g_slot
       assign slot_seq_flat[g*6 +: 6] = slot_seq[g];
+      assign slot_det_flat[g*7 +: 7] = slot_det[g];
+      assign slot_index_flat[g*8 +: 8] = slot_index[g];
+      assign slot_step_flat[g*8 +: 8] = slot_step[g];
       assign slot_row_flat[g*4 +: 4] = slot_row[g];
       assign slot_column_flat[g*4 +: 4] = slot_column[g];
     end
