@@ -146,7 +146,11 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
        registers, ``CTRL`` bits, the table index wrap, the stored widths and a
        full readback of both tables, held read data, ``STATUS`` write-1-to-clear
        under traffic and when idle, ``FLUSH_BUSY`` during a stalled flush, and
-       counters kept across a flush.
+       counters kept across a flush. Some accesses keep ``cfg_req`` high for
+       4, 12 or 30 cycles after ``cfg_ack`` rises: ``cfg_ack`` and
+       ``cfg_rdata`` must hold until ``cfg_req`` falls, and each access must
+       take effect once (``TBL_DATA`` reads and a write step ``TBL_ADDR``
+       once, and ``STATUS`` clears).
    * - ``+test=reset_dec``
      - ``rst_dec_n`` alone in mid-traffic, with a register write raised during
        the reset and a beat offered from the first cycle after it. The records
@@ -254,9 +258,11 @@ room:
 Known weaknesses
 ----------------
 
-The sign-off command's mutant check (run ``mutants_tb`` on the testbench of
-this commit) caught 27 of 30 mutants drawn over all modules and 18 of 20 in
-control logic. These survived:
+The sign-off command's mutant check caught 27 of 30 mutants drawn over all
+modules and 17 of 20 in control logic on the testbench of commit 897a41e. The
+held accesses of ``regs`` were then added for the register port's
+acknowledge that waits for ``cfg_req`` to fall, which a copy of the RTL
+without that wait now fails. These survived:
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +270,17 @@ control logic. These survived:
 
    * - Mutant
      - Why no run catches it
-   * - ``salal_cfg_port``: the held write enable keeps its value only while
-       the request is being loaded
-     - The ``clk_dec`` side reads the write enable only while it sees the
-       request, and the request is high only while the ``clk_cfg`` side waits,
-       when the register holds. No order of requests and resets at the ports
-       was found that shows the change, so the hold path of that register has
-       no observable effect.
-   * - ``salal_reset_sync`` of ``clk_cfg``: the first stage stuck at 1
-     - The domain then leaves reset one edge early. The interface gives the
-       access latency only approximately, so no check at the ports can tell
-       the difference.
+   * - ``salal_pair_store``: the read enable of pair-mask macro 1 stuck at 1
+     - The macro then also reads during each write and passes the written row
+       through. A write reaches the macro at the earliest on the edge where
+       the wrapper takes the real read data, and commit samples the codes on
+       the next edge while that data is still held, so neither the contents
+       nor the timing change.
+   * - ``salal_engine_cell``: cell 13 loads 1 into its paired-older flag at a
+       flush's final clear
+     - The next beat overwrites the flag. While it holds, the cell has no
+       valid middle round, so that beat writes no row and the code never
+       reaches the pair store.
    * - ``salal_sequencer``: one detector bit of a slot in the result written
        for the older member of a matched pair
      - Commit skips such entries by their kind and never reads their detector,
@@ -294,12 +300,19 @@ Findings of the equivalence reference
 -------------------------------------
 
 The equivalence flow's reference step reported two findings that no test had
-turned into a failure. The first is fixed, the second stays open.
+turned into a failure. The first is fixed, and the second is located.
 
 * The sequencer's slot-field functions (``seq_in``, ``det_in`` and the like)
   read the slot arrays directly rather than through an argument, so an
   event-driven simulator could show a stale field. They now take the fields
   as flat vectors, and the reference step no longer reports them.
-* The reference reads an x constant somewhere in the flattened RTL, so the
-  equivalence job compares with x in the RTL taken as any value. The source of
-  that constant is not yet located. No ``x`` literal appears in the RTL.
+* The reference holds x constants, so the equivalence job compares with x in
+  the RTL taken as any value. No ``x`` literal appears in the RTL. Building
+  the reference for each unit alone places them in seven units (ingress,
+  pair store, register file, register port, weight fetch, queue control and
+  step log). Each is the default input of the parallel multiplexer that the
+  reference makes for an ``if``/``else if`` chain of register loads. In the
+  step log's address register, the one that was traced, that input is taken
+  only when no branch loads the register, and an outer multiplexer then keeps
+  the register's value, so the x never reaches it. The other six were not
+  traced one by one.

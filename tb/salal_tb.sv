@@ -286,6 +286,49 @@ module salal_tb;
       fail($sformatf("cfg_rdata is %08h after a write, not 0", result));
   endtask
 
+  // Keep cfg_req high for hold cycles after cfg_ack rises, as a slow host may
+  task automatic held_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             input int hold, output logic [31:0] result);
+    int waited = 0;
+    bit dropped = 1'b0;
+    cfg_lock();
+    @(negedge clk_cfg);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    while (cfg_ack !== 1'b1 && waited <= 5000) begin
+      @(negedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("no acknowledge for address %02h", address));
+    result = cfg_rdata;
+
+    // Check the acknowledge and read data through the hold
+    for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+      @(negedge clk_cfg);
+      if (!dropped && (cfg_ack !== 1'b1 || cfg_rdata !== result)) begin
+        dropped = 1'b1;
+        fail($sformatf("address %02h: cfg_ack %b, cfg_rdata %08h at cycle %0d of %0d with cfg_req still high",
+                       address, cfg_ack, cfg_rdata, edge_count, hold));
+      end
+    end
+
+    // Release and wait for the acknowledge to fall
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited <= 5000) begin
+      @(negedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("acknowledge stuck high for address %02h", address));
+    if (write && result !== 32'h0)
+      fail($sformatf("cfg_rdata is %08h after a write, not 0", result));
+    cfg_unlock();
+  endtask
+
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit done;
@@ -703,6 +746,7 @@ module salal_tb;
   task automatic register_checks;
     logic [31:0] data;
     int mismatches;
+    int holds [3] = '{4, 12, 30};
     $display("register map and reset values");
     expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after reset");
     expect_reg(ADDR_STATUS, 32'h8, 32'hFFFFFFFF, "STATUS after reset");
@@ -755,6 +799,27 @@ module salal_tb;
     read_tables(256, mismatches, -1, -1);
     check(mismatches == 0, "both tables read back in full");
 
+    // Hold cfg_req long after the acknowledge
+    $display("accesses with cfg_req held 4, 12 and 30 cycles after cfg_ack");
+    reg_write(ADDR_TBL_ADDR, 32'h040);
+    foreach (holds[step]) begin
+      held_access(1'b0, ADDR_TBL_DATA, 32'h0, holds[step], data);
+      check(data === pair_table[64 + step],
+            $sformatf("pair-cost entry %0d reads %08h with cfg_req held %0d cycles", 64 + step, data, holds[step]));
+      expect_reg(ADDR_TBL_ADDR, 32'h041 + step, 32'hFFFFFFFF,
+                 $sformatf("TBL_ADDR steps once for a read held %0d cycles", holds[step]));
+    end
+    held_access(1'b1, ADDR_TBL_DATA, pair_table[67], 30, data);
+    expect_reg(ADDR_TBL_ADDR, 32'h044, 32'hFFFFFFFF, "TBL_ADDR steps once for a write held 30 cycles");
+    reg_read(ADDR_TBL_DATA, data);
+    check(data === pair_table[68], $sformatf("pair-cost entry 68 keeps %08h after a held write", data));
+    foreach (holds[step]) begin
+      held_access(1'b1, ADDR_STATUS, 32'h3, holds[step], data);
+      expect_reg(ADDR_STATUS, 32'h8, 32'hFFFFFFFF,
+                 $sformatf("STATUS after a W1C held %0d cycles", holds[step]));
+    end
+    expect_reg(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after the held accesses");
+
     // Read data is held from one acknowledge to the next
     reg_read(ADDR_ID, data);
     repeat (10) @(negedge clk_cfg);
@@ -763,6 +828,7 @@ module salal_tb;
 
   task automatic regs_hook(input logic [7:0] id);
     logic [31:0] data;
+    logic [31:0] ignored;
     case (id)
       1: begin
         // W1C against escalation events under traffic
@@ -815,8 +881,8 @@ module salal_tb;
       3: begin
         check(flush_busy_seen, "CTRL.FLUSH and STATUS.FLUSH_BUSY seen during a stalled flush");
         reg_read(ADDR_STATUS, data);
-        reg_write(ADDR_STATUS, 32'h2);
-        expect_reg(ADDR_STATUS, data & ~32'h2, 32'hF, "W1C of ROUND_GAP alone");
+        held_access(1'b1, ADDR_STATUS, 32'h2, 12, ignored);
+        expect_reg(ADDR_STATUS, data & ~32'h2, 32'hF, "W1C of ROUND_GAP alone, with cfg_req held 12 cycles");
         reg_write(ADDR_STATUS, 32'h1);
         expect_reg(ADDR_STATUS, 32'h8, 32'hF, "W1C of ESC when idle");
         repeat (4) @(negedge clk_dec);
