@@ -65,7 +65,8 @@ fix column says where the design already held.
        domain samples it.
      - Serious
      - Registers that drive a port, hold crossing data or drive SRAM controls
-       are reset synchronously from the synchronized reset.
+       were reset synchronously from the synchronized reset. Rows R13 and R14
+       showed that this was not enough, and their fixes replace it.
      - Tests ``reset_dec`` and ``reset_cfg``: each reset alone in mid-cycle
        during traffic and during a table write, the tables read back, and an
        access in the first cycle after each reset ends.

@@ -259,10 +259,10 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutant check caught 27 of 30 mutants drawn over all
-modules and 17 of 20 in control logic on the testbench of commit 897a41e. The
-held accesses of ``regs`` were then added for the register port's
-acknowledge that waits for ``cfg_req`` to fall, which a copy of the RTL
-without that wait now fails. These survived:
+modules and 18 of 20 in control logic on the testbench of commit 2d1a0c3
+(run 18). On the testbench before it, the register port's acknowledge that
+fell without waiting for ``cfg_req`` survived, and the held accesses of
+``regs`` were added for it. These survived:
 
 .. list-table::
    :header-rows: 1

@@ -223,10 +223,22 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 640,888
      - 172
+   * - 18
+     - reset synchronized in assertion, make signoff, clean checkout
+     - signoff
+     - +0.021
+     - 0.000
+     - +0.091
+     - +0.085 / +0.088
+     - 4,858
+     - 0
+     - 644,616
+     - 146
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
-includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill.
+includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill. Runs 15 to 17 are built from the RTL of
+commit 8efe756, run 18 from the RTL changed after the second review of the plan.
 
 How to reproduce
 ----------------

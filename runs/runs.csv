@@ -16,3 +16,4 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 15,wide_stack_channels,final,0.029,0.000,0.094,,,46,0,,172
 16,full_signoff,signoff,0.029,0.000,0.094,0.041,0.090,46,0,640888,172
 17,clean_signoff_record,signoff,0.029,0.000,0.094,0.041,0.090,46,0,640888,172
+18,reset_sync_signoff,signoff,0.021,0.000,0.091,0.085,0.088,4858,0,644616,146
