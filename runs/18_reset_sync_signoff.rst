@@ -70,8 +70,8 @@ tracks over, so the rebuffering is not the cause. The router's first routes alre
 tracks against run 15's 6,551 for 1.6% more placed wire length, and its extra passes stopped after 15
 iterations, once no gcell edge was short of real tracks, where run 15's went on for 26. The crowding lies in
 the back half west of the matcher (x from 200 to 1,000 um), among the marker FIFO's, commit's and sequencer's
-nets. Detailed routing ended with no marker and sign-off's routing and DRC checks passed, so the figure was
-left as it is.
+nets. Detailed routing ended with no marker and sign-off's routing and DRC checks passed. Runs 19 to 21 tried
+three cures at global route, and none was adopted.
 
 Not checked: metal density (the configuration leaves ``[decks] density`` off), and glitch power, which
 sign-off leaves out. Five mutants survive, as the verification page lists.

@@ -234,6 +234,39 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 644,616
      - 146
+   * - 19
+     - setup repair after the tree on few cells
+     - route_global
+     - -1.707
+     - -146.148
+     - +0.050
+     -
+     - 6,277
+     -
+     -
+     -
+   * - 20
+     - placement density 0.56
+     - route_global
+     - -3.036
+     - -1,064.344
+     - +0.100
+     -
+     - 2,926
+     -
+     -
+     -
+   * - 21
+     - back-half cells padded
+     - route_global
+     - -6.850
+     - -5,602.281
+     - +0.092
+     -
+     - 5,739
+     -
+     -
+     -
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which

@@ -17,3 +17,6 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 16,full_signoff,signoff,0.029,0.000,0.094,0.041,0.090,46,0,640888,172
 17,clean_signoff_record,signoff,0.029,0.000,0.094,0.041,0.090,46,0,640888,172
 18,reset_sync_signoff,signoff,0.021,0.000,0.091,0.085,0.088,4858,0,644616,146
+19,cts_repair_few_cells,route_global,-1.707,-146.148,0.050,,,6277,,,
+20,place_density_056,route_global,-3.036,-1064.344,0.100,,,2926,,,
+21,back_half_padding,route_global,-6.850,-5602.281,0.092,,,5739,,,
