@@ -1,5 +1,5 @@
 Run 18: reset synchronized in assertion, and a whole sign-off from a clean checkout
-==================================================================================
+===================================================================================
 
 A second review of the plan found that a reset pin that cleared its synchronizer at once reached the data
 inputs of the port and SRAM control registers inside their setup window, and that a ``clk_cfg`` reset cleared

@@ -1,5 +1,5 @@
 Runs 19 to 21: three trials against the crowded global route of run 18
-=====================================================================
+======================================================================
 
 Run 18 ended global routing 4,858 tracks over the adjusted capacity, against 46 for run 15's netlist, with the
 crowding in the back half west of the matcher (x from 200 to 1,000 um) among the marker FIFO's, commit's and
