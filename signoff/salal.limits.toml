@@ -72,3 +72,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_round"
 max = 100
+
+# Outline fixed at RTL freeze: die 2,886.72 x 646.38 um (4.5:1 core at 50% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 1865920
