@@ -1,4 +1,4 @@
-# Scan shift and reset checks
+# Scan shift, reset and picture checks
 
 CHECKS_DIR ?= build/checks
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -67,3 +67,9 @@ reset-check-sim:
 # Show that the assertions fail on RTL whose reset synchronizer asserts at once
 test-reset-check-sim:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/reset_assert_at_once/run.sh
+
+.PHONY: test-picture
+
+# Show that the layout picture fails on a DEF that lacks one of its SRAMs
+test-picture: $(FLOW_DIR)/final.odb
+	@GDS_RUN="$(GDS_RUN)" sh tests/cases/picture_missing_macro/run.sh $(FLOW_DIR)/final.def
