@@ -300,19 +300,94 @@ Findings of the equivalence reference
 -------------------------------------
 
 The equivalence flow's reference step reported two findings that no test had
-turned into a failure. The first is fixed, and the second is located.
+turned into a failure. Both are fixed.
 
 * The sequencer's slot-field functions (``seq_in``, ``det_in`` and the like)
   read the slot arrays directly rather than through an argument, so an
   event-driven simulator could show a stale field. They now take the fields
   as flat vectors, and the reference step no longer reports them.
-* The reference holds x constants, so the equivalence job compares with x in
-  the RTL taken as any value. No ``x`` literal appears in the RTL. Building
-  the reference for each unit alone places them in seven units (ingress,
-  pair store, register file, register port, weight fetch, queue control and
-  step log). Each is the default input of the parallel multiplexer that the
-  reference makes for an ``if``/``else if`` chain of register loads. In the
-  step log's address register, the one that was traced, that input is taken
-  only when no branch loads the register, and an outer multiplexer then keeps
-  the register's value, so the x never reaches it. The other six were not
-  traced one by one.
+* The reference held twelve x constants in seven units. Each was the default
+  input of the parallel multiplexer that the reference builds for a chain of
+  register loads whose conditions exclude each other, such as an
+  ``if``/``else if`` chain or the arms of a state ``case``, where the register
+  holds when no condition is true. No ``x`` literal appears in the RTL.
+
+None of the twelve could reach a register or an output. The default input is
+selected only when no condition holds, and the register's enable is then low,
+so the hold multiplexer behind it keeps the old value. This was proved on the
+reference of each unit built alone. Two copies of the unit took each x
+constant as a free input of their own, with every register cut into an input
+and an output, and a SAT proof showed that all register inputs and outputs of
+the copies agree from any state. A second proof showed that no two selects of
+such a multiplexer are ever true together, so the multiplexer gives the
+priority that the RTL states. The first proof fails on a copy whose hold
+multiplexer always loads. These proofs were run once, with the SAT solver of
+the open synthesis tools, when the registers below were rewritten, and their
+scripts are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - Unit
+     - Register
+     - Loads
+     - Written now as
+   * - Ingress
+     - ``pad_second``
+     - cleared at a flush start, set by a pad beat
+     - ``set | (reg & ~clear)``
+   * - Ingress
+     - ``drain_reg``
+     - set at the drain start, cleared when the flush finishes
+     - ``set | (reg & ~clear)``
+   * - Pair store
+     - ``addr_reg`` of each macro
+     - row write, else read start (one constant shared by the four copies)
+     - one enable, data chosen by ``?:``
+   * - Register file
+     - ``reply_reg``
+     - register access, else end of a table access
+     - one enable, data chosen by ``?:``
+   * - Register file
+     - ``request_lost``
+     - cleared in ``ACCESS_IDLE``, set in ``ACCESS_TABLE`` while the request
+       is low
+     - ``set | (reg & ~clear)``
+   * - Register file
+     - ``tbl_addr[7:0]``
+     - ``TBL_ADDR`` write, else step after a table access
+     - one enable, data chosen by ``?:``
+   * - Register port
+     - ``request_reg``
+     - set at launch, cleared by the reply
+     - ``set | (reg & ~clear)``
+   * - Weight fetch
+     - ``pc_addr_reg``
+     - table access, else pair-cost read
+     - one enable, data chosen by ``?:``
+   * - Weight fetch
+     - ``bc_addr_reg``
+     - table access, else boundary-cost read
+     - one enable, data chosen by ``?:``
+   * - Queue control
+     - ``addr_reg``
+     - staging write, result write, fetch read, commit read
+     - one enable, data chosen by ``?:``
+   * - Queue control
+     - ``din_reg``
+     - staging write, else result write
+     - one enable, data chosen by ``?:``
+   * - Step log
+     - ``addr_reg``
+     - word write, else trace read
+     - one enable, data chosen by ``?:``
+
+Every register keeps its next-state function exactly. A miter of the former
+and the new reference of each unit, with the registers cut as above, proves
+this from any state, and the same miter fails on a copy whose ``drain_reg``
+never clears. An explicit final ``else`` that assigns a register to itself
+does not remove the constant, because the reference reads it as a hold. The
+reference of the whole block now has no x finding, so the equivalence job
+compares every value of the RTL as defined. When you add a register with two
+or more exclusive loads and a hold, write it in one of these two forms.

@@ -59,6 +59,7 @@ module salal_cfg_port (
       ack_reg     <= 1'b0;
       rdata_reg   <= 32'd0;
     end else begin
+      request_reg <= launch | (request_reg & ~((state == PORT_WAIT) & done_sync));
       case (state)
         // Wait after a reset until the reply has been low for eight edges, because
         // the clk_dec side may still finish a request that the reset cut off.
@@ -74,13 +75,11 @@ module salal_cfg_port (
         // Start only once the last reply has fallen.
         PORT_IDLE: begin
           if (launch) begin
-            request_reg <= 1'b1;
-            state       <= PORT_WAIT;
+            state <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
           if (done_sync) begin
-            request_reg <= 1'b0;
             ack_reg     <= 1'b1;
             rdata_reg   <= reply_data;
             state       <= PORT_ACK;

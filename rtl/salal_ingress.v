@@ -176,10 +176,10 @@ module salal_ingress (
       flush_state <= FLUSH_IDLE;
       pad_second  <= 1'b0;
     end else begin
+      pad_second <= pad_load | (pad_second & ~((flush_state == FLUSH_IDLE) & flush_start));
       case (flush_state)
         FLUSH_IDLE: begin
           if (flush_start) begin
-            pad_second <= 1'b0;
             if (held_next == 6'd0) begin
               flush_state <= FLUSH_CLEAR;
             end else begin
@@ -188,11 +188,8 @@ module salal_ingress (
           end
         end
         FLUSH_PAD: begin
-          if (pad_load) begin
-            pad_second <= 1'b1;
-            if (pad_second) begin
-              flush_state <= FLUSH_EMPTY;
-            end
+          if (pad_load & pad_second) begin
+            flush_state <= FLUSH_EMPTY;
           end
         end
         FLUSH_EMPTY: begin
@@ -213,10 +210,8 @@ module salal_ingress (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_reg <= 1'b0;
-    end else if (drain_start) begin
-      drain_reg <= 1'b1;
-    end else if (flush_finish) begin
-      drain_reg <= 1'b0;
+    end else begin
+      drain_reg <= drain_start | (drain_reg & ~flush_finish);
     end
   end
 

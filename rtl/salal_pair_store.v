@@ -63,20 +63,13 @@ module salal_pair_store (
           wen_reg  <= 1'b0;
           ren_reg  <= 1'b0;
           addr_reg <= 6'd0;
-        end else if (write_valid) begin
-          men_reg  <= 1'b1;
-          wen_reg  <= 1'b1;
-          ren_reg  <= 1'b0;
-          addr_reg <= write_seq;
-        end else if (read_start) begin
-          men_reg  <= 1'b1;
-          wen_reg  <= 1'b0;
-          ren_reg  <= 1'b1;
-          addr_reg <= read_seq;
         end else begin
-          men_reg  <= 1'b0;
-          wen_reg  <= 1'b0;
-          ren_reg  <= 1'b0;
+          men_reg <= write_valid | read_start;
+          wen_reg <= write_valid;
+          ren_reg <= read_start;
+          if (write_valid | read_start) begin
+            addr_reg <= write_valid ? write_seq : read_seq;
+          end
         end
       end
 

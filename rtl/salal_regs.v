@@ -86,6 +86,7 @@ module salal_regs #(
   wire reg_write = access & request_we & ~is_table;
   wire reg_read  = access & ~request_we & ~is_table;
   wire table_go  = access & is_table;
+  wire table_end = (state == ACCESS_TABLE) & tbl_done;
 
   wire write_ctrl     = reg_write & (request_addr == ADDR_CTRL);
   wire write_status   = reg_write & (request_addr == ADDR_STATUS);
@@ -115,9 +116,9 @@ module salal_regs #(
       done_reg     <= 1'b0;
       request_lost <= 1'b0;
     end else begin
+      request_lost <= (state != ACCESS_IDLE) & (request_lost | ((state == ACCESS_TABLE) & ~request_sync));
       case (state)
         ACCESS_IDLE: begin
-          request_lost <= 1'b0;
           if (table_go) begin
             state <= ACCESS_TABLE;
           end else if (access) begin
@@ -128,9 +129,6 @@ module salal_regs #(
         // Drop the reply of a table access whose request fell meanwhile, because after
         // a clk_cfg reset a late reply could acknowledge the next request.
         ACCESS_TABLE: begin
-          if (!request_sync) begin
-            request_lost <= 1'b1;
-          end
           if (tbl_done) begin
             if (request_lost | ~request_sync) begin
               state <= ACCESS_IDLE;
@@ -154,10 +152,8 @@ module salal_regs #(
   // The reply has no reset, so that a clk_dec reset never changes data that
   // clk_cfg may be capturing.
   always @(posedge clk) begin
-    if (access & ~table_go) begin
-      reply_reg <= reg_read ? read_value : 32'd0;
-    end else if ((state == ACCESS_TABLE) & tbl_done) begin
-      reply_reg <= tbl_we_reg ? 32'd0 : tbl_rdata;
+    if ((access & ~table_go) | table_end) begin
+      reply_reg <= table_end ? (tbl_we_reg ? 32'd0 : tbl_rdata) : (reg_read ? read_value : 32'd0);
     end
   end
 
@@ -188,9 +184,10 @@ module salal_regs #(
         first_ref_reg <= request_wdata[1];
       end
       if (write_tbl_addr) begin
-        tbl_addr <= request_wdata[8:0];
-      end else if ((state == ACCESS_TABLE) & tbl_done) begin
-        tbl_addr[7:0] <= tbl_addr[7:0] + 8'd1;
+        tbl_addr[8] <= request_wdata[8];
+      end
+      if (write_tbl_addr | table_end) begin
+        tbl_addr[7:0] <= write_tbl_addr ? request_wdata[7:0] : tbl_addr[7:0] + 8'd1;
       end
     end
   end

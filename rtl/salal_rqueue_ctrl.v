@@ -186,16 +186,13 @@ module salal_rqueue_ctrl (
       men_reg <= staging_issue | result_issue | fetch_issue | commit_issue;
       wen_reg <= staging_issue | result_issue;
       ren_reg <= fetch_issue | commit_issue;
-      if (staging_issue) begin
-        addr_reg <= write_pointer_reg[7:0];
-        din_reg <= {19'd0, staging[0]};
-      end else if (result_issue) begin
-        addr_reg <= result_head[35:28];
-        din_reg <= {4'd0, result_head[27:0]};
-      end else if (fetch_issue) begin
-        addr_reg <= fetch_index;
-      end else if (commit_issue) begin
-        addr_reg <= commit_index;
+      if (staging_issue | result_issue) begin
+        din_reg <= staging_issue ? {19'd0, staging[0]} : {4'd0, result_head[27:0]};
+      end
+      if (staging_issue | result_issue | fetch_issue | commit_issue) begin
+        addr_reg <= staging_issue ? write_pointer_reg[7:0] :
+                    result_issue  ? result_head[35:28] :
+                    fetch_issue   ? fetch_index : commit_index;
       end
     end
   end

@@ -117,10 +117,10 @@ module salal_step_log #(
       wen_reg <= write_issue;
       ren_reg <= read_issue;
       if (write_issue) begin
-        addr_reg <= write_address;
         din_reg <= word_part;
-      end else if (read_issue) begin
-        addr_reg <= read_address;
+      end
+      if (write_issue | read_issue) begin
+        addr_reg <= write_issue ? write_address : read_address;
       end
     end
   end

@@ -351,10 +351,10 @@ module salal_weight_fetch #(
       pc_wen_reg <= tbl_pair & tbl_write;
       pc_ren_reg <= (tbl_pair & ~tbl_write) | pair_issue;
       if (tbl_pair) begin
-        pc_addr_reg <= tbl_address;
         pc_din_reg <= tbl_data;
-      end else if (pair_issue) begin
-        pc_addr_reg <= pick_address;
+      end
+      if (tbl_pair | pair_issue) begin
+        pc_addr_reg <= tbl_pair ? tbl_address : pick_address;
       end
     end
   end
@@ -372,10 +372,10 @@ module salal_weight_fetch #(
       bc_wen_reg <= tbl_boundary & tbl_write;
       bc_ren_reg <= (tbl_boundary & ~tbl_write) | boundary_issue;
       if (tbl_boundary) begin
-        bc_addr_reg <= tbl_address;
         bc_din_reg <= tbl_data[15:0];
-      end else if (boundary_issue) begin
-        bc_addr_reg <= {1'b0, entry_det[boundary_next[1:0]]};
+      end
+      if (tbl_boundary | boundary_issue) begin
+        bc_addr_reg <= tbl_boundary ? tbl_address : {1'b0, entry_det[boundary_next[1:0]]};
       end
     end
   end
