@@ -25,6 +25,11 @@ PNR_OVERFLOW_LINE = \[INFO GRT-9010\]|\[INFO GRT-0096\]
 # Timing and pictures on DEF, in the open tools
 STA_RUN = openroad -threads $(THREADS) -no_splash -exit
 
+# Hand-off views and their read-back, on 4 threads beside other runs on the machine
+HANDOFF_THREADS := 4
+HANDOFF_PNR_RUN = $(PNR_TOOL) -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_STA_RUN = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
+
 # Messages of the layout tool that the flow treats as errors: an SDC name that matches nothing
 PNR_LOG_ERRORS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
