@@ -73,3 +73,18 @@ test-reset-check-sim:
 # Show that the layout picture fails on a DEF that lacks one of its SRAMs
 test-picture: $(FLOW_DIR)/final.odb
 	@GDS_RUN="$(GDS_RUN)" sh tests/cases/picture_missing_macro/run.sh $(FLOW_DIR)/final.def
+
+.PHONY: handoff-readback test-check-lef test-handoff-readback
+
+# Read every hand-off view back in the program that takes it: text checks of the LEF and Liberty, the timer on the
+# netlist, parasitics and constraints and on a top with the block's models, KLayout on the GDS
+handoff-readback: $(HANDOFF_VIEWS)
+	@bash scripts/handoff_readback.sh $(HANDOFF_DIR) $(FLOW_DIR) "$(HANDOFF_STA_RUN)" "$(GDS_RUN)"
+
+# Show that the LEF check fails on a pin moved to the east edge and on a TopMetal2 obstruction
+test-check-lef: $(HANDOFF_DIR)/salal.lef
+	@sh tests/cases/lef_east_pin/run.sh $(HANDOFF_DIR)/salal.lef $(FLOW_DIR)/final.def
+
+# Show that the read-back fails on a GDS with a TopMetal2 shape, a model without a hold check and a missing view
+test-handoff-readback: $(HANDOFF_VIEWS)
+	@sh tests/cases/handoff_broken_views/run.sh $(HANDOFF_DIR) $(FLOW_DIR) "$(HANDOFF_STA_RUN)" "$(GDS_RUN)"

@@ -47,8 +47,9 @@ Clocks and timing
 
 ``clk_dec`` runs at 140 MHz and ``clk_cfg`` at 50 MHz, asynchronous to each
 other. The budgets below assume that the neighbours launch and capture on the
-mean clock arrival at the block's port registers, which the Liberty models
-include as the clock insertion delay.
+mean clock arrival at the block's port registers. The hand-off constraints
+give that arrival at each corner, and the models' clock tree delays give the
+earliest and latest register, not the mean.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +94,58 @@ The chain lengths are given in *Scan*.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the abstract LEF, Liberty models at the slow
-and fast corners, the final netlist, SPEF for each corner and the SDC files
-into ``build/handoff/``. The Liberty models describe the routed block at its
-pins. They are written from an SDC without driving cells, one corner per
-session.
+``make handoff`` writes the views below into ``build/handoff/`` from the routed
+database, and ``make handoff-readback`` reads each one back in the program that
+takes it. Set ``HANDOFF_RUN`` to name the run in the headers of the
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Source
+     - Read back
+   * - ``salal.gds``
+     - The final DEF streamed with the kit's cell and SRAM layouts
+     - KLayout: top cell ``salal``, bounding box equal to the die, no shape on
+       TopVia2 or TopMetal2, eight SRAMs of four masters, no empty cell
+   * - ``salal.lef``
+     - The layout tool's abstract of the final database, with the TopMetal1
+       obstruction opened over the supply straps
+     - ``scripts/check_lef.py`` against the final DEF, and the timer, which
+       reads it under the top
+   * - ``salal_slow.lib``, ``salal_fast.lib``
+     - Timing models of the routed block, one corner a session, from the
+       corner's own parasitics and an SDC without driving cells, with the die
+       area as cell area
+     - ``scripts/check_liberty.py``, and the timer in a top of its own
+   * - ``salal.v``, ``salal_slow.spef``, ``salal_fast.spef``
+     - Copies of the final netlist and of each corner's parasitics
+     - The timer, with the constraints below
+   * - ``salal_func_slow.sdc``, ``salal_func_fast.sdc``,
+       ``salal_shift_slow.sdc``, ``salal_shift_fast.sdc``
+     - Written by the timer from the routed database with the project's
+       constraints, each port delay given as a number
+     - The timer on the netlist and parasitics above must give every worst
+       slack of the project's constraints on the routed database
+
+The constraints need no file of their own machine. Each port delay is its
+budget plus the clock arrival at the register that the project's constraints
+take as the mean, late for ``-max`` and early for ``-min``. That arrival
+differs between the corners (``clk_dec`` about 1.9 ns slow), so each corner
+has its own file. Use the slow files with the slow model and SPEF, and the fast
+files with the fast ones.
+
+The models describe mode func only. ``scan_en`` and ``scan_mode`` are held at
+0 there and have no checks, and the reset pins have setup but no hold, because
+hold from an asynchronous reset is a false path. Shift mode is covered by the
+shift constraints on the netlist, not by the models.
+
+The models' setup, hold and clock-to-output arcs count from the block's clock
+pins, and include the clock tree inside the block. Time the block with
+propagated clocks. The budgets assume that the neighbours launch and capture on
+the block's mean register arrival, which the header of each constraints file
+gives (``clk_dec``: 1.76 to 1.94 ns slow, 0.71 to 0.78 ns fast). A neighbour
+clocked at the block's clock pin instead loses that arrival: the scan outputs
+then miss setup by 0.24 ns at the slow corner, and the syndrome inputs miss
+hold by 0.61 ns at the fast corner.

@@ -159,9 +159,15 @@ gds: $(FLOW_DIR)/final.gds
 
 # Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, parasitics and constraints
 HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR)/salal.v \
                  $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).lib $(HANDOFF_DIR)/salal_$(corner).spef) \
-                 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/salal.sdc
+                 $(HANDOFF_SDC)
+
+# Name of the run that the constraints' header gives
+HANDOFF_RUN ?= unnamed
+export HANDOFF_RUN
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -173,16 +179,23 @@ $(HANDOFF_DIR)/salal.v: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $@) && cp $(FLOW_DIR)/final.v $@
 $(HANDOFF_DIR)/salal_%.spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $@) && cp $(FLOW_DIR)/final.$*.spef $@
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@) && cp $< $@
 
 # Each corner's timing view is written in a session of its own, so that no other corner's delays leak into it
 $(HANDOFF_DIR)/salal.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_lef.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_lef.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/abstract_lef.log
 $(HANDOFF_DIR)/salal_%.lib: $(FLOW_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/abstract_$*.log
+
+# Constraints with the port delays as numbers, one file for each mode and corner, written from the routed database
+$(HANDOFF_DIR)/salal_%.sdc: $(FLOW_DIR)/final.odb scripts/handoff_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(HANDOFF_STA_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+	@grep '^sdc: ' $(HANDOFF_DIR)/sdc_$*.log
 
 # Layout picture for the README
 PICTURE ?= $(FLOW_DIR)/salal_layout.png
