@@ -145,6 +145,27 @@ loop-slack: $(FLOW_DIR)/final.odb
 	@LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(FLOW_DIR)/final $(STA_RUN) scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack.rpt 2>&1; \
 	status=$$?; grep '^loop:' $(FLOW_DIR)/loop_slack.rpt; exit $$status
 
+# Crowding of the global route: a map of the gcell edges over capacity, and the crowded nets by unit
+.PHONY: congestion worst-paths
+congestion: $(FLOW_DIR)/8_route_global.odb
+	python3 scripts/congestion_map.py $(FLOW_DIR)/8_route_global.congestion.rpt $(FLOW_DIR)/7_cts.def \
+		$(FLOW_DIR)/congestion.png > $(FLOW_DIR)/congestion.rpt
+	@CONGESTION_DEF=$(FLOW_DIR)/8_route_global.def CONGESTION_REPORT=$(FLOW_DIR)/8_route_global.congestion.rpt \
+		$(STA_RUN) scripts/congestion_units.tcl > $(FLOW_DIR)/congestion_units.log 2>&1 || \
+		{ tail -5 $(FLOW_DIR)/congestion_units.log; exit 1; }
+	@grep '^congestion' $(FLOW_DIR)/congestion_units.log >> $(FLOW_DIR)/congestion.rpt
+	@cat $(FLOW_DIR)/congestion.rpt
+
+# The worst setup paths at the slow corner and hold paths at the fast corner of the final database
+worst-paths: $(FLOW_DIR)/final.odb
+	@rm -f $(FLOW_DIR)/worst_paths.rpt
+	@for corner in slow fast; do \
+	    PATHS_CORNER=$$corner $(STA_RUN) scripts/worst_paths.tcl > $(FLOW_DIR)/worst_paths_$$corner.log 2>&1 || \
+	        { tail -5 $(FLOW_DIR)/worst_paths_$$corner.log; exit 1; }; \
+	    grep '^paths:' $(FLOW_DIR)/worst_paths_$$corner.log >> $(FLOW_DIR)/worst_paths.rpt || exit 1; \
+	done
+	@cat $(FLOW_DIR)/worst_paths.rpt
+
 # Stream the final DEF with the kit's cell and SRAM layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/stream_gds.py
 	$(GDS_RUN) scripts/stream_gds.py $(FLOW_DIR)/final.def $@
