@@ -65,6 +65,10 @@ equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 SIM_TOOL = poppy
 sim_run = $(SIM_TOOL) sim -nospecify --top $(1) -f $(2)
 
+# The same on a pinned number of threads, for the longer activity runs: $(call sim_threads_run,TOP,FILE_LIST)
+SIM_THREADS = 4
+sim_threads_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --top $(1) -f $(2)
+
 # Testbench runs in the simulator, one after another: make bench [BENCH_TESTS="local match"]
 BENCH_TESTS ?= workload local match flush reference burst escalate backpressure regs reset_dec reset_cfg random
 BENCH_DIR ?= build/bench_sim
