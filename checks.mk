@@ -88,3 +88,67 @@ test-check-lef: $(HANDOFF_DIR)/salal.lef
 # Show that the read-back fails on a GDS with a TopMetal2 shape, a model without a hold check and a missing view
 test-handoff-readback: $(HANDOFF_VIEWS)
 	@sh tests/cases/handoff_broken_views/run.sh $(HANDOFF_DIR) $(FLOW_DIR) "$(HANDOFF_STA_RUN)" "$(GDS_RUN)"
+
+.PHONY: integration-figures test-integration-figures
+
+# Figures of the integration notes from the routed database: port budgets, clock arrival, supply and idle power
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_RUN ?= run 18 database, rebuilt
+INTEGRATION_NETLIST ?= $(FLOW_DIR)/final.v
+INTEGRATION_FILES = $(FLOW_DIR)/final.def $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef \
+                    $(FLOW_DIR)/final.nominal.spef $(FLOW_DIR)/scan_stitch.log $(INTEGRATION_NETLIST)
+SRAM_TYPES = 64x64 256x32 256x16 256x64
+IDLE_SCOPE ?= idle_power_tb/dut
+WORKLOAD_SCOPE ?= salal_tb/dut
+
+# Simulate the final netlist into NAME.vcd: $(call activity_sim,NAME,TOP,SOURCES,PLUSARGS,VERDICT_WORD)
+define activity_sim
+	@{ echo +define+FUNCTIONAL; for model in $(CELL_MODELS); do echo $$model; done; \
+	   for size in $(SRAM_TYPES); do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   echo $(INTEGRATION_NETLIST); for source in $(3); do echo $$source; done; } > $(INTEGRATION_DIR)/$(1)_files.f
+	@echo "integration: $(1) activity of $(INTEGRATION_NETLIST), log in $(INTEGRATION_DIR)/$(1)_sim.log"
+	@timeout 900 $(call sim_threads_run,$(2),$(INTEGRATION_DIR)/$(1)_files.f) $(4) +vcd=$(INTEGRATION_DIR)/$(1).vcd \
+		> $(INTEGRATION_DIR)/$(1)_sim.log 2>&1; status=$$?; \
+	grep -E '^($(1):|FIGURE)' $(INTEGRATION_DIR)/$(1)_sim.log; \
+	verdict=$$(grep -E '^[A-Z]+ (PASS|FAIL)$$' $(INTEGRATION_DIR)/$(1)_sim.log | tail -n 1); \
+	echo "integration: $(1) simulation exit $$status, $${verdict:-no verdict}"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "$(5) PASS" ]
+endef
+
+# Run one part of the figures script: $(call figures_part,PART,DIR,IDLE_SCOPE)
+figures_part = INTEGRATION_PART=$(1) INTEGRATION_DIR=$(2) INTEGRATION_RUN="$(INTEGRATION_RUN)" FLOW_BUILD=$(FLOW_DIR) \
+	INTEGRATION_IDLE_VCD=$(INTEGRATION_DIR)/idle.vcd INTEGRATION_IDLE_SCOPE=$(3) \
+	INTEGRATION_WORKLOAD_VCD=$(INTEGRATION_DIR)/workload.vcd INTEGRATION_WORKLOAD_SCOPE=$(WORKLOAD_SCOPE) \
+	$(STA_RUN) scripts/integration_figures.tcl > $(2)/$(1).log 2>&1
+
+integration-figures: THREADS := 4
+integration-figures:
+	@for file in $(INTEGRATION_FILES); do [ -f $$file ] || { echo "integration: missing $$file"; exit 1; }; done
+	@mkdir -p $(INTEGRATION_DIR)
+	@rm -f $(INTEGRATION_DIR)/*.rpt $(INTEGRATION_DIR)/*.vcd
+	$(call activity_sim,idle,idle_power_tb,tests/power/idle_power_tb.sv,,IDLE)
+	$(call activity_sim,workload,salal_tb,tb/salal_tb.sv tests/power/workload_dump.sv,+test=workload +period_ns=7.14,BENCH)
+	@for part in timing power; do \
+	    echo "integration: $$part figures, log in $(INTEGRATION_DIR)/$$part.log"; \
+	    $(call figures_part,$$part,$(INTEGRATION_DIR),$(IDLE_SCOPE)) || { tail -20 $(INTEGRATION_DIR)/$$part.log; exit 1; }; \
+	    [ -s $(INTEGRATION_DIR)/$$part.rpt ] || { echo "integration: no $$part report"; exit 1; }; \
+	done
+	@cat $(INTEGRATION_DIR)/timing.rpt $(INTEGRATION_DIR)/power.rpt > $(INTEGRATION_DIR)/figures.rpt
+	@cat $(INTEGRATION_DIR)/figures.rpt
+	@echo "integration: wrote $(INTEGRATION_DIR)/figures.rpt"
+
+# Show that the power part fails when the idle activity file misses the netlist
+BROKEN_FIGURES_DIR = $(CHECKS_DIR)/integration_wrong_scope
+test-integration-figures: THREADS := 4
+test-integration-figures:
+	@for file in $(INTEGRATION_DIR)/idle.vcd $(INTEGRATION_DIR)/workload.vcd; do \
+	    [ -f $$file ] || { echo "integration: missing $$file, run make integration-figures first"; exit 1; }; done
+	@mkdir -p $(BROKEN_FIGURES_DIR)
+	@echo "integration: power figures with the idle activity read under the scope idle_power_tb/missing"
+	@if $(call figures_part,power,$(BROKEN_FIGURES_DIR),idle_power_tb/missing); then \
+	    echo "integration: the figures script passed on a file that annotates nothing"; exit 1; \
+	else \
+	    grep -h 'figures: the activity file covers' $(BROKEN_FIGURES_DIR)/power.log || { tail -5 $(BROKEN_FIGURES_DIR)/power.log; exit 1; }; \
+	    echo "integration: the figures script failed as it should"; \
+	fi

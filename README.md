@@ -54,6 +54,7 @@ another source.
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each mode and corner under `build/handoff/` |
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
+| `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result. Make it a link to a folder outside the checkout
