@@ -35,12 +35,12 @@ UNITS = [
     ("pair store", 0xf08cb4, ("u_pair_store.", "u_pmask")),
     ("matcher", 0x2f6fb5, ("u_back.u_matcher.",)),
     ("weight fetch", 0x3bb0a8, ("u_back.u_weight_fetch.", "u_paircost.", "u_bndcost.")),
-    ("queue, commit", 0x4e9a3a, ("u_back.u_rqueue_ctrl.", "u_back.u_marker_fifo.", "u_back.u_commit.",
-                                 "u_rqueue.")),
-    ("sequencer, step log", 0x9467bd, ("u_back.u_sequencer.", "u_back.u_step_log.", "u_backptr.")),
-    ("register port", 0x8c5a3c, ("u_regs.", "u_cfg_port.", "u_cfg_reset.")),
+    ("marker FIFO", 0x8c1c13, ("u_back.u_marker_fifo.",)),
+    ("queue, commit", 0x4e9a3a, ("u_back.u_rqueue_ctrl.", "u_back.u_commit.", "u_rqueue.")),
+    ("sequencer, log", 0x9467bd, ("u_back.u_sequencer.", "u_back.u_step_log.", "u_backptr.")),
+    ("registers", 0x8c5a3c, ("u_regs.", "u_cfg_port.", "u_cfg_reset.")),
 ]
-OTHER_UNIT = ("buffers, other", 0xd4d4d4)
+OTHER_UNIT = ("other", 0xd4d4d4)
 
 # Cells that carry no logic and stay undrawn
 SPACER_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
