@@ -245,24 +245,29 @@ and the die adds 4.8 um at each end and one row at the north and south edges,
    * - Zone
      - Contents
    * - West end
-     - ``u_pmask0`` and ``u_pmask1`` stacked at the north edge, ``u_backptr``
-       on the south edge, the register port, synchronizers and status between
-       them, and the west pins
+     - ``u_pmask0`` on the north edge, ``u_backptr`` on the south edge with
+       ``u_pmask1`` over it across a pin channel, the marker FIFO, sequencer
+       and queue logic in the open area between the two pair masks, and the
+       west pins
    * - Centre
      - Ingress and engine under the syndrome pins, the compactor at the
-       engine's south edge, the matcher below them with its weight registers at
-       its centre, and commit and ``u_rqueue`` beside the matcher to the south,
-       next to the correction pins
+       engine's south edge, the matcher below them, and commit and
+       ``u_rqueue`` beside the matcher to the west, next to the correction
+       pins
    * - East end
-     - ``u_pmask2`` and ``u_pmask3`` near the north edge, ``u_paircost`` and
-       ``u_bndcost`` on the south edge, weight fetch between them
+     - ``u_pmask3`` on the north edge, ``u_paircost`` and ``u_bndcost`` on the
+       south edge with ``u_pmask2`` over them across a pin channel, and weight
+       fetch, the register file and the register port's logic between them
 
-Macros are never rotated. Those at the north edge are placed R0 and those on
-the south edge MX, so that every pin edge faces the logic. Each macro keeps a
-20 um halo, and a pin edge that faces another macro gets a channel of at least
-80 um, opening toward the centre, which leaves at least 40 um of rows for its
-read registers, hold delay cells and buffers. Macros sit flush with the core
-edge.
+Macros are never rotated. Those on the north edge are placed R0, and those on
+the south edge and those over them MX, so that every pin edge faces the logic.
+Both pair masks of an end therefore face one open area of 311 um. A pair mask
+placed between two channels would split the logic of its end in two, and a
+unit placed across it would have to route over the macro on Metal5 or round
+its end. Each macro keeps a 20 um halo, and a pin edge that faces another
+macro gets a channel of at least 80 um, which leaves at least 40 um of rows
+for its read registers, hold delay cells and buffers. Macros sit flush with
+the core edge.
 
 .. list-table:: Pins
    :header-rows: 1

@@ -43,11 +43,12 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Place the macros flush with the core edges
-# North macros are R0 and south macros MX, so that every pin edge (the macro's bottom in its view) faces the logic.
+# North macros are R0, and south macros and those over them MX, so that every pin edge (the macro's bottom in its
+# view) faces the logic.
 set placed {}
-set stack_bottom(west) $core_y1
-set stack_bottom(east) $core_y1
 set row_left(east) $core_x1
+set row_top(west) $core_y0
+set row_top(east) $core_y0
 set west_width 0.0
 foreach {name edge end position} $macro_plan {
     set inst [find_macro $name]
@@ -56,9 +57,11 @@ foreach {name edge end position} $macro_plan {
     if {$edge eq "north"} {
         set orientation R0
         set x [expr {$end eq "west" ? $core_x0 : $core_x1 - $width}]
-        set gap [expr {$position == 0 ? 0.0 : $stack_channel}]
-        set y [expr {$stack_bottom($end) - $gap - $height}]
-        set stack_bottom($end) $y
+        set y [expr {$core_y1 - $height}]
+    } elseif {$edge eq "over"} {
+        set orientation MX
+        set x [expr {$end eq "west" ? $core_x0 : $core_x1 - $width}]
+        set y [expr {$row_top($end) + $pin_channel}]
     } else {
         set orientation MX
         set y $core_y0
@@ -71,6 +74,7 @@ foreach {name edge end position} $macro_plan {
         } else {
             set x [expr {$core_x0 + $west_width + $side_gap}]
         }
+        if {$end ne "centre"} { set row_top($end) [expr {max($row_top($end), $y + $height)}] }
     }
     if {$end eq "west"} { set west_width [expr {max($west_width, $width)}] }
     set x [expr {round($x * 200) / 200.0}]
@@ -154,9 +158,9 @@ set commit_x0 [expr {[lindex [macro_box u_rqueue] 2] + $macro_halo}]
 set south_pins [concat {cor_valid cor_ready} [bus cor_data 32] {esc_flag}]
 place_pin_row $south_pins south $commit_x0 [expr {$commit_x0 + 4.0 * [llength $south_pins]}]
 
-# Place the register port and scan on the west edge, in the band between the west macros
-set band_y0 [expr {[lindex [macro_box u_backptr] 3] + $macro_halo}]
-set band_y1 [expr {[lindex [macro_box u_pmask1] 1] - $macro_halo}]
+# Place the register port and scan on the west edge, in the open band between the two west pair masks
+set band_y0 [expr {[lindex [macro_box u_pmask1] 3] + $macro_halo}]
+set band_y1 [expr {[lindex [macro_box u_pmask0] 1] - $macro_halo}]
 set west_pins [concat {clk_cfg rst_cfg_n cfg_req cfg_ack cfg_we} [bus cfg_addr 8] [bus cfg_wdata 32] \
                      [bus cfg_rdata 32] {scan_mode scan_en} [bus scan_in 8] [bus scan_out 8]]
 place_pin_row $west_pins west $band_y0 $band_y1

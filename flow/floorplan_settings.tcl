@@ -22,22 +22,22 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 # A pin edge that faces another macro gets a channel of 80 um: two halos and 40 um of rows for its registers.
 set macro_halo 20.0
 set pin_channel 80.0
-# Stacked pair masks keep 170 um between them: their read registers have up to 680 nets to the rest of the
-# block, which leave through the channel's open end, and 80 um gives that end only about 320 tracks.
-set stack_channel 170.0
 # Side-by-side macros on the south edge, whose pin edges face north, keep two halos and some rows apart.
 set side_gap 60.0
 
-# Macro arrangement: instance, edge, end and place in a stack (0 at the core edge)
-# Pair masks are stacked so that the masks of the middle rows (1 and 2) face the engine.
+# Macro arrangement: instance, edge, end and place in a row (0 at the core edge)
+# Pair masks 0 and 3 sit on the north edge with their pin edges down. Pair masks 1 and 2 sit over the south
+# macros of their end with their pin edges up, one pin channel above them, so that both pair masks of an end face
+# one open area. A pair mask between two channels splits the logic of its end in two, and any unit placed across
+# it must route over the macro on Metal5 or round its end.
 set macro_plan {
     u_pmask0   north west 0
-    u_pmask1   north west 1
     u_backptr  south west 0
+    u_pmask1   over  west 0
     u_pmask3   north east 0
-    u_pmask2   north east 1
     u_bndcost  south east 0
     u_paircost south east 1
+    u_pmask2   over  east 0
     u_rqueue   south centre 0
 }
 

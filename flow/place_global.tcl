@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 if {!$members} { error "place: no cell matches $matcher_cells" }
 puts [format "place: %d matcher cells in %.0f to %.0f by %.0f to %.0f um" $members $matcher_x0 $matcher_x1 $matcher_y0 $matcher_y1]
 
+# Give every tied input its own tie cell, for the placer to put beside it
+# Synthesis leaves one tie cell for all registers without a reset, and its net would be buffered across the die.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+global_connect
+
 # Place the cells around the fixed macros, weighted by timing
 global_placement -timing_driven -density $place_density
 

@@ -267,11 +267,101 @@ count of markers after detailed routing. Area is the cell area of the final data
      -
      -
      -
+   * - 22
+     - run 18 and run 15 rebuilt, crowding measured
+     - route_global
+     - -0.632
+     - -11.116
+     - +0.101
+     -
+     - 5,471
+     -
+     -
+     -
+   * - 23
+     - marker FIFO held in the south-west channel, own tie cells
+     - route_global
+     -
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+   * - 24
+     - as 23, west pins in the north-west channel
+     - route_global
+     -
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+   * - 25
+     - marker FIFO held east of the west macros
+     - route_global
+     - -2.858
+     - -4.735
+     - +0.077
+     -
+     - 157
+     -
+     -
+     -
+   * - 26
+     - as 25, lower box
+     - route_global
+     - -1.079
+     - -2.587
+     - +0.092
+     -
+     - 441
+     -
+     -
+     -
+   * - 27
+     - marker FIFO held across the south-west channel's mouth
+     - route_global
+     -
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+   * - 28, 29
+     - as 25 and 26, engine band held under the syndrome pins
+     - route_global
+     -
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+   * - 30
+     - pair masks 1 and 2 over the south macros, own tie cells
+     - final
+     - +0.136
+     - 0.000
+     - +0.088
+     - +0.201 / +0.083
+     - 4
+     - 0
+     - 656,149
+     - 209
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
 includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill. Runs 15 to 17 are built from the RTL of
-commit 8efe756, run 18 from the RTL changed after the second review of the plan.
+commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and run 30
+from the RTL whose registers with exclusive loads leave no x in the equivalence reference. Run 22's overflow is
+after the repair at global route; run 30's is the first route's (11 after the repair).
 
 How to reproduce
 ----------------

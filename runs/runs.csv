@@ -20,3 +20,12 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 19,cts_repair_few_cells,route_global,-1.707,-146.148,0.050,,,6277,,,
 20,place_density_056,route_global,-3.036,-1064.344,0.100,,,2926,,,
 21,back_half_padding,route_global,-6.850,-5602.281,0.092,,,5739,,,
+22,congestion_diagnosis,route_global,-0.632,-11.116,0.101,,,5471,,,
+23,fifo_region_south_west,route_global,,,,,,,,,
+24,fifo_region_pins_north_west,route_global,,,,,,,,,
+25,fifo_region_centre,route_global,-2.858,-4.735,0.077,,,157,,,
+26,fifo_region_centre_low,route_global,-1.079,-2.587,0.092,,,441,,,
+27,fifo_region_channel_mouth,route_global,,,,,,,,,
+28,fifo_and_engine_regions,route_global,,,,,,,,,
+29,fifo_low_and_engine_regions,route_global,,,,,,,,,
+30,pair_masks_over_south_macros,final,0.136,0.000,0.088,0.201,0.083,4,0,656149,209
