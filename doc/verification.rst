@@ -195,9 +195,8 @@ models of the PDK with ``FUNCTIONAL`` defined, the clock-gate model and
        --top-module salal_tb -f LIST.f --Mdir build/bench/obj -o salal_tb
    build/bench/obj/salal_tb +test=workload +period_ns=7.14
 
-With the four-state simulator::
-
-   poppy sim -f LIST.f --top salal_tb +test=workload +period_ns=7.14
+``make bench`` runs the same twelve runs one after another in the four-state
+simulator, and the tool notes in ``tools/README.rst`` give its command line.
 
 You can point a run at another case folder with ``+cases=DIR/`` and change its
 watchdog with ``+watchdog_us=N``. All twelve runs take about 3 seconds together
