@@ -43,9 +43,9 @@ shift test reads on every run.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_cfg``
-     - 81
+     - 84
 
-Together the chains hold 4,636 flip-flops, 4,555 on ``clk_dec`` and 81 on
+Together the chains hold 4,639 flip-flops, 4,555 on ``clk_dec`` and 84 on
 ``clk_cfg``.
 
 Shift mode
@@ -96,7 +96,7 @@ measured length differs from the stitched length, when any bit differs, or when
 the netlist, the stitching log, a model or the simulator is missing. The log of
 the simulation is ``build/checks/scan/sim.log``. A run takes a few seconds.
 
-The result on the placed netlist:
+The result on the placed netlist of run 30:
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,9 @@ The result on the placed netlist:
      - 0
    * - 7
      - ``clk_cfg``
-     - 81
-     - 81
-     - 2,779
+     - 84
+     - 84
+     - 2,776
      - 0
 
 ``make test-scan-sim`` shows the test failing on two broken copies of the
