@@ -9,8 +9,9 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures named "run 18 database, rebuilt" come from the
-database of run 18's sources, built again.
+seven minutes. The figures marked "run 30" were measured on the routed
+database of run 30. Those marked "sign-off, run 31" are the figures that the
+sign-off run reports.
 
 Placement
 ---------
@@ -19,7 +20,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 18 database, rebuilt
+.. list-table:: Pins, run 30
    :header-rows: 1
 
    * - Edge
@@ -44,12 +45,18 @@ north edge and the Pauli-frame unit on its south edge.
      - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - 1.68 um
+     - 2.52 um
    * - East
      - 0
      -
      -
      -
+
+The west pins form one row from south to north in the order of the table,
+with the register port's pins as ``cfg_req``, ``cfg_ack``, ``cfg_we``,
+``cfg_addr``, ``cfg_wdata`` and ``cfg_rdata`` and bit 0 of each bus to the
+south. Their centres lie from 288.54 um (``clk_cfg``) to 556.92 um
+(``scan_out[7]``) above the die's south edge, 2.52 or 2.94 um apart.
 
 The second stabilizer type uses the same detector numbering on the patch
 turned by 90 degrees, so the readout bank of that instance must present its
@@ -100,8 +107,8 @@ Keep-out
 
 Keep a placement halo of 10 um around the block, in which the chip places no
 cells, so that every pin can leave on its own layer without a detour. The west
-pins sit 1.68 um apart on Metal3 and leave westward, and the north and south
-pins leave on Metal2.
+pins sit at least 2.52 um apart on Metal3 and leave westward, and the north
+and south pins leave on Metal2.
 
 Inside the outline the block uses every layer from Metal1 to TopMetal1. Signals
 route on Metal2 to Metal5, the grid uses Metal1, Metal5 and TopMetal1, and the
@@ -120,11 +127,11 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off (0.25%, 2.97 mV on the worse rail, run 18)
+The static drop figure of sign-off, run 31 (0.26%, or 3.15 mV, on the worse rail),
 assumes that each net is fed where the chip's TopMetal2 straps cross its
 TopMetal1 straps, at two heights.
 
-.. list-table:: Assumed feed points, run 18 database, rebuilt
+.. list-table:: Assumed feed points, run 30
    :header-rows: 1
 
    * - Net
@@ -157,15 +164,15 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
      - Current per feed point
      - Source
    * - Workload
-     - 31.16 mW
-     - 25.96 mA
+     - 31.37 mW
+     - 26.14 mA
      - 0.34 mA
-     - sign-off, run 18
+     - sign-off, run 31
    * - Idle, clocks running
-     - 28.0 mW
-     - 23.3 mA
+     - 28.3 mW
+     - 23.6 mA
      - 0.31 mA
-     - run 18 database, rebuilt (see *Power*)
+     - run 30, scaled to sign-off, run 31 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -181,7 +188,7 @@ late arrival (without the 5% OCV derate). The port registers are the
 flip-flops that capture from an input port or launch to an output port of the
 functional interface.
 
-.. list-table:: Clock insertion delay in ns, run 18 database, rebuilt
+.. list-table:: Clock insertion delay in ns, run 30
    :header-rows: 1
 
    * - Clock
@@ -196,89 +203,89 @@ functional interface.
      - slow
      - flip-flops
      - 4,555
-     - 1.706
-     - 1.849
-     - 2.433
-     - 0.727
+     - 1.586
+     - 1.715
+     - 2.298
+     - 0.712
    * - ``clk_dec``
      - slow
      - port registers
      - 445
-     - 1.706
-     - 1.818
-     - 2.061
-     - 0.355
+     - 1.636
+     - 1.756
+     - 1.842
+     - 0.206
    * - ``clk_dec``
      - slow
      - SRAMs
      - 8
-     - 0.842
-     - 1.009
-     - 1.221
-     - 0.379
+     - 0.735
+     - 0.938
+     - 1.232
+     - 0.497
    * - ``clk_dec``
      - fast
      - flip-flops
      - 4,555
-     - 0.672
-     - 0.745
-     - 0.955
-     - 0.283
+     - 0.651
+     - 0.754
+     - 0.961
+     - 0.310
    * - ``clk_dec``
      - fast
      - port registers
      - 445
-     - 0.685
-     - 0.724
-     - 0.842
-     - 0.157
+     - 0.731
+     - 0.779
+     - 0.804
+     - 0.073
    * - ``clk_dec``
      - fast
      - SRAMs
      - 8
-     - 0.353
-     - 0.415
-     - 0.514
-     - 0.161
+     - 0.307
+     - 0.433
+     - 0.539
+     - 0.232
    * - ``clk_cfg``
      - slow
      - flip-flops
      - 84
-     - 1.152
-     - 1.158
-     - 1.176
-     - 0.024
+     - 0.889
+     - 0.905
+     - 0.931
+     - 0.042
    * - ``clk_cfg``
      - slow
      - port registers
      - 77
-     - 1.152
-     - 1.158
-     - 1.176
-     - 0.024
+     - 0.889
+     - 0.903
+     - 0.931
+     - 0.042
    * - ``clk_cfg``
      - fast
      - flip-flops
      - 84
-     - 0.534
-     - 0.549
-     - 0.553
-     - 0.019
+     - 0.442
+     - 0.460
+     - 0.481
+     - 0.039
    * - ``clk_cfg``
      - fast
      - port registers
      - 77
-     - 0.546
-     - 0.549
-     - 0.553
-     - 0.007
+     - 0.442
+     - 0.460
+     - 0.481
+     - 0.039
 
 The SRAM clocks run ahead of the flip-flops on purpose, which gains time on
 every read path. To balance ``clk_dec`` with the readout bank and the
 Pauli-frame unit, make the clock reach their interface registers at the mean
-arrival of the block's port registers, 1.82 ns after the edge at ``clk_dec`` at
-the slow corner and 0.72 ns at the fast corner. The port registers then spread
-by 0.36 ns and 0.16 ns around that point. The pin columns of *Port timing*
+arrival of the block's port registers, 1.76 ns after the edge at ``clk_dec`` at
+the slow corner and 0.78 ns at the fast corner. The port registers then spread
+by 0.21 ns and 0.07 ns around that point. The pin columns of *Port timing*
 include this insertion delay.
 
 Port timing
@@ -293,7 +300,7 @@ timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
 ``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
 worse corner of each, which is slow for setup and fast for hold.
 
-.. list-table:: Port budgets and worst slack in ns, run 18 database, rebuilt
+.. list-table:: Port budgets and worst slack in ns, run 30
    :header-rows: 1
 
    * - Interface
@@ -306,60 +313,61 @@ worse corner of each, which is slow for setup and fast for hold.
      - ``syn_valid``, ``syn_bits``, ``syn_round``
      - ``clk_dec``
      - 2.6
-     - +0.760
-     - +0.123
+     - +1.059
+     - +0.115
    * - Syndrome link
      - ``syn_ready``
      - ``clk_dec``
      - 2.6
-     - +2.250
-     - +0.536
+     - +2.508
+     - +0.483
    * - Correction link
      - ``cor_ready``
      - ``clk_dec``
      - 2.9
-     - +0.378
-     - +0.256
+     - +0.958
+     - +0.138
    * - Correction link
      - ``cor_valid``, ``cor_data``, ``esc_flag``
      - ``clk_dec``
      - 2.9
-     - +2.486
-     - +0.190
+     - +2.267
+     - +0.176
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - 10.0
-     - +6.722
-     - +0.453
+     - +6.254
+     - +0.132
    * - Register port
      - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - 10.0
-     - +6.526
-     - +0.592
+     - +6.278
+     - +0.386
    * - Scan, mode shift
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_dec``
      - 16.0 (40%)
-     - +21.216
-     - +0.210
+     - +20.959
+     - +0.110
    * - Scan, mode shift
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 16.0 (40%)
-     - +20.516
-     - +0.413
+     - +21.501
+     - +0.187
 
 The next two tables give the block's own timing at each port group, with its
 parasitics and the 5% OCV derate but without clock uncertainty, so that you
 can add your own. The pin columns count from the clock edge at the block's
 clock pin, as the Liberty models do. The mean columns count from the mean clock
-arrival at the block's flip-flops (1.849 ns slow and 0.745 ns fast for
-``clk_dec``, 1.158 ns and 0.549 ns for ``clk_cfg``). A negative hold time means
-that the input may change before the edge.
+arrival at the block's flip-flops (1.715 ns slow and 0.754 ns fast for
+``clk_dec``, 0.905 ns and 0.460 ns for ``clk_cfg``). A negative hold time means
+that the input may change before the edge, and a negative setup time that it
+may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 18 database, rebuilt
+.. list-table:: Input setup and hold in ns, run 30
    :header-rows: 1
 
    * - Inputs
@@ -370,66 +378,66 @@ that the input may change before the edge.
      - Hold, mean
    * - ``syn_valid``, ``syn_bits``, ``syn_round``
      - slow
-     - 1.668
-     - 1.444
-     - 3.517
-     - -0.406
+     - 1.489
+     - 1.166
+     - 3.204
+     - -0.549
    * - 
      - fast
-     - 0.627
-     - 0.555
-     - 1.372
-     - -0.190
+     - 0.508
+     - 0.558
+     - 1.262
+     - -0.195
    * - ``cor_ready``
      - slow
-     - 1.750
-     - 1.033
-     - 3.599
-     - -0.817
+     - 1.291
+     - 1.133
+     - 3.005
+     - -0.582
    * - 
      - fast
-     - 0.613
-     - 0.422
-     - 1.359
-     - -0.323
+     - 0.388
+     - 0.536
+     - 1.142
+     - -0.218
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - slow
-     - 1.459
-     - -0.089
-     - 2.617
-     - -1.247
+     - 2.178
+     - 0.364
+     - 3.083
+     - -0.541
    * - 
      - fast
-     - 0.427
-     - 0.020
-     - 0.975
-     - -0.528
+     - 0.744
+     - 0.260
+     - 1.204
+     - -0.200
    * - ``scan_in[6:0]`` (shift)
      - slow
-     - 0.064
-     - 1.003
-     - 1.913
-     - -0.846
+     - 0.908
+     - 1.029
+     - 2.623
+     - -0.685
    * - 
      - fast
-     - 0.033
-     - 0.443
-     - 0.778
-     - -0.302
+     - 0.213
+     - 0.555
+     - 0.967
+     - -0.198
    * - ``scan_in[7]`` (shift)
      - slow
-     - 0.574
-     - -0.104
-     - 1.732
-     - -1.262
+     - 0.199
+     - 0.121
+     - 1.104
+     - -0.784
    * - 
      - fast
-     - 0.120
-     - 0.059
-     - 0.668
-     - -0.490
+     - -0.064
+     - 0.194
+     - 0.396
+     - -0.266
 
-.. list-table:: Clock to output in ns, run 18 database, rebuilt
+.. list-table:: Clock to output in ns, run 30
    :header-rows: 1
 
    * - Outputs
@@ -440,64 +448,64 @@ that the input may change before the edge.
      - Min, mean
    * - ``syn_ready``
      - slow
-     - 4.002
-     - 3.442
-     - 2.153
-     - 1.593
+     - 3.623
+     - 3.124
+     - 1.908
+     - 1.410
    * - 
      - fast
-     - 1.517
-     - 1.314
-     - 0.772
-     - 0.568
+     - 1.445
+     - 1.256
+     - 0.692
+     - 0.503
    * - ``cor_valid``, ``cor_data``, ``esc_flag``
      - slow
-     - 3.466
-     - 2.413
-     - 1.617
-     - 0.564
+     - 3.564
+     - 2.190
+     - 1.849
+     - 0.475
    * - 
      - fast
-     - 1.309
-     - 0.968
-     - 0.563
-     - 0.223
+     - 1.421
+     - 0.949
+     - 0.668
+     - 0.195
    * - ``cfg_ack``, ``cfg_rdata``
      - slow
-     - 4.093
-     - 2.654
-     - 2.935
-     - 1.497
+     - 4.090
+     - 2.083
+     - 3.186
+     - 1.178
    * - 
      - fast
-     - 1.666
+     - 1.625
+     - 0.877
      - 1.165
-     - 1.118
-     - 0.616
+     - 0.417
    * - ``scan_out[6:0]`` (shift)
      - slow
-     - 4.529
-     - 3.125
-     - 2.680
-     - 1.276
+     - 4.640
+     - 2.473
+     - 2.926
+     - 0.758
    * - 
      - fast
-     - 1.770
-     - 1.217
-     - 1.024
-     - 0.472
+     - 1.791
+     - 1.049
+     - 1.038
+     - 0.295
    * - ``scan_out[7]`` (shift)
      - slow
-     - 4.100
-     - 3.610
-     - 2.943
-     - 2.453
+     - 2.850
+     - 2.426
+     - 1.946
+     - 1.521
    * - 
      - fast
-     - 1.638
-     - 1.452
-     - 1.090
-     - 0.904
+     - 1.166
+     - 1.003
+     - 0.705
+     - 0.543
 
 Use the slow-corner Liberty model for setup and the fast-corner model for
 hold. The reset pins are asynchronous and pass a two-stage synchronizer on
@@ -570,17 +578,17 @@ Power
      - Power
      - Source
    * - Workload, the testbench's stream of 12 residual defects per round
-     - 31.16 mW
-     - sign-off, run 18
+     - 31.37 mW
+     - sign-off, run 31
    * - Idle, both clocks running, no beats, after configuration
-     - 28.0 mW (0.90 of the workload)
-     - run 18 database, rebuilt
+     - 28.3 mW (0.90 of the workload)
+     - run 30, scaled to sign-off, run 31
    * - Idle as measured by the method below
-     - 31.26 mW
-     - run 18 database, rebuilt
+     - 31.54 mW
+     - run 30
    * - Workload as measured by the method below
-     - 34.82 mW
-     - run 18 database, rebuilt
+     - 34.97 mW
+     - run 30
 
 The idle figure comes from a gate-level simulation of the final netlist,
 untimed, with the PDK's cell and SRAM models. The simulation resets both
@@ -592,12 +600,12 @@ that activity, which annotates every pin, and reports power at the typical
 corner with the parasitics extracted from the routed database.
 
 The same method on the testbench's workload, recorded from the first beat to
-the end of the run, reads 34.82 mW where sign-off reads 31.16 mW. Sign-off
+the end of the run, reads 34.97 mW where sign-off reads 31.37 mW. Sign-off
 uses its own extraction and its own workload window. The table therefore gives
-the idle power scaled by the ratio of the two measurements (0.898), as well as
+the idle power scaled by the ratio of the two measurements (0.902), as well as
 the measured value.
 
-.. list-table:: Idle power by group in mW, run 18 database, rebuilt
+.. list-table:: Idle power by group in mW, run 30
    :header-rows: 1
 
    * - Group
@@ -606,15 +614,15 @@ the measured value.
      - Leakage
      - Total
    * - Flip-flops
-     - 21.718
+     - 21.715
      - 0.000
      - 0.003
-     - 21.721
+     - 21.718
    * - Clock tree and clock gates
-     - 4.074
-     - 5.456
+     - 3.970
+     - 5.845
      - 0.000
-     - 9.531
+     - 9.815
    * - Logic
      - 0.000
      - 0.000
@@ -652,7 +660,7 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 18 database, rebuilt
+.. list-table:: Chains, run 30
    :header-rows: 1
 
    * - Chain
@@ -755,7 +763,7 @@ constraints.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 1.9 ns slow), so each corner
+differs between the corners (``clk_dec`` about 1.8 ns slow, run 30), so each corner
 has its own file. Use the slow files with the slow model and SPEF, and the fast
 files with the fast ones.
 
@@ -768,7 +776,7 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.76 to 1.94 ns slow, 0.71 to 0.78 ns fast). A neighbour
+gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 30). A neighbour
 clocked at the block's clock pin instead loses that arrival: the scan outputs
-then miss setup by 0.24 ns at the slow corner, and the syndrome inputs miss
+then miss setup by 0.34 ns at the slow corner, and the syndrome inputs miss
 hold by 0.61 ns at the fast corner.
