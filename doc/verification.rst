@@ -120,7 +120,13 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
        (two disjoint sets of isolated detectors in turn) with ``cor_ready`` low
        from round 16 until ``syn_ready`` has been low for 3,000 cycles, so the
        queue memory fills with aged rounds. Records, ``ESC_COUNT`` and
-       ``STATUS`` must equal the model, with no early aging.
+       ``STATUS`` must equal the model, with no early aging. After a second
+       decoder reset, phase ``c`` holds ``cor_ready`` low from its first beat
+       through 62 rounds, each with a local pair, and the flush written after
+       them, so that the flush finalizes the last two rounds with 62 rounds
+       held. ``CTRL.FLUSH`` must still read 1 3,000 cycles after the write,
+       with no record taken, and the records must equal the model once
+       ``cor_ready`` rises.
    * - ``+test=burst``
      - A round of about 100 survivors followed by rounds of 16. The block must
        not hang, early aging must set ``esc_flag``, and every record must
@@ -258,10 +264,13 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutant check caught 27 of 30 mutants drawn over all
-modules and 18 of 20 in control logic on the testbench of commit 2d1a0c3
-(run 18). On the testbench before it, the register port's acknowledge that
-fell without waiting for ``cfg_req`` survived, and the held accesses of
-``regs`` were added for it. These survived:
+modules and 18 of 20 in control logic in run 31, the sign-off run of release
+1.0. Each of the five survivors changes a register or a memory word
+of the block, but none can be caught at the ports. Four never change an
+output in any cycle, and the fifth only moves one record by a cycle, which
+the testbench does not judge because the rules fix which records leave and
+not when. Because each of them changes state, an equivalence proof of the
+mutated RTL against the original does not apply, and they stay listed here.
 
 .. list-table::
    :header-rows: 1
@@ -269,31 +278,50 @@ fell without waiting for ``cfg_req`` survived, and the held accesses of
 
    * - Mutant
      - Why no run catches it
-   * - ``salal_pair_store``: the read enable of pair-mask macro 1 stuck at 1
-     - The macro then also reads during each write and passes the written row
-       through. A write reaches the macro at the earliest on the edge where
-       the wrapper takes the real read data, and commit samples the codes on
-       the next edge while that data is still held, so neither the contents
-       nor the timing change.
-   * - ``salal_engine_cell``: cell 13 loads 1 into its paired-older flag at a
+   * - ``salal_pair_store``: ``ren_reg`` of pair-mask macro 1 stuck at 1
+     - The macro then also reads on every row write and passes the written
+       row through, and its wrapper captures that row one edge later. A read
+       is granted only in a cycle without a row write, so a write reaches the
+       macro at the earliest on the edge where the wrapper takes the real read
+       data. The written row then replaces it one edge after commit has
+       sampled the codes. Every run with traffic writes rows, and ``match``,
+       ``backpressure`` and ``reset_cfg`` often meet that closest case.
+   * - ``salal_sequencer``: bit 1 of the detector inverted, for a target in
+       slots 0 to 3, in the result written for the older member of a matched
+       pair
+     - The wrong bit is stored in ``u_rqueue``. Commit skips an entry of kind
+       0 without comparing its detector, and the weight fetch has read every
+       entry before its result is written, so the bit never reaches a
+       record.
+   * - ``salal_engine_cell``: cell 13 loads 1 into ``paired_older`` at a
        flush's final clear
-     - The next beat overwrites the flag. While it holds, the cell has no
-       valid middle round, so that beat writes no row and the code never
-       reaches the pair store.
-   * - ``salal_sequencer``: one detector bit of a slot in the result written
-       for the older member of a matched pair
-     - Commit skips such entries by their kind and never reads their detector,
-       and weight fetch never reads an entry after its result is written, so
-       those bits are stored but never used.
-   * - Control: the update enable of cost row 15 inverted
-     - The row then also updates on every cycle without a step. It recomputes
-       its cost from registered weights and costs that have not changed since
-       the last step, so the extra updates write the same value, and the
-       missing update on a step only touches the row when its subset holds
-       the arriving slot with a member slot still empty. No run shows it.
-   * - Control: the back half's held-round limit stuck true
-     - The front half holds ``syn_ready`` low at 62 held rounds, so the back
-       half's own limit is never the one that binds.
+     - The flag holds from the end of the flush until the first beat of the
+       next experiment, which overwrites it. While it holds, the engine's
+       middle round is not valid and the cell's middle plane is empty, so its
+       code 3 is never written to the pair store and it cancels nothing.
+   * - Control: ``update`` inverted in the enable of cost row 15
+     - The row then loads in the cycles after a step into slots 0 to 3
+       instead of at the step, so it reaches its new cost one cycle late and
+       loads the same cost again while idle. Only row 31 reads it, at a step
+       into slot 4. Two steps are never in consecutive cycles, because an
+       arrival clears the pair weights and the next defect waits for at least
+       one pair-cost read, so the row is up to date whenever a step reads it.
+   * - Control: ``rounds_held < 7'd62`` stuck at 1 in the back half's
+       ``round_space``
+     - The back half counts rounds from their marker to commit, and that
+       count never exceeds the front half's count of held rounds, which stops
+       at 62. It reaches 62 only when a flush finalizes the last two rounds
+       with 62 rounds held, as in phase ``c`` of ``backpressure`` and at the
+       last flush of ``reset_cfg``. The block then keeps the last round's
+       defects in the compactor until a round is emitted, and the mutant lets
+       them in at once. That changes only when they are matched. In
+       ``reset_cfg`` one record is offered a cycle later, and the records,
+       counters and ``STATUS`` equal the model in both.
+
+The same five survived on the testbench of commit 2d1a0c3 (run 18). On the
+testbench before that one, the register port's acknowledge that fell without
+waiting for ``cfg_req`` survived, and the held accesses of ``regs`` were
+added for it.
 
 Findings of the equivalence reference
 -------------------------------------

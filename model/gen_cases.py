@@ -526,13 +526,27 @@ def case_backpressure():
     loaded = beats_from_planes([first if number % 2 == 0 else second for number in range(100)], first_round=5)
     full.operations = loaded[:16] + [("hook", 2)] + loaded[16:] + [("flush",)]
 
+    # Flush written at the held-round limit with cor_ready low. Every round holds a
+    # local pair, so that no round is emitted before the stall ends.
+    limit = Phase("c")
+    planes = []
+    previous = 0
+    for _ in range(62):
+        previous = isolated_plane(generator, generator.randrange(1, 3), 1, previous)
+        planes.append(previous)
+    limit.operations = [("hook", 3)] + beats_from_planes(planes, first_round=200) + [("flush",)]
+
     def check(name, model, kinds):
+        if name == "c":
+            require(len(model.history) == 62, "held-limit flush without 62 rounds")
+            require(all(r.local for r in model.history), "held-limit flush has a round without a local pair")
+            return
         if name != "b":
             return
         require(all(len(r.residual) == 12 for r in model.history), "full load round without 12 residuals")
         require(kinds[1] + kinds[2] + kinds[3] == 0, "full load has local pairs")
         require(model.early_aged == 0, "full load reached queue pressure")
-    write_case("backpressure", pair, boundary, [phase, full], check)
+    write_case("backpressure", pair, boundary, [phase, full, limit], check)
 
 
 def case_burst():

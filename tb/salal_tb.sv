@@ -671,8 +671,11 @@ module salal_tb;
   // Test hooks
   task automatic hook(input logic [7:0] id, input logic [31:0] argument);
     case (test_name)
-      "backpressure": if (id == 1) fork stall_corrections(); join_none
-        else fork stall_full_load(); join_none
+      "backpressure": case (id)
+        1: fork stall_corrections(); join_none
+        2: fork stall_full_load(); join_none
+        default: fork stall_limit_flush(); join_none
+      endcase
       "burst": begin
         ready_mode = 3'd0;
         fork table_port_reads(40); join_none
@@ -740,6 +743,27 @@ module salal_tb;
     $display("%0d rounds held when the full-load stall ends", held);
     ready_mode = 3'd0;
     $display("cor_ready released after %0d cycles and %0d records", waited, record_index);
+  endtask
+
+  // Stall corrections from the first beat, so that the flush is written with
+  // 62 rounds held and finalizes the last two rounds while nothing leaves
+  task automatic stall_limit_flush;
+    int waited = 0;
+    int held;
+    $display("cor_ready held low through 62 rounds and the flush that follows");
+    ready_mode = 3'd3;
+    while (flush_guard < 0 && waited < 20000) begin
+      @(negedge clk_dec);
+      waited++;
+    end
+    held = beats_accepted - phase_beat_base - expected_records[record_index][47:32];
+    check(held == HELD_LIMIT, $sformatf("%0d rounds held when the flush is written, %0d expected", held,
+                                        HELD_LIMIT));
+    repeat (3000) @(negedge clk_dec);
+    check(flush_guard >= 0 && record_index == 0,
+          "CTRL.FLUSH still reads 1 3000 cycles after its write, with no record taken");
+    ready_mode = 3'd0;
+    $display("cor_ready released 3000 cycles after the flush write");
   endtask
 
   // Register port checks
@@ -1306,6 +1330,16 @@ module salal_tb;
           load_phase("b");
           phase_beat_base = beats_accepted;
           ready_mode = 3'd0;
+          run_ops();
+
+          $display("flush written at the held-round limit with cor_ready low, after a decoder reset");
+          control = 32'h0;
+          reg_write(ADDR_CTRL, control);
+          pulse_dec_reset(8);
+          control = 32'h1;
+          reg_write(ADDR_CTRL, control);
+          load_phase("c");
+          phase_beat_base = beats_accepted;
           run_ops();
         end
         if (test_name == "match") begin
