@@ -68,6 +68,47 @@ reset-check-sim:
 test-reset-check-sim:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/reset_assert_at_once/run.sh
 
+.PHONY: interface-check-sim test-interface-check-sim
+
+# Interface assertions bound into the RTL, over every testbench run
+# A further backpressure run flushes at 62 held rounds, since only then does the back half's own
+# held-round limit bind. Its case is made from the generator at each run.
+INTERFACE_CHECK_RTL ?= rtl
+INTERFACE_CHECK_WORK ?= $(CHECKS_DIR)/interface_check
+INTERFACE_CHECK_TESTS ?= workload local match flush reference burst escalate backpressure regs reset_dec reset_cfg random
+INTERFACE_CHECK_CASES = $(INTERFACE_CHECK_WORK)/cases
+
+interface-check-sim:
+	@mkdir -p $(INTERFACE_CHECK_WORK)
+	@{ echo +define+FUNCTIONAL; echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo tb/models/sg13g2_slgcp_1.v; \
+	   sed -n 's|^-f rtl/||p' $(INTERFACE_CHECK_RTL)/files.f | while read list; do cat $(INTERFACE_CHECK_RTL)/$$list; done; \
+	   grep -v '^-f' $(INTERFACE_CHECK_RTL)/files.f; \
+	   echo tb/salal_tb.sv; echo tb/interface_checks.sv; } | sed 's|^rtl/|$(INTERFACE_CHECK_RTL)/|' > $(INTERFACE_CHECK_WORK)/files.f
+	@rm -rf $(INTERFACE_CHECK_CASES)
+	@python3 scripts/stall_flush_case.py $(INTERFACE_CHECK_CASES) > $(INTERFACE_CHECK_WORK)/cases.log 2>&1 || \
+	    { cat $(INTERFACE_CHECK_WORK)/cases.log; echo "INTERFACE CHECK FAIL"; exit 1; }
+	@failed=0; for run in $(INTERFACE_CHECK_TESTS) stall_flush; do \
+	    test=$$run; cases=; \
+	    if [ $$run = stall_flush ]; then test=backpressure; cases=+cases=$(INTERFACE_CHECK_CASES)/; fi; \
+	    log=$(INTERFACE_CHECK_WORK)/$$run.log; \
+	    echo "interface-check: running $$run, log in $$log"; \
+	    start=$$(date +%s); \
+	    timeout 600 $(call sim_run,salal_tb,$(INTERFACE_CHECK_WORK)/files.f) +test=$$test +period_ns=7.14 $$cases > $$log 2>&1; \
+	    status=$$?; \
+	    grep -o 'interface_check: .*' $$log | head -n 20; \
+	    count=$$(grep -c 'interface_check: ' $$log); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	    echo "interface-check: $$run: $$count assertion failures, exit $$status, $${verdict:-no verdict}, $$(($$(date +%s) - start)) s"; \
+	    [ $$status -eq 0 ] && [ $$count -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "INTERFACE CHECK PASS"; else echo "INTERFACE CHECK FAIL"; exit 1; fi
+
+# Show that each of the five mutants that sign-off's port-level runs miss fails its own assertion
+test-interface-check-sim:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/interface_mutants/run.sh
+
 .PHONY: test-picture
 
 # Show that the layout picture fails on a DEF that lacks one of its SRAMs

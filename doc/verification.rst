@@ -230,6 +230,43 @@ reset change (commit 1a4b362) the check failed with 59 assertion failures on
 the first and third rules, and ``reset_dec`` failed at the ports because
 ``cor_valid`` fell as soon as the pin fell.
 
+Interface check
+---------------
+
+``make interface-check-sim`` runs the twelve runs in the simulator with
+``tb/interface_checks.sv`` bound into the block, and ``backpressure`` once more
+on a case of its own, described below. Like the reset check, it reads internal
+signals and is not part of the sign-off testbench. As in the testbench, nothing
+is judged before the first reset. Its assertions are:
+
+* a pair-mask macro reads only in the cycle after a granted read start, never
+  during a write, and ``read_valid`` takes its data two edges later
+* ``paired_older`` of every engine cell is 0 after a clear
+* every word written to the residual queue memory carries the detector and
+  round of the defect that took its entry, with entries counted in the order
+  defects are accepted from compaction
+* the enable of a cost row's clock gate is high exactly in the cycle after the
+  sequencer loads a step into a slot of the row's subset
+* ``round_space`` is low exactly when 62 or more rounds were held in the cycle
+  before, counted from the accepted markers and ``round_emitted``
+
+In the twelve runs the back half never holds more than 61 rounds, because the
+front half stops at 62 rounds held and the engine still keeps the last two.
+Only a flush at that moment pushes them through. The extra run therefore uses a
+copy of the ``backpressure`` case, written into the work folder by
+``scripts/stall_flush_case.py``, whose phase ``a`` flushes right after the 64th
+beat, the one that fills the stall to 62 rounds. The back half then holds 62
+rounds for about 11,900 cycles, and the run still passes at the ports. All
+thirteen runs take about 8 seconds.
+
+``make test-interface-check-sim`` applies each of the five mutants listed under
+*Known weaknesses* to its own copy of the RTL, runs the check on it, and passes
+only if each copy fails its own assertion. Cell 13 and cost row 15 are picked
+out in the copies by a parameter and by ``SUBSET``. If you change phase ``a``
+of the ``backpressure`` case, this test shows whether the extra run still
+reaches 62 held rounds, because the held-round mutant is caught only there. The
+five copies take about 40 seconds.
+
 Readings of the specification
 -----------------------------
 
@@ -270,7 +307,9 @@ of the block, but none can be caught at the ports. Four never change an
 output in any cycle, and the fifth only moves one record by a cycle, which
 the testbench does not judge because the rules fix which records leave and
 not when. Because each of them changes state, an equivalence proof of the
-mutated RTL against the original does not apply, and they stay listed here.
+mutated RTL against the original does not apply. The interface check catches
+all five, which sign-off's count cannot show because its testbench may not
+reach inside the design, and they stay listed here.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,7 @@ step bench make --no-print-directory bench
 step function signoff run signoff/salal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xprop make --no-print-directory xprop-sim
 step reset-check make --no-print-directory reset-check-sim
+step interface-check make --no-print-directory interface-check-sim
 step flow make --no-print-directory ci-flow
 step cells make --no-print-directory cell-count
 step cells-check-fails make --no-print-directory test-cell-count
@@ -36,6 +37,7 @@ step scan make --no-print-directory scan-sim SCAN_NETLIST=build/flow/5_scan_stit
 step scan-check-fails make --no-print-directory test-scan-sim SCAN_NETLIST=build/flow/5_scan_stitch.v
 step xprop-check-fails make --no-print-directory test-xprop-sim
 step reset-check-fails make --no-print-directory test-reset-check-sim
+step interface-check-fails make --no-print-directory test-interface-check-sim
 
 if [ -n "$failures" ]; then
     echo "ci: failed:${failures}"

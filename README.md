@@ -48,12 +48,12 @@ another source.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command. Model tests, a check that the committed cases match their generator, lock, design, testbench, coverage and mutants in the sign-off command, the four-state reset simulation, the reset assertions, the flow through stitched global placement with its floorplan and cell-count checks, equivalence of that netlist with the RTL, the early sign-off checks, and the scan shift test, each project check also shown failing on a broken input |
+| `make ci` | The test command. Model tests, a check that the committed cases match their generator, lock, design, testbench, coverage and mutants in the sign-off command, the four-state reset simulation, the reset and interface assertions, the flow through stitched global placement with its floorplan and cell-count checks, equivalence of that netlist with the RTL, the early sign-off checks, and the scan shift test, each project check also shown failing on a broken input |
 | `make synth`, `make place`, `make final`, `make gds` | Synthesis and the layout stages, each rerun when its inputs' content changes |
 | `make signoff` | Every stage from a clean checkout to GDS, the project's own checks, then the sign-off command |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each mode and corner under `build/handoff/` |
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
-| `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
+| `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
