@@ -105,7 +105,7 @@ interface-check-sim:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "INTERFACE CHECK PASS"; else echo "INTERFACE CHECK FAIL"; exit 1; fi
 
-# Show that each of the five mutants that sign-off's port-level runs miss fails its own assertion
+# Show that each of the six mutants that sign-off's port-level runs miss fails its own assertion
 test-interface-check-sim:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/interface_mutants/run.sh
 

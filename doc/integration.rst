@@ -9,9 +9,10 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures marked "run 30" were measured on the routed
-database of run 30. Those marked "sign-off, run 31" are the figures that the
-sign-off run reports.
+seven minutes. The figures marked "run 32" were measured on the routed
+database of run 32, the sign-off run of release 1.0, by ``make signoff``
+itself. Those marked "sign-off, run 32" are the figures that the sign-off
+command reports in that run.
 
 Placement
 ---------
@@ -20,7 +21,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 30
+.. list-table:: Pins, run 32
    :header-rows: 1
 
    * - Edge
@@ -127,11 +128,11 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off, run 31 (0.26%, or 3.15 mV, on the worse rail),
+The static drop figure of sign-off, run 32 (0.26%, or 3.15 mV, on the worse rail),
 assumes that each net is fed where the chip's TopMetal2 straps cross its
 TopMetal1 straps, at two heights.
 
-.. list-table:: Assumed feed points, run 30
+.. list-table:: Assumed feed points, run 32
    :header-rows: 1
 
    * - Net
@@ -167,12 +168,12 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
      - 31.37 mW
      - 26.14 mA
      - 0.34 mA
-     - sign-off, run 31
+     - sign-off, run 32
    * - Idle, clocks running
      - 28.3 mW
      - 23.6 mA
      - 0.31 mA
-     - run 30, scaled to sign-off, run 31 (see *Power*)
+     - run 32, scaled to sign-off, run 32 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -188,7 +189,7 @@ late arrival (without the 5% OCV derate). The port registers are the
 flip-flops that capture from an input port or launch to an output port of the
 functional interface.
 
-.. list-table:: Clock insertion delay in ns, run 30
+.. list-table:: Clock insertion delay in ns, run 32
    :header-rows: 1
 
    * - Clock
@@ -300,7 +301,7 @@ timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
 ``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
 worse corner of each, which is slow for setup and fast for hold.
 
-.. list-table:: Port budgets and worst slack in ns, run 30
+.. list-table:: Port budgets and worst slack in ns, run 32
    :header-rows: 1
 
    * - Interface
@@ -367,7 +368,7 @@ arrival at the block's flip-flops (1.715 ns slow and 0.754 ns fast for
 that the input may change before the edge, and a negative setup time that it
 may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 30
+.. list-table:: Input setup and hold in ns, run 32
    :header-rows: 1
 
    * - Inputs
@@ -437,7 +438,7 @@ may settle after the edge.
      - 0.396
      - -0.266
 
-.. list-table:: Clock to output in ns, run 30
+.. list-table:: Clock to output in ns, run 32
    :header-rows: 1
 
    * - Outputs
@@ -579,16 +580,16 @@ Power
      - Source
    * - Workload, the testbench's stream of 12 residual defects per round
      - 31.37 mW
-     - sign-off, run 31
+     - sign-off, run 32
    * - Idle, both clocks running, no beats, after configuration
      - 28.3 mW (0.90 of the workload)
-     - run 30, scaled to sign-off, run 31
+     - run 32, scaled to sign-off, run 32
    * - Idle as measured by the method below
      - 31.54 mW
-     - run 30
+     - run 32
    * - Workload as measured by the method below
      - 34.97 mW
-     - run 30
+     - run 32
 
 The idle figure comes from a gate-level simulation of the final netlist,
 untimed, with the PDK's cell and SRAM models. The simulation resets both
@@ -605,7 +606,7 @@ uses its own extraction and its own workload window. The table therefore gives
 the idle power scaled by the ratio of the two measurements (0.902), as well as
 the measured value.
 
-.. list-table:: Idle power by group in mW, run 30
+.. list-table:: Idle power by group in mW, run 32
    :header-rows: 1
 
    * - Group
@@ -660,7 +661,7 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 30
+.. list-table:: Chains, run 32
    :header-rows: 1
 
    * - Chain
@@ -763,7 +764,7 @@ constraints.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 1.8 ns slow, run 30), so each corner
+differs between the corners (``clk_dec`` about 1.8 ns slow, run 32), so each corner
 has its own file. Use the slow files with the slow model and SPEF, and the fast
 files with the fast ones.
 
@@ -776,7 +777,7 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 30). A neighbour
+gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 32). A neighbour
 clocked at the block's clock pin instead loses that arrival: the scan outputs
 then miss setup by 0.34 ns at the slow corner, and the syndrome inputs miss
 hold by 0.61 ns at the fast corner.

@@ -249,6 +249,10 @@ is judged before the first reset. Its assertions are:
   sequencer loads a step into a slot of the row's subset
 * ``round_space`` is low exactly when 62 or more rounds were held in the cycle
   before, counted from the accepted markers and ``round_emitted``
+* the register file's reply data (``reply_reg``) changes only at an edge that
+  produces a reply, which is a register access or the end of a table access.
+  It holds from the start of a table access until that access ends, and
+  through a ``clk_dec`` reset.
 
 In the twelve runs the back half never holds more than 61 rounds, because the
 front half stops at 62 rounds held and the engine still keeps the last two.
@@ -257,15 +261,15 @@ copy of the ``backpressure`` case, written into the work folder by
 ``scripts/stall_flush_case.py``, whose phase ``a`` flushes right after the 64th
 beat, the one that fills the stall to 62 rounds. The back half then holds 62
 rounds for about 11,900 cycles, and the run still passes at the ports. All
-thirteen runs take about 8 seconds.
+thirteen runs take about 12 seconds.
 
-``make test-interface-check-sim`` applies each of the five mutants listed under
+``make test-interface-check-sim`` applies each of the six mutants listed under
 *Known weaknesses* to its own copy of the RTL, runs the check on it, and passes
 only if each copy fails its own assertion. Cell 13 and cost row 15 are picked
 out in the copies by a parameter and by ``SUBSET``. If you change phase ``a``
 of the ``backpressure`` case, this test shows whether the extra run still
 reaches 62 held rounds, because the held-round mutant is caught only there. The
-five copies take about 40 seconds.
+six copies take about 80 seconds.
 
 Readings of the specification
 -----------------------------
@@ -301,15 +305,15 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutant check caught 27 of 30 mutants drawn over all
-modules and 18 of 20 in control logic in run 31, the sign-off run of release
-1.0. Each of the five survivors changes a register or a memory word
-of the block, but none can be caught at the ports. Four never change an
-output in any cycle, and the fifth only moves one record by a cycle, which
-the testbench does not judge because the rules fix which records leave and
-not when. Because each of them changes state, an equivalence proof of the
-mutated RTL against the original does not apply. The interface check catches
-all five, which sign-off's count cannot show because its testbench may not
-reach inside the design, and they stay listed here.
+modules and 17 of 20 in control logic in run 32, the sign-off run of release
+1.0, which leaves six survivors. Each of them changes a register or a memory word of the block,
+but none can be caught at the ports. Five never change an output in any
+cycle, and the held-round mutant only moves one record by a cycle, which the
+testbench does not judge because the rules fix which records leave and not
+when. Because each of them changes state, an equivalence proof of the mutated
+RTL against the original does not apply. The interface check catches all six,
+which sign-off's count cannot show because its testbench may not reach inside
+the design, and they stay listed here.
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +360,20 @@ reach inside the design, and they stay listed here.
        them in at once. That changes only when they are matched. In
        ``reset_cfg`` one record is offered a cycle later, and the records,
        counters and ``STATUS`` equal the model in both.
+   * - Control: ``~table_go`` stuck at 1 in the load of the register file's
+       ``reply_reg``
+     - The reply is then also loaded with 0 when a table access starts, so it
+       no longer holds the last reply during the access. The ``clk_cfg`` side
+       captures the reply only after the reply handshake, and by then the end
+       of the table access has loaded its own reply, so no port changes. The
+       last rule of the interface check catches it at the first table access
+       that follows a nonzero reply.
 
-The same five survived on the testbench of commit 2d1a0c3 (run 18). On the
-testbench before that one, the register port's acknowledge that fell without
-waiting for ``cfg_req`` survived, and the held accesses of ``regs`` were
-added for it.
+The first five also survived on the testbench of commit 2d1a0c3 (run 18). The
+sixth appeared in run 31, once the reply load had been rewritten so that the
+equivalence reference holds no unknown value. On the testbench before run 18,
+the register port's acknowledge that fell without waiting for ``cfg_req``
+survived, and the held accesses of ``regs`` were added for it.
 
 Findings of the equivalence reference
 -------------------------------------

@@ -171,6 +171,56 @@ module salal_back_checks (
 
 endmodule
 
+// Check that the register reply changes only when a reply is produced
+module salal_regs_checks (
+  input        clk,
+  input        rst_n,
+  input        access,
+  input        is_table,
+  input        tbl_done,
+  input [31:0] reply_data
+);
+
+  logic        armed = 1'b0;
+  logic        in_table = 1'b0;
+  logic        reply_due = 1'b0;
+  logic [31:0] last_reply;
+  string       last_access = "no access";
+
+  // end a table access at the reset itself
+  always @(negedge rst_n)
+    in_table = 1'b0;
+
+  // The reply has no reset and must hold through a clk_dec reset, so judge it in
+  // reset as well, once the first reset has been seen.
+  always @(posedge clk) begin
+    if (armed && !reply_due && reply_data !== last_reply)
+      $error("interface_check: register reply data changed from %h to %h at %0.3f ns with no reply due (%s)",
+             last_reply, reply_data, $realtime, last_access);
+    armed = armed || rst_n === 1'b0;
+    last_reply = reply_data;
+
+    // record which reply this edge produces
+    if (rst_n !== 1'b1) begin
+      in_table = 1'b0;
+      reply_due = 1'b0;
+      last_access = "in reset";
+    end else if (in_table) begin
+      reply_due = tbl_done === 1'b1;
+      last_access = reply_due ? "table access ended" : "table access in progress";
+      in_table = !reply_due;
+    end else if (access === 1'b1) begin
+      reply_due = is_table === 1'b0;
+      last_access = reply_due ? "register access" : "table access started";
+      in_table = !reply_due;
+    end else begin
+      reply_due = 1'b0;
+      last_access = "no access";
+    end
+  end
+
+endmodule
+
 bind salal_pair_store salal_pair_store_checks u_interface_checks (
   .clk        (clk),
   .rst_n      (rst_n),
@@ -214,4 +264,13 @@ bind salal_back salal_back_checks u_interface_checks (
   .rq_wen        (rq_wen),
   .rq_addr       (rq_addr),
   .rq_din        (rq_din)
+);
+
+bind salal_regs salal_regs_checks u_interface_checks (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .access     (access),
+  .is_table   (is_table),
+  .tbl_done   (tbl_done),
+  .reply_data (reply_reg)
 );

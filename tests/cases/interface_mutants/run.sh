@@ -1,5 +1,5 @@
 #!/bin/sh
-# Interface assertions on five mutants of the RTL that the port-level runs pass: each must fail its own rule
+# Interface assertions on six mutants of the RTL that the port-level runs pass: each must fail its own rule
 set -u
 work=${CHECKS_DIR:-build/checks}/interface_mutants
 rm -rf $work
@@ -71,9 +71,14 @@ start round_space
 edit round_space salal_back.v "172s/^\( *round_space <= \)rounds_held < 7'd62;$/\11'b1;/"
 expect round_space 'interface_check: round_space is 1'
 
+echo "test: register reply loaded at the start of a table access"
+start reply_hold
+edit reply_hold salal_regs.v "155s/(access \& ~table_go)/(access \& 1'b1)/"
+expect reply_hold 'interface_check: register reply data changed .*table access started'
+
 if [ $missed -eq 0 ]; then
     echo "test: PASS, every mutant fails its own interface rule"
     exit 0
 fi
-echo "test: FAIL, $missed of 5 mutants missed"
+echo "test: FAIL, $missed of 6 mutants missed"
 exit 1
