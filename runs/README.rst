@@ -355,12 +355,35 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 656,149
      - 209
+   * - 31
+     - whole sign-off from a clean checkout, sixth survivor found
+     - signoff
+     - +0.136
+     - 0.000
+     - +0.088
+     - +0.201 / +0.083
+     - 4
+     - 0
+     - 656,149
+     - 209
+   * - 32
+     - sign-off of release 1.0
+     - signoff
+     - +0.136
+     - 0.000
+     - +0.088
+     - +0.201 / +0.083
+     - 4
+     - 0
+     - 656,149
+     - 209
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
 includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill. Runs 15 to 17 are built from the RTL of
-commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and run 30
-from the RTL whose registers with exclusive loads leave no x in the equivalence reference. Run 22's overflow is
+commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and runs 30 to 32
+from the RTL whose registers with exclusive loads leave no x in the equivalence reference, and runs 30 to 32
+share one routed database. From run 30 on the area is sign-off's cell area. Run 22's overflow is
 after the repair at global route; run 30's is the first route's (11 after the repair).
 
 How to reproduce

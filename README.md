@@ -8,41 +8,65 @@ engine, matches the remaining defects exactly over five open slots, and emits
 in IHP SG13G2 at 140 MHz, with about 34,000 standard cells and eight SRAM
 macros. It is hardened once and placed twice on the chip.
 
-![Layout of salal, run 18](doc/salal_layout.png)
+![Layout of salal, run 32: SRAMs labelled by role, standard cells coloured by unit, the matcher region framed](doc/salal_layout.png)
 
-The block is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 2d1a0c3 (run 18) gave `SIGNOFF PASS` with every project
-check passing, and recorded its main figures in `runs/signoff.csv`.
+## Release 1.0
 
-The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed once after,
-for the reset and register-port faults that a second review of the plan
-found (design review rows R13 and R14). The frozen outline is a core of
-2,877.12 by 638.82 um inside a die of 2,886.72 by 646.38 um (1.866 mm2), the
-outline that the 50% starting utilization gave.
+Release 1.0 is commit 0385e94. The block is **signed off**: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit (run 32,
+`runs/32_release_signoff.rst`) gave `SIGNOFF PASS` with every project check
+passing, recorded its main figures in `runs/signoff.csv`, and wrote the
+hand-off views, which `make handoff-readback` read back in the same run. The
+chip team takes the views listed in *Integration notes* (Hand-off views).
 
-Figures come from run 18, the whole sign-off run on the database that commit
-2d1a0c3 builds (`runs/18_reset_sync_signoff.rst`), unless the row names
-another source.
+The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed twice after:
+for the reset and register-port faults that a second review of the plan found
+(design review rows R13 and R14), and to write every register with exclusive
+loads so that the equivalence reference holds no unknown value. The frozen
+outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
+646.38 um (1.866 mm2), the outline that the 50% starting utilization gave. Run
+30 changed the macro plan inside it, so that both pair masks of each end face
+one open area.
+
+Figures come from run 32 unless the row names another source. Run 32's
+database is the same, byte for byte, as those of runs 30 and 31
+(`runs/30_pair_masks_over_south_macros.rst`).
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
-| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.085 ns in func, +1.355 ns in shift | run 18 |
-| Hold at the fast corner too, 50 ps uncertainty | +0.088 ns fast, +0.242 ns slow | run 18 |
-| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 18 |
-| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.209 ns | run 18 |
-| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 18 |
-| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), all shift their stitched length | `make scan-sim` in run 18 |
-| Clock gating | 49 gates: engine rows, previous-round register, ingress beat register, 31 cost rows | synthesis in run 18 |
-| Outline 4.5 to 1, long axis east to west | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um | run 18 |
-| Starting utilization 50%, fixed at RTL freeze | 50.0% at the floorplan, 58.0% routed | run 15, run 18 |
-| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 18 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 18 |
-| Static IR drop 3% per rail | 0.25% (2.97 mV) on the worse rail | run 18 |
-| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 18 (testbench workload) |
-| About 31,000 cells and eight SRAM macros | 34,401 synthesized cells (32,991 without buffers and ties), 8 macros | run 18 |
-| Matcher loop slack at both corners | slow: setup +0.200 ns, hold +1.015 ns; fast: setup +4.268 ns, hold +0.392 ns | `make loop-slack` in run 18 |
-| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 18 |
-| Power (typical corner, workload) | 31.16 mW | run 18 |
+| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.201 ns in func, +1.438 ns in shift | run 32 |
+| Hold at the fast corner too, 50 ps uncertainty | +0.083 ns fast, +0.253 ns slow | run 32 |
+| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 32 |
+| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.126 ns | run 32 |
+| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 32 |
+| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), all shift their stitched length | `make scan-sim` in run 32 |
+| Clock gating | 49 gates: engine rows, previous-round register, ingress beat register, 31 cost rows | synthesis in run 32 |
+| Outline 4.5 to 1, long axis east to west, die area at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um (1,865,918 um2) | run 32 |
+| Starting utilization 50%, fixed at RTL freeze | 50.0% at the floorplan, 58.7% routed | run 32 |
+| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 32 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 32 |
+| Static IR drop 3% per rail | 0.26% (3.15 mV) on the worse rail | run 32 |
+| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 32 (testbench workload) |
+| About 31,000 cells and eight SRAM macros | 34,005 synthesized cells (32,731 without buffers and ties), 8 macros | run 32 |
+| Matcher loop slack at both corners | slow: setup +0.438 ns, hold +1.242 ns; fast: setup +4.413 ns, hold +0.482 ns | `make loop-slack` in run 32 |
+| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 32 |
+| Power (typical corner, workload) | 31.37 mW | run 32 |
+
+## Closed and open
+
+| Item | State | Figure | Source |
+| --- | --- | --- | --- |
+| Global route crowding | closed: pair masks 1 and 2 moved over the south macros, so that no unit straddles a macro | 4 tracks over the adjusted capacity at the first global route (run 18: 4,858), none over the real capacity; setup +0.462 ns at global route | run 30, commit 0f74311; runs 22 to 29 for the cause and the trials |
+| Unknown values in the equivalence reference | closed: twelve x constants traced, none reached a register or output; the RTL now leaves none, and equivalence compares every value as defined | 0 x findings | commit 80a2c32 |
+| Die area goal of the locked limits | closed | 1,865,918 um2 against at most 1,865,920 um2 | run 32 |
+| Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps, Liberty with the die area, each read back | the top with the models within 0.10 ns of the block at each port group | run 32 |
+| Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 32; `doc/verification.rst` |
+| Metal density | unchecked: the configuration leaves sign-off's density deck off | none | configuration in `signoff/salal.toml` |
+| Glitch power | left out: sign-off's activity comes from a run without cell delays | none | run 32 |
+| Idle power | measured by the project's own method, scaled to sign-off's workload figure | 28.3 mW | run 32, `doc/integration.rst` |
+| Views read by other tools | unchecked: the LEF, Liberty and GDS were read only by the open timer and KLayout, and the models cover mode func only | none | run 32 |
+| Marker FIFO size | open: three 64-way read multiplexers, unchanged | about 4,000 cells | synthesis in run 32 |
+| Via stacks of the core grid in detailed routing | unchecked: measured at global route only | about 3% of run 18's crowding | run 22 |
 
 ## Using the repository
 
@@ -50,11 +74,12 @@ another source.
 | --- | --- |
 | `make ci` | The test command. Model tests, a check that the committed cases match their generator, lock, design, testbench, coverage and mutants in the sign-off command, the four-state reset simulation, the reset and interface assertions, the flow through stitched global placement with its floorplan and cell-count checks, equivalence of that netlist with the RTL, the early sign-off checks, and the scan shift test, each project check also shown failing on a broken input |
 | `make synth`, `make place`, `make final`, `make gds` | Synthesis and the layout stages, each rerun when its inputs' content changes |
-| `make signoff` | Every stage from a clean checkout to GDS, the project's own checks, then the sign-off command |
+| `make signoff` | Every stage from a clean checkout to GDS and the hand-off views, the project's own checks with their read-back and failure demonstrations, then the sign-off command. `HANDOFF_RUN` and `INTEGRATION_RUN` name the run in the views and the integration figures |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each mode and corner under `build/handoff/` |
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
+| `make congestion`, `make worst-paths` | The global route's crowded gcell edges as a map and by unit, and the ten worst setup and hold paths of the final database by unit and cause |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result. Make it a link to a folder outside the checkout
