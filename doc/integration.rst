@@ -781,3 +781,7 @@ gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 32). A neigh
 clocked at the block's clock pin instead loses that arrival: the scan outputs
 then miss setup by 0.34 ns at the slow corner, and the syndrome inputs miss
 hold by 0.61 ns at the fast corner.
+
+The record of run 31 gives the read-back figures and what the read-back does
+not check, such as readers other than the open timer and KLayout and timing of
+shift mode in the models.
