@@ -10,9 +10,10 @@ Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
 seven minutes. The figures marked "run 32" were measured on the routed
-database of run 32, the sign-off run of release 1.0, by ``make signoff``
-itself. Those marked "sign-off, run 32" are the figures that the sign-off
-command reports in that run.
+database of run 32 by ``make signoff`` itself, and those marked "sign-off,
+run 32" are the figures that the sign-off command reports in that run. Run
+33, the sign-off of the release 1.0 commit (e788f2b), rebuilt the same
+database and gave the same sign-off figures.
 
 Placement
 ---------

@@ -377,12 +377,23 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 656,149
      - 209
+   * - 33
+     - plain sign-off of the release 1.0 commit
+     - signoff
+     - +0.136
+     - 0.000
+     - +0.088
+     - +0.201 / +0.083
+     - 4
+     - 0
+     - 656,149
+     - 209
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
 includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without macros and fill. Runs 15 to 17 are built from the RTL of
-commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and runs 30 to 32
-from the RTL whose registers with exclusive loads leave no x in the equivalence reference, and runs 30 to 32
+commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and runs 30 to 33
+from the RTL whose registers with exclusive loads leave no x in the equivalence reference, and runs 30 to 33
 share one routed database. From run 30 on the area is sign-off's cell area. Run 22's overflow is
 after the repair at global route; run 30's is the first route's (11 after the repair).
 

@@ -12,12 +12,27 @@ macros. It is hardened once and placed twice on the chip.
 
 ## Release 1.0
 
-Release 1.0 is commit 0385e94. The block is **signed off**: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit (run 32,
-`runs/32_release_signoff.rst`) gave `SIGNOFF PASS` with every project check
-passing, recorded its main figures in `runs/signoff.csv`, and wrote the
-hand-off views, which `make handoff-readback` read back in the same run. The
-chip team takes the views listed in *Integration notes* (Hand-off views).
+Release 1.0 is commit e788f2b (tag `v1.0`). The block is **signed off**: a
+plain `make signoff` from a fresh clone of that commit with an empty build
+folder (run 33, `runs/33_release_1_0_plain_signoff.rst`) gave `SIGNOFF PASS`,
+with every project check passing and all 16 recorded figures within their
+bounds. The design files of e788f2b are those of commit 0385e94, on which run
+32 recorded the main figures with `--record`; e788f2b adds that record. Commit
+0385e94 by itself does not sign off, because its `runs/signoff.csv` still holds
+run 18's figures. The chip team takes the views listed in *Integration notes*
+(Hand-off views).
+
+### Release procedure
+
+1. Run `make signoff SIGNOFF_ARGS=--record` on the candidate from a clean
+   checkout. It writes the main figures into `runs/signoff.csv`.
+2. Commit `runs/signoff.csv` and the run's record. This commit is the one that
+   will be named, and it changes no design file.
+3. Run a plain `make signoff` (no `--record`) from a fresh clone of that commit
+   with an empty build folder. Only `SIGNOFF PASS` with every project script
+   passing releases the commit. Tag it, and cite this run in this README.
+4. Commit the record of that run. That commit changes only `runs/` and the
+   documents, so the named commit stays the one that was checked.
 
 The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed twice after:
 for the reset and register-port faults that a second review of the plan found
@@ -28,8 +43,9 @@ outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
 30 changed the macro plan inside it, so that both pair masks of each end face
 one open area.
 
-Figures come from run 32 unless the row names another source. Run 32's
-database is the same, byte for byte, as those of runs 30 and 31
+Figures come from run 32 unless the row names another source. Run 33 gave
+the same figures to the last printed digit. Run 32's database is the same,
+byte for byte, as those of runs 30 and 31
 (`runs/30_pair_masks_over_south_macros.rst`).
 
 | Target of the requirements | Measured | Source |
@@ -58,6 +74,7 @@ database is the same, byte for byte, as those of runs 30 and 31
 | --- | --- | --- | --- |
 | Global route crowding | closed: pair masks 1 and 2 moved over the south macros, so that no unit straddles a macro | 4 tracks over the adjusted capacity at the first global route (run 18: 4,858), none over the real capacity; setup +0.462 ns at global route | run 30, commit 0f74311; runs 22 to 29 for the cause and the trials |
 | Unknown values in the equivalence reference | closed: twelve x constants traced, none reached a register or output; the RTL now leaves none, and equivalence compares every value as defined | 0 x findings | commit 80a2c32 |
+| Release 1.0 signs off from its own checkout | closed: the release is commit e788f2b, which carries run 32's record; the release procedure above is written down | `SIGNOFF PASS`, 16 of 16 recorded figures within bounds | run 33 |
 | Die area goal of the locked limits | closed | 1,865,918 um2 against at most 1,865,920 um2 | run 32 |
 | Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps, Liberty with the die area, each read back | the top with the models within 0.10 ns of the block at each port group | run 32 |
 | Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 32; `doc/verification.rst` |
