@@ -122,13 +122,30 @@ test-picture: $(FLOW_DIR)/final.odb
 handoff-readback: $(HANDOFF_VIEWS)
 	@bash scripts/handoff_readback.sh $(HANDOFF_DIR) $(FLOW_DIR) "$(HANDOFF_STA_RUN)" "$(GDS_RUN)"
 
-# Show that the LEF check fails on a pin moved to the east edge and on a TopMetal2 obstruction
+# Show that the LEF check fails on a pin moved to the east edge, a TopMetal2 obstruction, edge pins under the
+# obstruction and an obstruction that touches a pin
 test-check-lef: $(HANDOFF_DIR)/salal.lef
 	@sh tests/cases/lef_east_pin/run.sh $(HANDOFF_DIR)/salal.lef $(FLOW_DIR)/final.def
 
 # Show that the read-back fails on a GDS with a TopMetal2 shape, a model without a hold check and a missing view
 test-handoff-readback: $(HANDOFF_VIEWS)
 	@sh tests/cases/handoff_broken_views/run.sh $(HANDOFF_DIR) $(FLOW_DIR) "$(HANDOFF_STA_RUN)" "$(GDS_RUN)"
+
+.PHONY: handoff-pin-access test-handoff-pin-access
+
+# Route a top from its edge to every signal pin of the hand-off LEF: no router marker and no open net
+PIN_ACCESS_DIR = $(HANDOFF_DIR)/pin_access
+handoff-pin-access: $(HANDOFF_DIR)/salal.lef
+	@mkdir -p $(PIN_ACCESS_DIR)
+	@echo "pin-access: routing a top to $(HANDOFF_DIR)/salal.lef, log in $(PIN_ACCESS_DIR)/pin_access.log"
+	@PIN_ACCESS_LEF=$(HANDOFF_DIR)/salal.lef PIN_ACCESS_DIR=$(PIN_ACCESS_DIR) timeout 900 $(HANDOFF_PNR_RUN) \
+		tests/handoff/pin_access.tcl > $(PIN_ACCESS_DIR)/pin_access.log 2>&1; status=$$?; \
+	grep -E '^(pin-access: |PIN ACCESS)' $(PIN_ACCESS_DIR)/pin_access.log; \
+	[ $$status -eq 0 ] && grep -q '^PIN ACCESS PASS$$' $(PIN_ACCESS_DIR)/pin_access.log
+
+# Show that the pin access fails on a LEF whose obstruction covers cfg_ack
+test-handoff-pin-access: $(HANDOFF_DIR)/salal.lef
+	@sh tests/cases/handoff_covered_pin/run.sh $(HANDOFF_DIR)/salal.lef "$(HANDOFF_PNR_RUN)"
 
 .PHONY: integration-figures test-integration-figures
 

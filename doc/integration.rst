@@ -112,6 +112,13 @@ cells, so that every pin can leave on its own layer without a detour. The west
 pins sit at least 2.52 um apart on Metal3 and leave westward, and the north
 and south pins leave on Metal2.
 
+The hand-off LEF closes each of Metal1 to Metal5 and TopMetal1 over the
+outline with obstructions, but leaves a clearance around every pin on the
+pin's own layer. An edge pin is 0.2 by 0.72 um and is cleared by the layer's
+minimum spacing of 0.21 um on its three inner sides, so your router reaches it
+on its own layer straight from the edge. Each supply strap is cleared by
+TopMetal1's minimum spacing of 1.64 um.
+
 Inside the outline the block uses every layer from Metal1 to TopMetal1. Signals
 route on Metal2 to Metal5, the grid uses Metal1, Metal5 and TopMetal1, and the
 TopMetal1 straps are the block's supply pins. The chip must not route, place
@@ -743,10 +750,10 @@ constraints.
      - KLayout: top cell ``salal``, bounding box equal to the die, no shape on
        TopVia2 or TopMetal2, eight SRAMs of four masters, no empty cell
    * - ``salal.lef``
-     - The layout tool's abstract of the final database, with the TopMetal1
-       obstruction opened over the supply straps
-     - ``scripts/check_lef.py`` against the final DEF, and the timer, which
-       reads it under the top
+     - The layout tool's abstract of the final database, with each layer's
+       obstruction cleared around the pins on that layer (see *Keep-out*)
+     - ``scripts/check_lef.py`` against the final DEF, the timer, which
+       reads it under the top, and the router in a top of its own
    * - ``salal_slow.lib``, ``salal_fast.lib``
      - Timing models of the routed block, one corner a session, from the
        corner's own parasitics and an SDC without driving cells, with the die
@@ -782,6 +789,17 @@ gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 32). A neigh
 clocked at the block's clock pin instead loses that arrival: the scan outputs
 then miss setup by 0.34 ns at the slow corner, and the syndrome inputs miss
 hold by 0.61 ns at the fast corner.
+
+``make handoff-pin-access`` reads the LEF as your router would. It places the
+block in a top with a margin of 48 um to the east and west and 52.92 um to
+the north and south, puts a port on the top's edge for each of the 254 signal pins, and routes one net
+from each port to its pin. It passes when the router leaves no marker and the
+wires join every port to its pin. ``make test-handoff-pin-access`` shows it
+failing on a LEF whose obstruction covers ``cfg_ack``. Note that the router
+also routes a LEF that closes the edge pins with no marker, since its wires
+run into a pin under an obstruction that ends on the outline. Such a LEF is
+refused by ``scripts/check_lef.py``, which wants every pin at least its
+layer's minimum spacing away from the obstruction of its layer.
 
 The record of run 31 gives the read-back figures and what the read-back does
 not check, such as readers other than the open timer and KLayout and timing of

@@ -10,58 +10,112 @@ if {$view_kind eq "lef"} {
     read_db $build/final.odb
     set lef_file $handoff/salal.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
-
-    # Find the TopMetal1 straps of the supplies
     set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set straps {}
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+    # Grow a shape by its layer's spacing, inside the die
+    proc clear_window {box spacing} {
+        global die_box
+        lassign $box x0 y0 x1 y1
+        lassign $die_box left bottom right top
+        list [expr {max($left, $x0 - $spacing)}] [expr {max($bottom, $y0 - $spacing)}] \
+            [expr {min($right, $x1 + $spacing)}] [expr {min($top, $y1 + $spacing)}]
+    }
+
+    # Collect the supply straps on TopMetal1
+    # Each strap keeps the layer's spacing from the obstruction, so that the enclosure of a via from the chip's grid
+    # on its edge is not flagged. The vias come from above, so the straps need no channel to the edge.
+    set windows [dict create]
+    set shape_count [dict create]
+    set strap_spacing [[$tech findLayer TopMetal1] getSpacing]
     foreach net_name [list $power_net $ground_net] {
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                dict lappend windows TopMetal1 [clear_window $strap $strap_spacing]
+                dict incr shape_count TopMetal1
             }
         }
     }
-    if {![llength $straps]} { error "flow: no TopMetal1 strap in the supplies" }
+    if {![dict exists $windows TopMetal1]} { error "flow: no TopMetal1 strap in the supplies" }
 
-    # Open the TopMetal1 obstruction over the straps
-    # The writer closes the whole layer, pins included, and the chip's grid must drop its vias onto the straps.
-    set edges [lsort -integer -unique [concat [$die xMin] [$die xMax] [lmap box $straps { lindex $box 0 }] [lmap box $straps { lindex $box 2 }]]]
-    set rects {}
-    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-        set spans {}
-        foreach box $straps {
-            lassign $box x0 y0 x1 y1
-            if {$x0 <= $left && $x1 >= $right} { lappend spans [list $y0 $y1] }
+    # Collect the signal pins, each with a channel to its die edge
+    # The writer closes every pin's own layer over the whole die, so a chip router would find no way in.
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set gaps [lmap value $pin edge $die_box { expr {abs($value - $edge)} }]
+                set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+                lset pin $side [lindex $die_box $side]
+                dict lappend windows [$layer getName] [clear_window $pin [$layer getSpacing]]
+                dict incr shape_count [$layer getName]
+            }
         }
-        set bottom [$die yMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span y0 y1
-            if {$y0 > $bottom} { lappend rects [list $left $bottom $right $y0] }
-            set bottom [expr {max($bottom, $y1)}]
-        }
-        if {$bottom < [$die yMax]} { lappend rects [list $left $bottom $right [$die yMax]] }
     }
+
+    # Cover the die but the windows, in slabs across one axis
+    proc slab_cover {windows flip} {
+        global die_box
+        set order [expr {$flip ? {1 0 3 2} : {0 1 2 3}}]
+        set area [lmap index $order { lindex $die_box $index }]
+        set boxes [lmap box $windows { lmap index $order { lindex $box $index } }]
+        set edges [lsort -integer -unique [concat [lindex $area 0] [lindex $area 2] \
+            [lmap box $boxes { lindex $box 0 }] [lmap box $boxes { lindex $box 2 }]]]
+        set rects {}
+        foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+            set spans {}
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $low && $x1 >= $high} { lappend spans [list $y0 $y1] }
+            }
+            set bottom [lindex $area 1]
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span y0 y1
+                if {$y0 > $bottom} { lappend rects [list $low $bottom $high $y0] }
+                set bottom [expr {max($bottom, $y1)}]
+            }
+            if {$bottom < [lindex $area 3]} { lappend rects [list $low $bottom $high [lindex $area 3]] }
+        }
+        lmap rect $rects { lmap index $order { lindex $rect $index } }
+    }
+
     proc microns {value} {
         global dbu
         regsub {\.?0+$} [format %.3f [expr {double($value) / $dbu}]] ""
     }
+
+    # Replace each layer's obstruction over the die by the pieces around its windows
+    # Slabs run across whichever axis gives fewer pieces.
     set source [open $lef_file]
     set text [read $source]
     close $source
-    set closed "    LAYER TopMetal1 ;\n     RECT  0 0 [microns [$die xMax]] [microns [$die yMax]] ;\n"
-    if {[string first $closed $text] < 0} { error "flow: $lef_file has no TopMetal1 obstruction over the die" }
-    set opened "    LAYER TopMetal1 ;\n"
-    foreach rect $rects {
-        append opened "     RECT  [join [lmap value $rect { microns $value }] " "] ;\n"
+    set summary {}
+    foreach layer [lsort [dict keys $windows]] {
+        set closed "    LAYER $layer ;\n     RECT  0 0 [microns [$die xMax]] [microns [$die yMax]] ;\n"
+        if {[string first $closed $text] < 0} { error "flow: $lef_file has no $layer obstruction over the die" }
+        set across_x [slab_cover [dict get $windows $layer] 0]
+        set across_y [slab_cover [dict get $windows $layer] 1]
+        set rects [expr {[llength $across_y] < [llength $across_x] ? $across_y : $across_x}]
+        set opened "    LAYER $layer ;\n"
+        foreach rect $rects {
+            append opened "     RECT  [join [lmap value $rect { microns $value }] " "] ;\n"
+        }
+        set text [string map [list $closed $opened] $text]
+        set spacing [microns [[$tech findLayer $layer] getSpacing]]
+        lappend summary "$layer in [llength $rects] pieces around [dict get $shape_count $layer] shapes at $spacing um"
+        puts "flow: $layer obstruction in [llength $rects] pieces, [dict get $shape_count $layer] shapes cleared by $spacing um"
     }
-    set text [string map [list $closed $opened] $text]
     set target [open $lef_file w]
     puts -nonewline $target $text
     close $target
-    puts "flow: wrote $lef_file, TopMetal1 obstruction in [llength $rects] pieces around [llength $straps] straps"
+    puts "flow: wrote $lef_file, obstruction opened on [join $summary {, }]"
     exit
 }
 set corner $view_kind

@@ -228,7 +228,8 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 # Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
 SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths \
-                   handoff-readback test-check-lef test-handoff-readback test-picture integration-figures
+                   handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
+                   test-picture integration-figures
 SIGNOFF_OUT ?= build/signoff/salal
 # Extra options of the sign-off run, such as --record after a change that moves the main figures
 SIGNOFF_ARGS ?=

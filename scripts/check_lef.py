@@ -2,15 +2,20 @@
 """Hand-off LEF check of the Salal block against its routed DEF."""
 
 import argparse
+import math
 import re
 import sys
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 FREE_LAYERS = {"TopMetal2", "TopVia2"}
+# Minimum spacing of each layer in the kit's technology LEF (um)
+MIN_SPACING = {"Metal1": 0.18, "Metal2": 0.21, "Metal3": 0.21, "Metal4": 0.21, "Metal5": 0.21, "TopMetal1": 1.64}
 EDGE_RULES = [(r"^(syn_|clk_dec$|rst_dec_n$)", "north"), (r"^(cor_|esc_flag$)", "south"),
               (r"^(cfg_|clk_cfg$|rst_cfg_n$|scan_)", "west")]
 TOLERANCE = 0.005
+# Open area that rounds away on the block's outline (um2); one pin's clearance is about 0.6 um2
+OPEN_AREA = 0.01
 
 
 def statements(path):
@@ -168,6 +173,27 @@ class Checker:
             self.failures += 1
 
 
+def gap(first, second):
+    """Distance between two boxes, 0 where they touch or overlap."""
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
+def clearance(box, spacing, outline, to_edge):
+    """Box around a pin shape that its layer's obstruction must leave open.
+
+    A signal pin's clearance runs on to the nearest edge of the block, where the chip's router comes in.
+    """
+    box = list(box)
+    if to_edge:
+        gaps = [box[0] - outline[0], box[1] - outline[1], outline[2] - box[2], outline[3] - box[3]]
+        side = gaps.index(min(gaps))
+        box[side] = outline[side]
+    return (max(outline[0], box[0] - spacing), max(outline[1], box[1] - spacing),
+            min(outline[2], box[2] + spacing), min(outline[3], box[3] + spacing))
+
+
 def edges_touched(box, die):
     """Die edges that a pin shape reaches."""
     touched = set()
@@ -246,21 +272,22 @@ def main():
                      f"{net}: {len(straps)} TopMetal1 shapes for the DEF's {len(wanted)} straps"
                      + (f", first apart at {far[0]}" if far else ""))
 
-    # Obstructions: Metal1 to Metal5 closed over the whole block
-    for layer in SIGNAL_LAYERS:
-        boxes = [box for name, box in macro["obs"] if name == layer]
-        covered = union_area(boxes, outline) / (width * height)
-        result.check(covered > 1 - 1e-6, f"obstruction on {layer} covers {100 * covered:.2f}% of the block")
-
-    # TopMetal1: closed over the block but open over every strap, where the chip's grid drops its vias
-    straps = [box for net in ("VDD", "VSS") if net in macro["pins"]
-              for layer, box in macro["pins"][net]["shapes"] if layer == SUPPLY_LAYER]
-    closed = [box for name, box in macro["obs"] if name == SUPPLY_LAYER]
-    covered = [strap for strap in straps if union_area(closed, strap) > 0]
-    result.check(straps and not covered, f"TopMetal1 obstruction leaves all {len(straps)} straps open"
-                 + (f", not {covered[0]}" if covered else ""))
-    share = union_area(closed + straps, outline) / (width * height)
-    result.check(share > 1 - 1e-6, f"TopMetal1 obstruction and straps cover {100 * share:.2f}% of the block")
+    # Obstructions: each layer closed over the block but for a clearance around its own pins
+    for layer in SIGNAL_LAYERS + [SUPPLY_LAYER]:
+        spacing = MIN_SPACING[layer]
+        closed = [box for name, box in macro["obs"] if name == layer]
+        shapes = [(name, box, pin["use"] not in ("POWER", "GROUND"))
+                  for name, pin in macro["pins"].items() for shape_layer, box in pin["shapes"] if shape_layer == layer]
+        nearest = [(name, min((gap(box, obs) for obs in closed), default=math.inf)) for name, box, _ in shapes]
+        touched = [name for name, distance in nearest if distance <= TOLERANCE]
+        near = [name for name, distance in nearest if TOLERANCE < distance < spacing - TOLERANCE]
+        result.check(not touched and not near,
+                     f"{layer}: {len(shapes)} pin shapes at least {spacing} um from the obstruction"
+                     + (f", {len(touched)} covered or touched, of {sorted(set(touched))[:4]}" if touched else "")
+                     + (f", {len(near)} closer, of {sorted(set(near))[:4]}" if near else ""))
+        windows = [clearance(box, spacing, outline, edge) for _, box, edge in shapes]
+        uncovered = width * height - union_area(closed + windows, outline)
+        result.check(uncovered < OPEN_AREA, f"{layer}: {max(uncovered, 0.0):.4f} um2 open outside the pin clearances")
 
     # TopMetal2 free for the chip's grid
     used = sorted({layer for layer, _ in macro["obs"]} & FREE_LAYERS

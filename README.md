@@ -94,6 +94,7 @@ byte for byte, as those of runs 30 and 31
 | `make signoff` | Every stage from a clean checkout to GDS and the hand-off views, the project's own checks with their read-back and failure demonstrations, then the sign-off command. `HANDOFF_RUN` and `INTEGRATION_RUN` name the run in the views and the integration figures |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each mode and corner under `build/handoff/` |
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
+| `make handoff-pin-access` | Routes a top with the block from the hand-off LEF, one net from the top's edge to each signal pin, and fails on any router marker or open net |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make congestion`, `make worst-paths` | The global route's crowded gcell edges as a map and by unit, and the ten worst setup and hold paths of the final database by unit and cause |
