@@ -210,3 +210,84 @@ test-integration-figures:
 	    grep -h 'figures: the activity file covers' $(BROKEN_FIGURES_DIR)/power.log || { tail -5 $(BROKEN_FIGURES_DIR)/power.log; exit 1; }; \
 	    echo "integration: the figures script failed as it should"; \
 	fi
+
+.PHONY: bank-activity test-bank-activity
+
+# Load fraction of every register bank over the workload run and its closing idle stretch
+BANK_ACTIVITY_DIR ?= $(CHECKS_DIR)/bank_activity
+IDLE_CONFIG ?= signoff/salal_idle.toml
+
+bank-activity:
+	@mkdir -p $(BANK_ACTIVITY_DIR)
+	@python3 scripts/bank_activity.py generate --work $(BANK_ACTIVITY_DIR)
+	@{ echo +define+FUNCTIONAL; echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo tb/models/sg13g2_slgcp_1.v; \
+	   sed -n 's|^-f rtl/||p' rtl/files.f | while read list; do cat rtl/$$list; done; \
+	   grep -v '^-f' rtl/files.f; \
+	   echo tb/salal_tb.sv; echo $(BANK_ACTIVITY_DIR)/bank_activity.sv; } > $(BANK_ACTIVITY_DIR)/files.f
+	@window=$$(python3 scripts/bank_activity.py window --config $(IDLE_CONFIG)) || { echo "$$window"; exit 1; }; \
+	echo "bank-activity: workload run with $$window, log in $(BANK_ACTIVITY_DIR)/workload.log"; \
+	timeout 600 $(call sim_threads_run,salal_tb,$(BANK_ACTIVITY_DIR)/files.f) +test=workload +period_ns=7.14 $$window \
+	    > $(BANK_ACTIVITY_DIR)/workload.log 2>&1 || { tail -5 $(BANK_ACTIVITY_DIR)/workload.log; echo "BANK ACTIVITY FAIL"; exit 1; }
+	@python3 scripts/bank_activity.py report --work $(BANK_ACTIVITY_DIR) --log $(BANK_ACTIVITY_DIR)/workload.log \
+	    --csv $(BANK_ACTIVITY_DIR)/banks.csv --summary $(BANK_ACTIVITY_DIR)/summary.txt
+
+# Show that the report fails on a simulator log short of 100 bank counts
+test-bank-activity:
+	@sh tests/cases/bank_activity_short_log/run.sh $(BANK_ACTIVITY_DIR)
+
+.PHONY: leakage-slow test-leakage-slow
+
+# Leakage of the routed netlist at the slow corner, by unit
+LEAKAGE_DIR ?= $(CHECKS_DIR)/leakage
+LEAKAGE_NETLIST ?= $(FLOW_DIR)/final.v
+SLOW_LIBS = $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
+            $(foreach size,$(SRAM_TYPES),$(call view_lib,RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib))
+LEAKAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(foreach size,$(SRAM_TYPES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+leakage-slow: THREADS := 4
+leakage-slow:
+	@[ -f $(LEAKAGE_NETLIST) ] || { echo "leakage: missing $(LEAKAGE_NETLIST)"; exit 1; }
+	@mkdir -p $(LEAKAGE_DIR)
+	@echo "leakage: $(LEAKAGE_NETLIST) at the slow corner, log in $(LEAKAGE_DIR)/leakage.log"
+	@LEAKAGE_NETLIST=$(LEAKAGE_NETLIST) LEAKAGE_LIBS="$(SLOW_LIBS)" LEAKAGE_LEFS="$(LEAKAGE_LEFS)" LEAKAGE_REPORT=$(LEAKAGE_DIR)/leakage.rpt \
+	    $(STA_RUN) scripts/leakage_slow.tcl > $(LEAKAGE_DIR)/leakage.log 2>&1 || { tail -5 $(LEAKAGE_DIR)/leakage.log; exit 1; }
+	@sed -n '/^Leakage at/,$$p' $(LEAKAGE_DIR)/leakage.log
+
+# Show that the leakage script fails on a netlist cut in half
+test-leakage-slow:
+	@MAKE="$(MAKE)" sh tests/cases/leakage_cut_netlist/run.sh $(LEAKAGE_NETLIST)
+
+.PHONY: power-by-unit test-power-by-unit
+
+# Sign-off power split by unit and by kind of cell (POWER_DIR=build/signoff/NAME/power)
+POWER_DIR ?= build/signoff/salal/power
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_UNITS_DIR ?= $(CHECKS_DIR)/power_by_unit
+POWER_OUT ?= $(POWER_UNITS_DIR)/$(notdir $(patsubst %/power,%,$(patsubst %/,%,$(POWER_DIR))))
+TYPICAL_LIBS = $(call view_lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
+               $(foreach size,$(SRAM_TYPES),$(call view_lib,RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib))
+
+power-by-unit:
+	@python3 scripts/power_by_unit.py --power-dir $(POWER_DIR) --netlist $(POWER_NETLIST) \
+	    --liberty $(TYPICAL_LIBS) --out $(POWER_OUT)
+
+# Show that the split fails on a power table cut in its last line and on one short of 1000 cells
+test-power-by-unit:
+	@sh tests/cases/power_truncated_table/run.sh $(POWER_DIR) $(POWER_NETLIST) $(TYPICAL_LIBS)
+
+.PHONY: gate-savings test-gate-savings
+
+# Clock gate candidates from the bank activity and the power split of the workload run and of its idle window
+GATE_WORKLOAD_UNITS ?= $(POWER_UNITS_DIR)/salal
+GATE_IDLE_UNITS ?= $(POWER_UNITS_DIR)/idle
+
+gate-savings:
+	@python3 scripts/gate_savings.py --banks $(BANK_ACTIVITY_DIR)/banks.csv --workload $(GATE_WORKLOAD_UNITS) \
+	    --idle $(GATE_IDLE_UNITS) --out $(CHECKS_DIR)/gate_savings
+
+# Show that the estimate fails when the marker FIFO's flip-flops find no bank
+test-gate-savings:
+	@sh tests/cases/gate_savings_unknown_banks/run.sh $(BANK_ACTIVITY_DIR)/banks.csv $(GATE_WORKLOAD_UNITS) $(GATE_IDLE_UNITS)

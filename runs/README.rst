@@ -388,6 +388,17 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 656,149
      - 209
+   * - 34
+     - clock power of release 1.0 by unit and bank
+     - power
+     - +0.201
+     -
+     - +0.083
+     - +0.201 / +0.083
+     -
+     -
+     - 656,149
+     - 209
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
