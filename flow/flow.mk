@@ -156,6 +156,12 @@ congestion: $(FLOW_DIR)/8_route_global.odb
 	@grep '^congestion' $(FLOW_DIR)/congestion_units.log >> $(FLOW_DIR)/congestion.rpt
 	@cat $(FLOW_DIR)/congestion.rpt
 
+# The clock gates of the final database: registers behind them and buffers ahead of and behind them
+.PHONY: clock-gates
+clock-gates: $(FLOW_DIR)/final.odb
+	@$(STA_RUN) scripts/clock_gates.tcl > $(FLOW_DIR)/clock_gates.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_gates.log; exit 1; }
+	@grep '^gates:' $(FLOW_DIR)/clock_gates.log | tee $(FLOW_DIR)/clock_gates.rpt
+
 # The worst setup paths at the slow corner and hold paths at the fast corner of the final database
 worst-paths: $(FLOW_DIR)/final.odb
 	@rm -f $(FLOW_DIR)/worst_paths.rpt
@@ -227,7 +233,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 
 # Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
-SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths \
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures
 SIGNOFF_OUT ?= build/signoff/salal

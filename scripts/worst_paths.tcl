@@ -39,66 +39,81 @@ proc unit_of {pin} {
     return [lindex $parts 0]
 }
 
-# Split each path's delay into SRAM access, cell and wire delay
+# Split each path's delay into SRAM access, cell and wire delay, and print the worst by slack
+proc report_paths {paths count title} {
+    global check corner delay def_file spef_file
+    if {[llength $paths] < $count} { error "paths: only [llength $paths] $check paths $title at the $corner corner" }
+    puts [format "paths: %d worst %s paths %s at the %s corner, %s with %s" $count $check $title $corner $def_file $spef_file]
+    puts [format "paths: %-7s %-22s %-22s %6s %6s %6s %6s  %s" slack start_unit end_unit sram cell wire launch endpoint]
+
+    # Copy each path out first, since a later query of a pin's arrival can leave the path objects stale
+    set copies {}
+    foreach path $paths {
+        set steps {}
+        foreach point [get_property $path points] {
+            lappend steps [list [get_property $point pin] [get_property $point arrival]]
+        }
+        lappend copies [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint] $steps]
+    }
+
+    set rows {}
+    foreach copy $copies {
+        lassign $copy slack start end steps
+        set sram 0.0
+        set cell 0.0
+        set wire 0.0
+        set launch 0.0
+        set previous ""
+        set previous_arrival 0.0
+
+        # Start from the launching clock pin's arrival, so that the clock-to-output delay counts as the start's own
+        set first [lindex $steps 0 0]
+        if {![get_property $first is_port]} {
+            foreach clock_pin [get_pins -of_objects [get_cells -of_objects $first]] {
+                if {[get_property $clock_pin is_clock]} {
+                    set launch [get_property $clock_pin arrival_${delay}_rise]
+                    set previous $clock_pin
+                    set previous_arrival $launch
+                    break
+                }
+            }
+        }
+        foreach step $steps {
+            lassign $step pin arrival
+            if {$previous ne ""} {
+                set delta [expr {$arrival - $previous_arrival}]
+                set same_inst [expr {[get_property $pin is_port] == 0 && [get_property $previous is_port] == 0 && \
+                    [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $previous]]}]
+                if {$same_inst && [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    set sram [expr {$sram + $delta}]
+                } elseif {$same_inst} {
+                    set cell [expr {$cell + $delta}]
+                } else {
+                    set wire [expr {$wire + $delta}]
+                }
+            }
+            set previous $pin
+            set previous_arrival $arrival
+        }
+        lappend rows [list $slack [format "paths: %+7.3f %-22s %-22s %6.3f %6.3f %6.3f %6.3f  %s" \
+            $slack [unit_of $start] [unit_of $end] $sram $cell $wire $launch [get_full_name $end]]]
+    }
+
+    # Keep the worst over all path groups
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+        puts [lindex $row 1]
+    }
+}
+
+# Report the worst paths to registers, SRAMs and ports
 set paths [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-if {[llength $paths] < $count} { error "paths: only [llength $paths] $check paths at the $corner corner" }
-set rows {}
-puts [format "paths: %d worst %s paths at the %s corner, %s with %s" $count $check $corner $def_file $spef_file]
-puts [format "paths: %-7s %-22s %-22s %6s %6s %6s %6s  %s" slack start_unit end_unit sram cell wire launch endpoint]
+report_paths $paths $count "of all endpoints"
 
-# Copy each path out first, since a later query of a pin's arrival can leave the path objects stale
-set copies {}
-foreach path $paths {
-    set steps {}
-    foreach point [get_property $path points] {
-        lappend steps [list [get_property $point pin] [get_property $point arrival]]
-    }
-    lappend copies [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint] $steps]
-}
-
-foreach copy $copies {
-    lassign $copy slack start end steps
-    set sram 0.0
-    set cell 0.0
-    set wire 0.0
-    set launch 0.0
-    set previous ""
-    set previous_arrival 0.0
-
-    # Start from the launching clock pin's arrival, so that the clock-to-output delay counts as the start's own
-    set first [lindex $steps 0 0]
-    if {![get_property $first is_port]} {
-        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $first]] {
-            if {[get_property $clock_pin is_clock]} {
-                set launch [get_property $clock_pin arrival_${delay}_rise]
-                set previous $clock_pin
-                set previous_arrival $launch
-                break
-            }
-        }
-    }
-    foreach step $steps {
-        lassign $step pin arrival
-        if {$previous ne ""} {
-            set delta [expr {$arrival - $previous_arrival}]
-            set same_inst [expr {[get_property $pin is_port] == 0 && [get_property $previous is_port] == 0 && \
-                [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $previous]]}]
-            if {$same_inst && [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                set sram [expr {$sram + $delta}]
-            } elseif {$same_inst} {
-                set cell [expr {$cell + $delta}]
-            } else {
-                set wire [expr {$wire + $delta}]
-            }
-        }
-        set previous $pin
-        set previous_arrival $arrival
-    }
-    lappend rows [list $slack [format "paths: %+7.3f %-22s %-22s %6.3f %6.3f %6.3f %6.3f  %s" \
-        $slack [unit_of $start] [unit_of $end] $sram $cell $wire $launch [get_full_name $end]]]
-}
-
-# Keep the worst over all path groups
-foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
-    puts [lindex $row 1]
-}
+# Report the worst enable paths of the clock gates
+# Each gate latches its enable while its clock is low, so the enable must arrive before the gate's own clock
+# edge, which comes ahead of the registers behind it.
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == GATE"]
+if {[llength $gate_pins] == 0} { error "paths: no clock gate enable pin found" }
+puts "paths: [llength $gate_pins] clock gate enable pins"
+set paths [find_timing_paths -to $gate_pins -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+report_paths $paths $count "to clock gate enables"

@@ -97,7 +97,7 @@ byte for byte, as those of runs 30 and 31
 | `make handoff-pin-access` | Routes a top with the block from the hand-off LEF, one net from the top's edge to each signal pin, and fails on any router marker or open net |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
-| `make congestion`, `make worst-paths` | The global route's crowded gcell edges as a map and by unit, and the ten worst setup and hold paths of the final database by unit and cause |
+| `make congestion`, `make worst-paths`, `make clock-gates` | The global route's crowded gcell edges as a map and by unit; the ten worst setup and hold paths of the final database by unit and cause, to every endpoint and to the clock gates' enables; the registers behind the clock gates and the tree's buffers ahead of and behind them |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result. Make it a link to a folder outside the checkout
