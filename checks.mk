@@ -72,7 +72,9 @@ test-reset-check-sim:
 
 # Interface assertions bound into the RTL, over every testbench run
 # A further backpressure run flushes at 62 held rounds, since only then does the back half's own
-# held-round limit bind. Its case is made from the generator at each run.
+# held-round limit bind. A further local run puts a round of 64 or more residual defects into every
+# marker FIFO entry, since only such a round sets the top bit of an entry's count. Both cases are
+# made from the generator at each run.
 INTERFACE_CHECK_RTL ?= rtl
 INTERFACE_CHECK_WORK ?= $(CHECKS_DIR)/interface_check
 INTERFACE_CHECK_TESTS ?= workload local match flush reference burst escalate backpressure regs reset_dec reset_cfg random
@@ -87,11 +89,12 @@ interface-check-sim:
 	   grep -v '^-f' $(INTERFACE_CHECK_RTL)/files.f; \
 	   echo tb/salal_tb.sv; echo tb/interface_checks.sv; } | sed 's|^rtl/|$(INTERFACE_CHECK_RTL)/|' > $(INTERFACE_CHECK_WORK)/files.f
 	@rm -rf $(INTERFACE_CHECK_CASES)
-	@python3 scripts/stall_flush_case.py $(INTERFACE_CHECK_CASES) > $(INTERFACE_CHECK_WORK)/cases.log 2>&1 || \
-	    { cat $(INTERFACE_CHECK_WORK)/cases.log; echo "INTERFACE CHECK FAIL"; exit 1; }
-	@failed=0; for run in $(INTERFACE_CHECK_TESTS) stall_flush; do \
+	@{ python3 scripts/stall_flush_case.py $(INTERFACE_CHECK_CASES) && python3 scripts/big_rounds_case.py $(INTERFACE_CHECK_CASES); } \
+	    > $(INTERFACE_CHECK_WORK)/cases.log 2>&1 || { cat $(INTERFACE_CHECK_WORK)/cases.log; echo "INTERFACE CHECK FAIL"; exit 1; }
+	@failed=0; for run in $(INTERFACE_CHECK_TESTS) stall_flush big_rounds; do \
 	    test=$$run; cases=; \
 	    if [ $$run = stall_flush ]; then test=backpressure; cases=+cases=$(INTERFACE_CHECK_CASES)/; fi; \
+	    if [ $$run = big_rounds ]; then test=local; cases=+cases=$(INTERFACE_CHECK_CASES)/; fi; \
 	    log=$(INTERFACE_CHECK_WORK)/$$run.log; \
 	    echo "interface-check: running $$run, log in $$log"; \
 	    start=$$(date +%s); \
@@ -105,9 +108,11 @@ interface-check-sim:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "INTERFACE CHECK PASS"; else echo "INTERFACE CHECK FAIL"; exit 1; fi
 
-# Show that each of the six mutants that sign-off's port-level runs miss fails its own assertion
+# Show that each of the six mutants that sign-off's port-level runs miss fails its own assertion,
+# and that the big-round run fails on a marker FIFO count whose top bit sticks at 0
 test-interface-check-sim:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/interface_mutants/run.sh
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/marker_count_mutant/run.sh
 
 .PHONY: test-picture
 

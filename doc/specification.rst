@@ -182,8 +182,18 @@ synchronizer, or is data held stable under a synchronized request or
 acknowledge, and is bounded by a maximum delay of one ``clk_dec`` period.
 
 Clock gates are a wrapper around sg13g2_slgcp_1, with the scan enable on
-``scan_en``. They are instantiated for the engine planes, the previous-round
-register and each cost row of the matcher.
+``scan_en``. Every register bank that loads in only some cycles has its own
+gate, enabled by the bank's load condition, so that a register clocks only in
+the cycles in which it takes a new value. The registers behind a gate
+therefore have no hold multiplexer. There are 179 gates on ``clk_dec`` and two
+on ``clk_cfg``: one for each entry of the marker FIFO, each sequencer slot,
+each cost row and engine row, and each bank of the other units. Only state
+machines, handshakes, pipeline stages that move in most cycles, banks of
+three bits or fewer and the reset synchronizers run on the free clock (147
+flip-flops on ``clk_dec`` and 11 on ``clk_cfg``). The pair-cost memory is read
+ahead of need, and a forced take can drop a read whose data are still on
+their way. The other seven memories are enabled only for a write or a read
+whose data are used.
 
 Resets
 ------

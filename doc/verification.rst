@@ -234,8 +234,8 @@ Interface check
 ---------------
 
 ``make interface-check-sim`` runs the twelve runs in the simulator with
-``tb/interface_checks.sv`` bound into the block, and ``backpressure`` once more
-on a case of its own, described below. Like the reset check, it reads internal
+``tb/interface_checks.sv`` bound into the block, and two more runs on cases of
+their own, described below. Like the reset check, it reads internal
 signals and is not part of the sign-off testbench. As in the testbench, nothing
 is judged before the first reset. Its assertions are:
 
@@ -260,16 +260,24 @@ Only a flush at that moment pushes them through. The extra run therefore uses a
 copy of the ``backpressure`` case, written into the work folder by
 ``scripts/stall_flush_case.py``, whose phase ``a`` flushes right after the 64th
 beat, the one that fills the stall to 62 rounds. The back half then holds 62
-rounds for about 11,900 cycles, and the run still passes at the ports. All
-thirteen runs take about 12 seconds.
+rounds for about 11,900 cycles, and the run still passes at the ports.
+
+A marker FIFO entry's defect count reaches 64 only for a round of 64 or more
+residual defects, and in the twelve runs only the ``burst`` round does, in one
+entry. The last run therefore applies a case of its own under ``local``,
+written by ``scripts/big_rounds_case.py``, with a round of 100 random defects
+every third round, so that each of the 64 entries holds such a round once. It
+is judged at the ports like any run. All fourteen runs take about 15 seconds.
 
 ``make test-interface-check-sim`` applies each of the six mutants listed under
 *Known weaknesses* to its own copy of the RTL, runs the check on it, and passes
 only if each copy fails its own assertion. Cell 13 and cost row 15 are picked
 out in the copies by a parameter and by ``SUBSET``. If you change phase ``a``
 of the ``backpressure`` case, this test shows whether the extra run still
-reaches 62 held rounds, because the held-round mutant is caught only there. The
-six copies take about 80 seconds.
+reaches 62 held rounds, because the held-round mutant is caught only there. It
+then sets bit 6 of entry 46's count to 0 in a seventh copy and passes only if
+the big-round run fails on it, which the twelve runs do not. The seven copies
+take about 100 seconds.
 
 Readings of the specification
 -----------------------------
@@ -436,7 +444,7 @@ scripts are not kept in the repository.
    * - Register file
      - ``tbl_addr[7:0]``
      - ``TBL_ADDR`` write, else step after a table access
-     - one enable, data chosen by ``?:``
+     - its clock gate as the enable, the two loads as ``if``/``else``
    * - Register port
      - ``request_reg``
      - set at launch, cleared by the reply

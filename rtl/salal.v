@@ -150,6 +150,7 @@ module salal #(
   salal_cfg_port u_cfg_port (
     .clk           (clk_cfg),
     .rst_n         (cfg_rst_n),
+    .scan_en       (scan_en),
     .cfg_req       (cfg_req),
     .cfg_ack       (cfg_ack),
     .cfg_we        (cfg_we),
@@ -167,6 +168,7 @@ module salal #(
   salal_regs #(.SLOTS(SLOTS)) u_regs (
     .clk            (clk_dec),
     .rst_n          (dec_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_we     (request_we),
     .request_addr   (request_addr),
@@ -243,6 +245,7 @@ module salal #(
   salal_pair_store u_pair_store (
     .clk         (clk_dec),
     .rst_n       (dec_rst_n),
+    .scan_en     (scan_en),
     .write_valid (final_valid),
     .write_seq   (final_seq),
     .write_round (final_round),
@@ -264,6 +267,7 @@ module salal #(
   salal_compactor u_compactor (
     .clk        (clk_dec),
     .rst_n      (dec_rst_n),
+    .scan_en    (scan_en),
     .load       (final_valid),
     .load_seq   (final_seq),
     .load_mask  (final_survivors),
@@ -334,92 +338,100 @@ module salal #(
 
   // pair-store memories
   salal_sram_64x64 u_pmask0 (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (pm_men[0]),
-    .wen   (pm_wen[0]),
-    .ren   (pm_ren[0]),
-    .addr  (pm_addr[5:0]),
-    .din   (pm_din[63:0]),
-    .rdata (pm_rdata[63:0])
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (pm_men[0]),
+    .wen     (pm_wen[0]),
+    .ren     (pm_ren[0]),
+    .addr    (pm_addr[5:0]),
+    .din     (pm_din[63:0]),
+    .rdata   (pm_rdata[63:0])
   );
 
   salal_sram_64x64 u_pmask1 (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (pm_men[1]),
-    .wen   (pm_wen[1]),
-    .ren   (pm_ren[1]),
-    .addr  (pm_addr[11:6]),
-    .din   (pm_din[127:64]),
-    .rdata (pm_rdata[127:64])
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (pm_men[1]),
+    .wen     (pm_wen[1]),
+    .ren     (pm_ren[1]),
+    .addr    (pm_addr[11:6]),
+    .din     (pm_din[127:64]),
+    .rdata   (pm_rdata[127:64])
   );
 
   salal_sram_64x64 u_pmask2 (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (pm_men[2]),
-    .wen   (pm_wen[2]),
-    .ren   (pm_ren[2]),
-    .addr  (pm_addr[17:12]),
-    .din   (pm_din[191:128]),
-    .rdata (pm_rdata[191:128])
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (pm_men[2]),
+    .wen     (pm_wen[2]),
+    .ren     (pm_ren[2]),
+    .addr    (pm_addr[17:12]),
+    .din     (pm_din[191:128]),
+    .rdata   (pm_rdata[191:128])
   );
 
   salal_sram_64x64 u_pmask3 (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (pm_men[3]),
-    .wen   (pm_wen[3]),
-    .ren   (pm_ren[3]),
-    .addr  (pm_addr[23:18]),
-    .din   (pm_din[255:192]),
-    .rdata (pm_rdata[255:192])
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (pm_men[3]),
+    .wen     (pm_wen[3]),
+    .ren     (pm_ren[3]),
+    .addr    (pm_addr[23:18]),
+    .din     (pm_din[255:192]),
+    .rdata   (pm_rdata[255:192])
   );
 
   // back-half memories
   salal_sram_256x32 u_rqueue (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (rq_men),
-    .wen   (rq_wen),
-    .ren   (rq_ren),
-    .addr  (rq_addr),
-    .din   (rq_din),
-    .rdata (rq_rdata)
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (rq_men),
+    .wen     (rq_wen),
+    .ren     (rq_ren),
+    .addr    (rq_addr),
+    .din     (rq_din),
+    .rdata   (rq_rdata)
   );
 
   salal_sram_256x32 u_paircost (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (pc_men),
-    .wen   (pc_wen),
-    .ren   (pc_ren),
-    .addr  (pc_addr),
-    .din   (pc_din),
-    .rdata (pc_rdata)
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (pc_men),
+    .wen     (pc_wen),
+    .ren     (pc_ren),
+    .addr    (pc_addr),
+    .din     (pc_din),
+    .rdata   (pc_rdata)
   );
 
   salal_sram_256x16 u_bndcost (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (bc_men),
-    .wen   (bc_wen),
-    .ren   (bc_ren),
-    .addr  (bc_addr),
-    .din   (bc_din),
-    .rdata (bc_rdata)
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (bc_men),
+    .wen     (bc_wen),
+    .ren     (bc_ren),
+    .addr    (bc_addr),
+    .din     (bc_din),
+    .rdata   (bc_rdata)
   );
 
   salal_sram_256x64 u_backptr (
-    .clk   (clk_dec),
-    .rst_n (dec_rst_n),
-    .men   (bp_men),
-    .wen   (bp_wen),
-    .ren   (bp_ren),
-    .addr  (bp_addr),
-    .din   (bp_din),
-    .rdata (bp_rdata)
+    .clk     (clk_dec),
+    .rst_n   (dec_rst_n),
+    .scan_en (scan_en),
+    .men     (bp_men),
+    .wen     (bp_wen),
+    .ren     (bp_ren),
+    .addr    (bp_addr),
+    .din     (bp_din),
+    .rdata   (bp_rdata)
   );
 
 endmodule

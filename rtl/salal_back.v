@@ -85,7 +85,6 @@ module salal_back #(
   wire [6:0]            commit_pointer;
   wire [5:0]            commit_seq;
   wire [6:0]            commit_count;
-  wire [6:0]            rounds_held;
   reg                   round_space;
 
   // queue
@@ -147,6 +146,7 @@ module salal_back #(
   salal_marker_fifo u_marker_fifo (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push            (marker_push),
     .push_seq        (cmp_seq),
     .count_up        (defect_push),
@@ -163,7 +163,7 @@ module salal_back #(
   );
 
   // keep two marker entries spare for the registered ready
-  assign rounds_held = round_write_pointer - commit_pointer;
+  wire [6:0] rounds_held = round_write_pointer - commit_pointer;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,6 +176,7 @@ module salal_back #(
   salal_rqueue_ctrl u_rqueue_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .cmp_valid           (cmp_valid),
     .cmp_ready           (cmp_ready),
     .cmp_marker          (cmp_marker),
@@ -214,6 +215,7 @@ module salal_back #(
   ) u_weight_fetch (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .queue_write_pointer (queue_write_pointer),
     .queue_request       (fetch_request),
     .queue_index         (fetch_index),
@@ -261,6 +263,7 @@ module salal_back #(
   ) u_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .write_pointer       (round_write_pointer),
     .current_pointer     (current_pointer),
     .current_seq         (current_seq),
@@ -323,6 +326,7 @@ module salal_back #(
   ) u_step_log (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .matcher_busy  (matcher_busy),
     .write_valid   (log_write_valid),
     .write_step    (log_write_step),
@@ -343,6 +347,7 @@ module salal_back #(
   salal_commit u_commit (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .aged_pointer   (aged_pointer),
     .commit_pointer (commit_pointer),
     .commit_seq     (commit_seq),

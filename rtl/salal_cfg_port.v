@@ -3,6 +3,7 @@
 module salal_cfg_port (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // host handshake
   input         cfg_req,
@@ -40,6 +41,8 @@ module salal_cfg_port (
   reg  [31:0] rdata_reg;
 
   wire done_sync;
+  wire request_clk;
+  wire reply_clk;
 
   salal_sync #(.WIDTH(1)) u_done_sync (
     .clk   (clk),
@@ -49,6 +52,7 @@ module salal_cfg_port (
   );
 
   wire launch = (state == PORT_IDLE) & cfg_req & ~done_sync;
+  wire reply  = (state == PORT_WAIT) & done_sync;
 
   // step the handshake
   always @(posedge clk or negedge rst_n) begin
@@ -57,7 +61,6 @@ module salal_cfg_port (
       quiet_count <= 3'd0;
       request_reg <= 1'b0;
       ack_reg     <= 1'b0;
-      rdata_reg   <= 32'd0;
     end else begin
       request_reg <= launch | (request_reg & ~((state == PORT_WAIT) & done_sync));
       case (state)
@@ -81,7 +84,6 @@ module salal_cfg_port (
         PORT_WAIT: begin
           if (done_sync) begin
             ack_reg     <= 1'b1;
-            rdata_reg   <= reply_data;
             state       <= PORT_ACK;
           end
         end
@@ -95,15 +97,36 @@ module salal_cfg_port (
     end
   end
 
+  // take the reply data with the acknowledge
+  salal_clock_gate u_gate_reply (
+    .clk       (clk),
+    .enable    (reply),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_reg <= 32'd0;
+    end else begin
+      rdata_reg <= reply_data;
+    end
+  end
+
   // hold the request fields for clk_dec
   // These registers have no reset, so that a clk_cfg reset never changes
   // fields that clk_dec may be capturing.
-  always @(posedge clk) begin
-    if (launch) begin
-      we_reg    <= cfg_we;
-      addr_reg  <= cfg_addr;
-      wdata_reg <= cfg_wdata;
-    end
+  salal_clock_gate u_gate_request (
+    .clk       (clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    we_reg    <= cfg_we;
+    addr_reg  <= cfg_addr;
+    wdata_reg <= cfg_wdata;
   end
 
   assign cfg_ack       = ack_reg;

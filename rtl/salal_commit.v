@@ -3,6 +3,7 @@
 module salal_commit (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   // aged rounds
   input  [6:0]   aged_pointer,
@@ -92,23 +93,53 @@ module salal_commit (
   wire         emit_entry;
   wire         head_advance;
   wire         round_ready;
+  wire         round_start;
+  wire         row_load;
+  wire         count_load;
+  wire         round_end;
+  wire         request_clk;
+  wire         read_pointer_clk;
+  wire         entry_clk;
+  wire         count_clk;
+  wire         row_clk;
+  wire         mask_clk;
+  wire         head_clk;
+  wire         commit_pointer_clk;
+  wire         record_clk;
 
   integer i;
   integer g;
 
   assign round_ready = commit_pointer_reg != aged_pointer;
   assign output_free = ~cor_valid_reg | cor_ready;
+  assign round_start = (state == STATE_IDLE) & round_ready;
+  assign row_load = (state == STATE_ROW) & ps_rd_valid;
+  // take the unused state codes with STATE_END, as the default arm of the state step does
+  assign round_end = (state >= STATE_END) & output_free;
 
   // request the round's pair-store row
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ps_request_reg <= 1'b0;
-      ps_seq_reg <= 6'd0;
-    end else if (state == STATE_IDLE && round_ready) begin
+    end else if (round_start) begin
       ps_request_reg <= 1'b1;
-      ps_seq_reg <= commit_seq;
     end else if (ps_rd_grant) begin
       ps_request_reg <= 1'b0;
+    end
+  end
+
+  salal_clock_gate u_gate_request (
+    .clk       (clk),
+    .enable    (round_start),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ps_seq_reg <= 6'd0;
+    end else begin
+      ps_seq_reg <= commit_seq;
     end
   end
 
@@ -119,24 +150,45 @@ module salal_commit (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 9'd0;
       inflight <= 2'd0;
-      entry_write <= 3'd0;
     end else begin
-      if (queue_grant) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
       inflight <= inflight + {1'b0, queue_grant} - {1'b0, queue_valid};
-      if (queue_valid) begin
-        entry_write <= entry_write + 3'd1;
-      end
     end
   end
 
-  always @(posedge clk) begin
-    if (queue_valid) begin
-      entry_buffer[entry_write[1:0]] <= queue_data;
+  salal_clock_gate u_gate_read_pointer (
+    .clk       (clk),
+    .enable    (queue_grant),
+    .scan_en   (scan_en),
+    .gated_clk (read_pointer_clk)
+  );
+
+  always @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 9'd0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
     end
+  end
+
+  // buffer the entries as they arrive
+  salal_clock_gate u_gate_entries (
+    .clk       (clk),
+    .enable    (queue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 3'd0;
+    end else begin
+      entry_write <= entry_write + 3'd1;
+    end
+  end
+
+  always @(posedge entry_clk) begin
+    entry_buffer[entry_write[1:0]] <= queue_data;
   end
 
   // entry fields: kind, partner, back, side, detector
@@ -197,47 +249,20 @@ module salal_commit (
     end
   end
 
+  // step through the round
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      commit_pointer_reg <= 7'd0;
-      round_number <= 8'd0;
-      pending_mask <= 112'd0;
-      head_valid <= 1'b0;
-      head_det <= 7'd0;
-      head_code <= 2'd0;
-      head_odd <= 1'b0;
-      requested <= 7'd0;
-      remaining <= 7'd0;
-      entry_read <= 3'd0;
     end else begin
-      if (queue_grant) begin
-        requested <= requested + 7'd1;
-      end
-      if (entry_skip || emit_entry) begin
-        entry_read <= entry_read + 3'd1;
-        remaining <= remaining - 7'd1;
-      end
-      if (head_advance) begin
-        head_valid <= |pending_mask;
-        head_det <= first_det;
-        head_code <= first_code;
-        head_odd <= first_odd;
-        pending_mask <= pending_mask & ~first_onehot;
-      end
       case (state)
         STATE_IDLE: begin
           if (round_ready) begin
             state <= STATE_ROW;
-            requested <= 7'd0;
-            remaining <= commit_count;
           end
         end
         STATE_ROW: begin
           if (ps_rd_valid) begin
             state <= STATE_LOAD;
-            round_number <= ps_rd_round;
-            pending_mask <= code_nonzero;
           end
         end
         STATE_LOAD: begin
@@ -251,16 +276,114 @@ module salal_commit (
         default: begin
           if (output_free) begin
             state <= STATE_IDLE;
-            commit_pointer_reg <= commit_pointer_reg + 7'd1;
           end
         end
       endcase
     end
   end
 
-  always @(posedge clk) begin
-    if (state == STATE_ROW && ps_rd_valid) begin
-      codes <= ps_rd_codes;
+  // count requested and remaining entries
+  assign count_load = queue_grant | entry_skip | emit_entry | round_start;
+
+  salal_clock_gate u_gate_counts (
+    .clk       (clk),
+    .enable    (count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requested <= 7'd0;
+      remaining <= 7'd0;
+      entry_read <= 3'd0;
+    end else begin
+      if (queue_grant) begin
+        requested <= requested + 7'd1;
+      end
+      if (entry_skip || emit_entry) begin
+        entry_read <= entry_read + 3'd1;
+        remaining <= remaining - 7'd1;
+      end
+      if (round_start) begin
+        requested <= 7'd0;
+        remaining <= commit_count;
+      end
+    end
+  end
+
+  // take the round's row
+  salal_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (row_load),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_number <= 8'd0;
+    end else begin
+      round_number <= ps_rd_round;
+    end
+  end
+
+  always @(posedge row_clk) begin
+    codes <= ps_rd_codes;
+  end
+
+  // take pair codes from the row one at a time
+  salal_clock_gate u_gate_mask (
+    .clk       (clk),
+    .enable    (head_advance | row_load),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_mask <= 112'd0;
+    end else if (row_load) begin
+      pending_mask <= code_nonzero;
+    end else begin
+      pending_mask <= pending_mask & ~first_onehot;
+    end
+  end
+
+  salal_clock_gate u_gate_head (
+    .clk       (clk),
+    .enable    (head_advance),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_det <= 7'd0;
+      head_code <= 2'd0;
+      head_odd <= 1'b0;
+    end else begin
+      head_valid <= |pending_mask;
+      head_det <= first_det;
+      head_code <= first_code;
+      head_odd <= first_odd;
+    end
+  end
+
+  // release the round at its end
+  salal_clock_gate u_gate_commit_pointer (
+    .clk       (clk),
+    .enable    (round_end),
+    .scan_en   (scan_en),
+    .gated_clk (commit_pointer_clk)
+  );
+
+  always @(posedge commit_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pointer_reg <= 7'd0;
+    end else begin
+      commit_pointer_reg <= commit_pointer_reg + 7'd1;
     end
   end
 
@@ -268,16 +391,29 @@ module salal_commit (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cor_valid_reg <= 1'b0;
-      cor_data_reg <= 32'd0;
       emitted_reg <= 1'b0;
     end else begin
       if (emit_code || emit_entry) begin
         cor_valid_reg <= 1'b1;
-        cor_data_reg <= record;
       end else if (cor_ready) begin
         cor_valid_reg <= 1'b0;
       end
       emitted_reg <= (state == STATE_END) & output_free;
+    end
+  end
+
+  salal_clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (emit_code | emit_entry),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cor_data_reg <= 32'd0;
+    end else begin
+      cor_data_reg <= record;
     end
   end
 

@@ -3,6 +3,7 @@
 module salal_compactor (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   // finalized round from the engine
   input          load,
@@ -27,6 +28,8 @@ module salal_compactor (
   reg          out_marker;
   reg  [5:0]   out_seq;
   reg  [6:0]   out_det;
+  wire         job_clk;
+  wire         mask_clk;
 
   // find the lowest surviving detector in a tree of pairs
   wire [127:0] leaves = {16'd0, mask};
@@ -54,26 +57,47 @@ module salal_compactor (
     end
   endgenerate
 
-  wire       mask_any = tree[6].found[0];
-  wire [6:0] first    = tree[6].index[6:0];
-  wire       advance  = ~out_valid | cmp_ready;
+  wire       mask_any  = tree[6].found[0];
+  wire [6:0] first     = tree[6].index[6:0];
+  wire       advance   = ~out_valid | cmp_ready;
+  wire       mask_load = load | (advance & (marker_pending | mask_any));
 
   // hold the round being compacted
-  always @(posedge clk or negedge rst_n) begin
+  salal_clock_gate u_gate_job (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_seq <= 6'd0;
+    end else begin
+      job_seq <= load_seq;
+    end
+  end
+
+  salal_clock_gate u_gate_mask (
+    .clk       (clk),
+    .enable    (mask_load),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  // Without a load the gate opens only on an advance with a marker or a survivor,
+  // so the last arm always has a survivor to clear.
+  always @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_pending <= 1'b0;
-      job_seq        <= 6'd0;
       mask           <= 112'd0;
     end else if (load) begin
       marker_pending <= 1'b1;
-      job_seq        <= load_seq;
       mask           <= load_mask;
-    end else if (advance) begin
-      if (marker_pending) begin
-        marker_pending <= 1'b0;
-      end else if (mask_any) begin
-        mask <= mask & ~(112'd1 << first);
-      end
+    end else if (marker_pending) begin
+      marker_pending <= 1'b0;
+    end else begin
+      mask <= mask & ~(112'd1 << first);
     end
   end
 

@@ -27,6 +27,7 @@ module salal_engine (
   wire [111:0] middle;
   wire [111:0] single;
   wire [15:0]  row_clk;
+  wire         rounds_clk;
 
   reg          newer_valid;
   reg          middle_valid;
@@ -95,7 +96,14 @@ module salal_engine (
   endgenerate
 
   // follow the rounds held in the planes
-  always @(posedge clk or negedge rst_n) begin
+  salal_clock_gate u_gate_rounds (
+    .clk       (clk),
+    .enable    (take | clear),
+    .scan_en   (scan_en),
+    .gated_clk (rounds_clk)
+  );
+
+  always @(posedge rounds_clk or negedge rst_n) begin
     if (!rst_n) begin
       newer_valid  <= 1'b0;
       middle_valid <= 1'b0;
@@ -106,7 +114,7 @@ module salal_engine (
     end else if (clear) begin
       newer_valid  <= 1'b0;
       middle_valid <= 1'b0;
-    end else if (take) begin
+    end else begin
       newer_valid  <= beat_real;
       middle_valid <= newer_valid;
       newer_seq    <= beat_seq;

@@ -94,29 +94,16 @@ module salal_ingress (
     end
   end
 
-  // track round numbers and the first beat
+  // count held rounds and report events
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_pending <= 1'b1;
-      last_round    <= 8'd0;
-      next_seq      <= 6'd0;
-      held          <= 6'd0;
-      accepted_reg  <= 1'b0;
-      gap_reg       <= 1'b0;
+      held         <= 6'd0;
+      accepted_reg <= 1'b0;
+      gap_reg      <= 1'b0;
     end else begin
       held         <= held_next;
       accepted_reg <= accept_round;
       gap_reg      <= gap;
-      if (flush_finish) begin
-        first_pending <= 1'b1;
-        next_seq      <= 6'd0;
-      end else if (accept) begin
-        first_pending <= 1'b0;
-        last_round    <= syn_round;
-      end
-      if (accept_round) begin
-        next_seq <= next_seq + 6'd1;
-      end
     end
   end
 
@@ -124,18 +111,8 @@ module salal_ingress (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_reg <= 1'b0;
-      real_reg  <= 1'b0;
-      seq_reg   <= 6'd0;
-      round_reg <= 8'd0;
     end else begin
       valid_reg <= valid_next;
-      if (accept_round) begin
-        real_reg  <= 1'b1;
-        seq_reg   <= next_seq;
-        round_reg <= syn_round;
-      end else if (pad_load) begin
-        real_reg  <= 1'b0;
-      end
     end
   end
 
@@ -155,6 +132,22 @@ module salal_ingress (
     end
   end
 
+  // load the beat's fields with the plane
+  // A padding beat shares the gate but keeps the last sequence and round numbers.
+  always @(posedge defects_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_reg  <= 1'b0;
+      seq_reg   <= 6'd0;
+      round_reg <= 8'd0;
+    end else if (accept_round) begin
+      real_reg  <= 1'b1;
+      seq_reg   <= next_seq;
+      round_reg <= syn_round;
+    end else begin
+      real_reg  <= 1'b0;
+    end
+  end
+
   salal_clock_gate u_previous_gate (
     .clk       (clk),
     .enable    (accept | flush_finish),
@@ -167,6 +160,28 @@ module salal_ingress (
       previous <= 112'd0;
     end else begin
       previous <= syn_bits & {112{~flush_finish}};
+    end
+  end
+
+  // track round numbers and the first beat
+  // These share the gate of the previous-round register. The sequence number keeps its
+  // own condition, because a reference beat opens that gate without starting a round.
+  always @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending <= 1'b1;
+      last_round    <= 8'd0;
+      next_seq      <= 6'd0;
+    end else begin
+      if (flush_finish) begin
+        first_pending <= 1'b1;
+        next_seq      <= 6'd0;
+      end else begin
+        first_pending <= 1'b0;
+        last_round    <= syn_round;
+      end
+      if (accept_round) begin
+        next_seq <= next_seq + 6'd1;
+      end
     end
   end
 

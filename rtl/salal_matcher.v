@@ -35,6 +35,8 @@ module salal_matcher #(
   reg  [3*ENTRIES-1:0]   log_word_next;
   wire [10*SUBSETS-1:0]  cost_table;
   wire [3*SUBSETS-1:0]   pointer_table;
+  wire                   step_clk;
+  wire                   log_clk;
 
   integer i;
   integer s;
@@ -43,18 +45,29 @@ module salal_matcher #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update <= 1'b0;
+    end else begin
+      update <= load;
+    end
+  end
+
+  salal_clock_gate u_gate_step (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_onehot <= {SLOTS{1'b0}};
       boundary_weight <= 10'd0;
       pair_weight <= {SLOTS*10{1'b0}};
       step <= 8'd0;
     end else begin
-      update <= load;
-      if (load) begin
-        slot_onehot <= load_slot;
-        boundary_weight <= load_boundary;
-        pair_weight <= load_pair;
-        step <= load_step;
-      end
+      slot_onehot <= load_slot;
+      boundary_weight <= load_boundary;
+      pair_weight <= load_pair;
+      step <= load_step;
     end
   end
 
@@ -96,14 +109,25 @@ module salal_matcher #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_valid_reg <= 1'b0;
+    end else begin
+      log_valid_reg <= update;
+    end
+  end
+
+  salal_clock_gate u_gate_log (
+    .clk       (clk),
+    .enable    (update),
+    .scan_en   (scan_en),
+    .gated_clk (log_clk)
+  );
+
+  always @(posedge log_clk or negedge rst_n) begin
+    if (!rst_n) begin
       log_step_reg <= 8'd0;
       log_word_reg <= {3*ENTRIES{1'b0}};
     end else begin
-      log_valid_reg <= update;
-      if (update) begin
-        log_step_reg <= step;
-        log_word_reg <= log_word_next;
-      end
+      log_step_reg <= step;
+      log_word_reg <= log_word_next;
     end
   end
 

@@ -3,6 +3,7 @@
 module salal_pair_store (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   // row write from the engine
   input          write_valid,
@@ -56,28 +57,46 @@ module salal_pair_store (
       reg        ren_reg;
       reg [5:0]  addr_reg;
       reg [63:0] din_reg;
+      wire       address_clk;
+      wire       row_clk;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          men_reg  <= 1'b0;
-          wen_reg  <= 1'b0;
-          ren_reg  <= 1'b0;
-          addr_reg <= 6'd0;
+          men_reg <= 1'b0;
+          wen_reg <= 1'b0;
+          ren_reg <= 1'b0;
         end else begin
           men_reg <= write_valid | read_start;
           wen_reg <= write_valid;
           ren_reg <= read_start;
-          if (write_valid | read_start) begin
-            addr_reg <= write_valid ? write_seq : read_seq;
-          end
+        end
+      end
+
+      salal_clock_gate u_gate_address (
+        .clk       (clk),
+        .enable    (write_valid | read_start),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+      );
+
+      always @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          addr_reg <= 6'd0;
+        end else begin
+          addr_reg <= write_valid ? write_seq : read_seq;
         end
       end
 
       // row data needs no reset, as it reaches the macro only with a write
-      always @(posedge clk) begin
-        if (write_valid) begin
-          din_reg <= {write_round, write_codes[56*macro+55:56*macro]};
-        end
+      salal_clock_gate u_gate_row (
+        .clk       (clk),
+        .enable    (write_valid),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        din_reg <= {write_round, write_codes[56*macro+55:56*macro]};
       end
 
       assign mem_men[macro]                 = men_reg;

@@ -5,6 +5,7 @@ module salal_regs #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // held request from clk_cfg
   input         request,
@@ -151,44 +152,79 @@ module salal_regs #(
   // hold the reply data for clk_cfg
   // The reply has no reset, so that a clk_dec reset never changes data that
   // clk_cfg may be capturing.
-  always @(posedge clk) begin
-    if ((access & ~table_go) | table_end) begin
-      reply_reg <= table_end ? (tbl_we_reg ? 32'd0 : tbl_rdata) : (reg_read ? read_value : 32'd0);
-    end
+  wire reply_load = (access & ~table_go) | table_end;
+  wire reply_clk;
+
+  salal_clock_gate u_gate_reply (
+    .clk       (clk),
+    .enable    (reply_load),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always @(posedge reply_clk) begin
+    reply_reg <= table_end ? (tbl_we_reg ? 32'd0 : tbl_rdata) : (reg_read ? read_value : 32'd0);
   end
 
   // issue one table access at a time
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tbl_req_reg   <= 1'b0;
-      tbl_we_reg    <= 1'b0;
-      tbl_wdata_reg <= 32'd0;
+      tbl_req_reg <= 1'b0;
     end else begin
       tbl_req_reg <= table_go;
-      if (table_go) begin
-        tbl_we_reg    <= request_we;
-        tbl_wdata_reg <= request_wdata;
-      end
     end
   end
 
-  // update control and the table address
+  wire table_clk;
+
+  salal_clock_gate u_gate_table (
+    .clk       (clk),
+    .enable    (table_go),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_we_reg    <= 1'b0;
+      tbl_wdata_reg <= 32'd0;
+    end else begin
+      tbl_we_reg    <= request_we;
+      tbl_wdata_reg <= request_wdata;
+    end
+  end
+
+  // update control
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_reg    <= 1'b0;
       first_ref_reg <= 1'b0;
-      tbl_addr      <= 9'd0;
     end else begin
       enable_reg <= enable_next;
       if (write_ctrl) begin
         first_ref_reg <= request_wdata[1];
       end
-      if (write_tbl_addr) begin
-        tbl_addr[8] <= request_wdata[8];
-      end
-      if (write_tbl_addr | table_end) begin
-        tbl_addr[7:0] <= write_tbl_addr ? request_wdata[7:0] : tbl_addr[7:0] + 8'd1;
-      end
+    end
+  end
+
+  // set or step the table address
+  wire address_clk;
+  wire address_load = write_tbl_addr | table_end;
+
+  salal_clock_gate u_gate_address (
+    .clk       (clk),
+    .enable    (address_load),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_addr <= 9'd0;
+    end else if (write_tbl_addr) begin
+      tbl_addr <= request_wdata[8:0];
+    end else begin
+      tbl_addr[7:0] <= tbl_addr[7:0] + 8'd1;
     end
   end
 
@@ -206,21 +242,58 @@ module salal_regs #(
   // count rounds, records and escalations
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rounds      <= 32'd0;
-      records     <= 32'd0;
-      esc_count   <= 32'd0;
       record_seen <= 1'b0;
     end else begin
-      if (round_accepted) begin
-        rounds <= rounds + 32'd1;
-      end
       record_seen <= record_sent;
-      if (record_seen) begin
-        records <= records + 32'd1;
-      end
-      if (esc_event) begin
-        esc_count <= esc_count + 32'd1;
-      end
+    end
+  end
+
+  wire rounds_clk;
+  wire records_clk;
+  wire esc_count_clk;
+
+  salal_clock_gate u_gate_rounds (
+    .clk       (clk),
+    .enable    (round_accepted),
+    .scan_en   (scan_en),
+    .gated_clk (rounds_clk)
+  );
+
+  always @(posedge rounds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounds <= 32'd0;
+    end else begin
+      rounds <= rounds + 32'd1;
+    end
+  end
+
+  salal_clock_gate u_gate_records (
+    .clk       (clk),
+    .enable    (record_seen),
+    .scan_en   (scan_en),
+    .gated_clk (records_clk)
+  );
+
+  always @(posedge records_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records <= 32'd0;
+    end else begin
+      records <= records + 32'd1;
+    end
+  end
+
+  salal_clock_gate u_gate_esc_count (
+    .clk       (clk),
+    .enable    (esc_event),
+    .scan_en   (scan_en),
+    .gated_clk (esc_count_clk)
+  );
+
+  always @(posedge esc_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      esc_count <= 32'd0;
+    end else begin
+      esc_count <= esc_count + 32'd1;
     end
   end
 

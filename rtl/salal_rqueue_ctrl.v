@@ -3,6 +3,7 @@
 module salal_rqueue_ctrl (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // compaction stream
   input         cmp_valid,
@@ -71,6 +72,13 @@ module salal_rqueue_ctrl (
   wire [8:0]  write_pointer_next;
   wire [8:0]  used_next;
   wire [35:0] result_head;
+  wire        memory_issue;
+  wire        memory_write;
+  wire        staging_clk;
+  wire        pointer_clk;
+  wire        result_clk;
+  wire        address_clk;
+  wire        write_data_clk;
 
   assign defect_take = cmp_valid & ready_reg & ~cmp_marker;
   assign marker_push = cmp_valid & ready_reg & cmp_marker;
@@ -95,7 +103,14 @@ module salal_rqueue_ctrl (
     end
   end
 
-  always @(posedge clk) begin
+  salal_clock_gate u_gate_staging (
+    .clk       (clk),
+    .enable    (staging_issue | defect_take),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always @(posedge staging_clk) begin
     if (staging_issue) begin
       staging[0] <= staging[1];
     end
@@ -111,12 +126,23 @@ module salal_rqueue_ctrl (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_count <= 2'd0;
-      write_pointer_reg <= 9'd0;
     end else begin
       staging_count <= staging_next;
-      if (staging_issue) begin
-        write_pointer_reg <= write_pointer_reg + 9'd1;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_write_pointer (
+    .clk       (clk),
+    .enable    (staging_issue),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_reg <= 9'd0;
+    end else begin
+      write_pointer_reg <= write_pointer_reg + 9'd1;
     end
   end
 
@@ -148,10 +174,16 @@ module salal_rqueue_ctrl (
     end
   end
 
-  always @(posedge clk) begin
-    if (result_push_first) begin
-      result_buffer[result_write] <= {result_index_first, result_data_first};
-    end
+  salal_clock_gate u_gate_results (
+    .clk       (clk),
+    .enable    (result_push_first | result_push_second),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  // A second result comes only with a first, so the first is written on every edge.
+  always @(posedge result_clk) begin
+    result_buffer[result_write] <= {result_index_first, result_data_first};
     if (result_push_second) begin
       result_buffer[result_write + {1'b0, result_push_first}] <= {result_index_second, result_data_second};
     end
@@ -175,25 +207,50 @@ module salal_rqueue_ctrl (
   assign result_empty = result_count == 3'd0;
 
   // memory controls
+  assign memory_issue = staging_issue | result_issue | fetch_issue | commit_issue;
+  assign memory_write = staging_issue | result_issue;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_reg <= 1'b0;
       wen_reg <= 1'b0;
       ren_reg <= 1'b0;
-      addr_reg <= 8'd0;
-      din_reg <= 32'd0;
     end else begin
       men_reg <= staging_issue | result_issue | fetch_issue | commit_issue;
       wen_reg <= staging_issue | result_issue;
       ren_reg <= fetch_issue | commit_issue;
-      if (staging_issue | result_issue) begin
-        din_reg <= staging_issue ? {19'd0, staging[0]} : {4'd0, result_head[27:0]};
-      end
-      if (staging_issue | result_issue | fetch_issue | commit_issue) begin
-        addr_reg <= staging_issue ? write_pointer_reg[7:0] :
-                    result_issue  ? result_head[35:28] :
-                    fetch_issue   ? fetch_index : commit_index;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_write_data (
+    .clk       (clk),
+    .enable    (memory_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_reg <= 32'd0;
+    end else begin
+      din_reg <= staging_issue ? {19'd0, staging[0]} : {4'd0, result_head[27:0]};
+    end
+  end
+
+  salal_clock_gate u_gate_address (
+    .clk       (clk),
+    .enable    (memory_issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_reg <= 8'd0;
+    end else begin
+      addr_reg <= staging_issue ? write_pointer_reg[7:0] :
+                  result_issue  ? result_head[35:28] :
+                  fetch_issue   ? fetch_index : commit_index;
     end
   end
 

@@ -5,6 +5,7 @@ module salal_sequencer #(
 ) (
   input                      clk,
   input                      rst_n,
+  input                      scan_en,
 
   // rounds in the marker FIFO
   input  [6:0]               write_pointer,
@@ -78,12 +79,6 @@ module salal_sequencer #(
 
   // slots
   reg  [SLOTS-1:0]       occupied;
-  reg  [6:0]             slot_det [0:SLOTS-1];
-  reg  [5:0]             slot_seq [0:SLOTS-1];
-  reg  [7:0]             slot_index [0:SLOTS-1];
-  reg  [7:0]             slot_step [0:SLOTS-1];
-  reg  [3:0]             slot_row [0:SLOTS-1];
-  reg  [3:0]             slot_column [0:SLOTS-1];
   reg  [SLOTS-1:0]       slot_side;
   reg  [SLOTS*SLOTS-1:0] older;
   wire [SLOTS*7-1:0]     slot_det_flat;
@@ -147,6 +142,12 @@ module salal_sequencer #(
   wire [5:0]             pair_gap;
 
   reg  [SLOTS*SLOTS-1:0] older_next;
+
+  wire                   trace_load;
+  wire                   round_load;
+  wire                   trace_clk;
+  wire                   order_clk;
+  wire                   round_clk;
 
   integer i;
   integer a;
@@ -419,7 +420,16 @@ module salal_sequencer #(
   end
 
   // trace state
-  always @(posedge clk or negedge rst_n) begin
+  assign trace_load = start_trace | trace_continue | trace_finish | ((state == STATE_DONE) & result_space);
+
+  salal_clock_gate u_gate_trace (
+    .clk       (clk),
+    .enable    (trace_load),
+    .scan_en   (scan_en),
+    .gated_clk (trace_clk)
+  );
+
+  always @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       target <= 3'd0;
@@ -446,7 +456,7 @@ module salal_sequencer #(
         state <= STATE_DONE;
         trace_boundary <= finish_boundary;
         trace_partner <= finish_partner;
-      end else if (state == STATE_DONE && result_space) begin
+      end else begin
         state <= STATE_IDLE;
       end
     end
@@ -490,19 +500,15 @@ module salal_sequencer #(
     end
   end
 
-  // slot contents and arrival order
-  always @(posedge clk) begin
-    if (do_arrival) begin
-      slot_det[free_slot] <= head_det;
-      slot_seq[free_slot] <= head_seq;
-      slot_index[free_slot] <= head_index;
-      slot_step[free_slot] <= step_counter;
-      slot_row[free_slot] <= head_row;
-      slot_column[free_slot] <= head_column;
-    end
-  end
+  // arrival order and occupancy
+  salal_clock_gate u_gate_order (
+    .clk       (clk),
+    .enable    (do_arrival | finish_write),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= {SLOTS{1'b0}};
       slot_side <= {SLOTS{1'b0}};
@@ -514,7 +520,7 @@ module salal_sequencer #(
         slot_side[free_slot] <= head_side;
         older <= older_next;
         step_counter <= step_counter + 8'd1;
-      end else if (finish_write) begin
+      end else begin
         occupied[target] <= 1'b0;
         if (!trace_boundary) begin
           occupied[trace_partner] <= 1'b0;
@@ -523,19 +529,24 @@ module salal_sequencer #(
     end
   end
 
-  // round pointers, pressure and mode
-  always @(posedge clk or negedge rst_n) begin
+  // round pointers and pressure
+  assign round_load = do_marker | do_forced | do_arrival | age_round;
+
+  salal_clock_gate u_gate_rounds (
+    .clk       (clk),
+    .enable    (round_load),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_pointer <= 7'd0;
       aged_pointer_reg <= 7'd0;
       current_valid <= 1'b0;
       taken <= 7'd0;
       pressure <= 9'd0;
-      mode <= MODE_NONE;
-      flush_aged_reg <= 1'b0;
-      esc_reg <= 1'b0;
     end else begin
-      esc_reg <= do_forced | (age_round & (mode == MODE_EARLY));
       if (do_marker) begin
         match_pointer <= match_pointer + 7'd1;
         current_valid <= 1'b1;
@@ -551,6 +562,17 @@ module salal_sequencer #(
       if (age_round) begin
         aged_pointer_reg <= aged_pointer_reg + 7'd1;
       end
+    end
+  end
+
+  // step mode and escalation
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_NONE;
+      flush_aged_reg <= 1'b0;
+      esc_reg <= 1'b0;
+    end else begin
+      esc_reg <= do_forced | (age_round & (mode == MODE_EARLY));
       if (do_marker) begin
         mode <= MODE_MARKER;
       end else if (mode_early) begin
@@ -568,16 +590,44 @@ module salal_sequencer #(
     end
   end
 
-  // flat slot views for weight fetch and the field reads
+  // slot contents, with a clock gate for each slot
   genvar g;
   generate
     for (g = 0; g < SLOTS; g = g + 1) begin : g_slot
-      assign slot_seq_flat[g*6 +: 6] = slot_seq[g];
-      assign slot_det_flat[g*7 +: 7] = slot_det[g];
-      assign slot_index_flat[g*8 +: 8] = slot_index[g];
-      assign slot_step_flat[g*8 +: 8] = slot_step[g];
-      assign slot_row_flat[g*4 +: 4] = slot_row[g];
-      assign slot_column_flat[g*4 +: 4] = slot_column[g];
+      localparam [2:0] SLOT = g;
+
+      reg  [6:0] slot_det;
+      reg  [5:0] slot_seq;
+      reg  [7:0] slot_index;
+      reg  [7:0] slot_step;
+      reg  [3:0] slot_row;
+      reg  [3:0] slot_column;
+      wire       arrival = do_arrival & (free_slot == SLOT);
+      wire       slot_clk;
+
+      salal_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (arrival),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_det <= head_det;
+        slot_seq <= head_seq;
+        slot_index <= head_index;
+        slot_step <= step_counter;
+        slot_row <= head_row;
+        slot_column <= head_column;
+      end
+
+      // flat slot views for weight fetch and the field reads
+      assign slot_seq_flat[g*6 +: 6] = slot_seq;
+      assign slot_det_flat[g*7 +: 7] = slot_det;
+      assign slot_index_flat[g*8 +: 8] = slot_index;
+      assign slot_step_flat[g*8 +: 8] = slot_step;
+      assign slot_row_flat[g*4 +: 4] = slot_row;
+      assign slot_column_flat[g*4 +: 4] = slot_column;
     end
   endgenerate
 

@@ -3,6 +3,7 @@
 module salal_sram_64x64 (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          men,
   input          wen,
   input          ren,
@@ -13,6 +14,7 @@ module salal_sram_64x64 (
 
   wire [63:0]  macro_dout;
   reg          read_pending;
+  wire         read_data_clk;
   reg  [63:0]  read_data;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
@@ -45,10 +47,17 @@ module salal_sram_64x64 (
   end
 
   // capture read data one edge after the access
-  always @(posedge clk or negedge rst_n) begin
+  salal_clock_gate u_gate_read_data (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= {64{1'b0}};
-    end else if (read_pending) begin
+    end else begin
       read_data <= macro_dout;
     end
   end

@@ -5,6 +5,7 @@ module salal_step_log #(
 ) (
   input                         clk,
   input                         rst_n,
+  input                         scan_en,
 
   // writes from the matcher
   input                         matcher_busy,
@@ -53,6 +54,10 @@ module salal_step_log #(
   wire                    write_issue;
   wire [7:0]              wanted_step;
   wire [SLOTS-2:0]        wanted_index;
+  wire                    pending_clk;
+  wire                    write_data_clk;
+  wire                    address_clk;
+  wire                    index_clk;
 
   // writes go first, and no read passes a step still in the matcher
   assign write_issue = write_pending != 2'd0;
@@ -93,14 +98,25 @@ module salal_step_log #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_wanted & ~read_issue;
+    end
+  end
+
+  salal_clock_gate u_gate_pending (
+    .clk       (clk),
+    .enable    (read_request),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_step <= 8'd0;
       pending_index <= {SLOTS-1{1'b0}};
     end else begin
-      read_pending <= read_wanted & ~read_issue;
-      if (read_request) begin
-        pending_step <= read_step;
-        pending_index <= read_index;
-      end
+      pending_step <= read_step;
+      pending_index <= read_index;
     end
   end
 
@@ -110,18 +126,40 @@ module salal_step_log #(
       men_reg <= 1'b0;
       wen_reg <= 1'b0;
       ren_reg <= 1'b0;
-      addr_reg <= 8'd0;
-      din_reg <= 64'd0;
     end else begin
       men_reg <= write_issue | read_issue;
       wen_reg <= write_issue;
       ren_reg <= read_issue;
-      if (write_issue) begin
-        din_reg <= word_part;
-      end
-      if (write_issue | read_issue) begin
-        addr_reg <= write_issue ? write_address : read_address;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_write_data (
+    .clk       (clk),
+    .enable    (write_issue),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_reg <= 64'd0;
+    end else begin
+      din_reg <= word_part;
+    end
+  end
+
+  salal_clock_gate u_gate_address (
+    .clk       (clk),
+    .enable    (write_issue | read_issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_reg <= 8'd0;
+    end else begin
+      addr_reg <= write_issue ? write_address : read_address;
     end
   end
 
@@ -129,12 +167,23 @@ module salal_step_log #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= 3'd0;
-      data_index <= {SLOTS-1{1'b0}};
     end else begin
       read_stage <= {read_stage[1:0], read_issue};
-      if (read_issue) begin
-        data_index <= wanted_index;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_data_index (
+    .clk       (clk),
+    .enable    (read_issue),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_index <= {SLOTS-1{1'b0}};
+    end else begin
+      data_index <= wanted_index;
     end
   end
 

@@ -5,6 +5,7 @@ module salal_weight_fetch #(
 ) (
   input                 clk,
   input                 rst_n,
+  input                 scan_en,
 
   // queue reads
   input  [8:0]          queue_write_pointer,
@@ -128,6 +129,19 @@ module salal_weight_fetch #(
   wire                pair_issue;
   wire                boundary_issue;
   wire [6:0]          arrival_det;
+  wire                weight_load;
+  wire                pointer_clk;
+  wire                entry_clk;
+  wire                boundary_clk;
+  wire                control_clk;
+  wire                table_clk;
+  wire                weight_clk;
+  wire                ready_clk;
+  wire                reply_clk;
+  wire                pc_address_clk;
+  wire                pc_data_clk;
+  wire                bc_address_clk;
+  wire                bc_data_clk;
 
   reg  [SLOTS*10-1:0] weight_next;
   reg  [SLOTS-1:0]    ready_next;
@@ -146,8 +160,22 @@ module salal_weight_fetch #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_pointer <= 9'd0;
       queue_inflight <= 2'd0;
+    end else begin
+      queue_inflight <= queue_inflight + {1'b0, queue_grant} - {1'b0, queue_valid};
+    end
+  end
+
+  salal_clock_gate u_gate_pointers (
+    .clk       (clk),
+    .enable    (queue_grant | queue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pointer <= 9'd0;
       arrival_pointer <= 8'd0;
     end else begin
       if (queue_valid) begin
@@ -156,7 +184,6 @@ module salal_weight_fetch #(
       if (queue_grant) begin
         fetch_pointer <= fetch_pointer + 9'd1;
       end
-      queue_inflight <= queue_inflight + {1'b0, queue_grant} - {1'b0, queue_valid};
     end
   end
 
@@ -170,20 +197,40 @@ module salal_weight_fetch #(
     arrival_column = arrival_row[0] ? {arrival_position, 1'b0} : {arrival_position, 1'b1};
   end
 
-  always @(posedge clk) begin
-    if (queue_valid) begin
-      entry_index[entry_write[1:0]] <= arrival_pointer;
-      entry_det[entry_write[1:0]] <= arrival_det;
-      entry_seq[entry_write[1:0]] <= queue_data[5:0];
-      entry_row[entry_write[1:0]] <= arrival_row;
-      entry_column[entry_write[1:0]] <= arrival_column;
-    end
-    if (boundary_stage[2]) begin
-      entry_boundary[boundary_stage_position[5:4]] <= bc_rdata[9:0];
-    end
+  salal_clock_gate u_gate_entries (
+    .clk       (clk),
+    .enable    (queue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
+    entry_index[entry_write[1:0]] <= arrival_pointer;
+    entry_det[entry_write[1:0]] <= arrival_det;
+    entry_seq[entry_write[1:0]] <= queue_data[5:0];
+    entry_row[entry_write[1:0]] <= arrival_row;
+    entry_column[entry_write[1:0]] <= arrival_column;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  salal_clock_gate u_gate_boundaries (
+    .clk       (clk),
+    .enable    (boundary_stage[2]),
+    .scan_en   (scan_en),
+    .gated_clk (boundary_clk)
+  );
+
+  always @(posedge boundary_clk) begin
+    entry_boundary[boundary_stage_position[5:4]] <= bc_rdata[9:0];
+  end
+
+  salal_clock_gate u_gate_entry_control (
+    .clk       (clk),
+    .enable    (queue_valid | boundary_issue | boundary_stage[2] | head_take),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_read <= 3'd0;
       entry_write <= 3'd0;
@@ -216,20 +263,33 @@ module salal_weight_fetch #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_pending <= 1'b0;
+    end else begin
+      if (tbl_req) begin
+        tbl_pending <= 1'b1;
+      end else begin
+        tbl_pending <= 1'b0;
+      end
+    end
+  end
+
+  salal_clock_gate u_gate_table (
+    .clk       (clk),
+    .enable    (tbl_req),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tbl_write <= 1'b0;
       tbl_select <= 1'b0;
       tbl_address <= 8'd0;
       tbl_data <= 32'd0;
     end else begin
-      if (tbl_req) begin
-        tbl_pending <= 1'b1;
-        tbl_write <= tbl_we;
-        tbl_select <= tbl_sel;
-        tbl_address <= tbl_index;
-        tbl_data <= tbl_wdata;
-      end else begin
-        tbl_pending <= 1'b0;
-      end
+      tbl_write <= tbl_we;
+      tbl_select <= tbl_sel;
+      tbl_address <= tbl_index;
+      tbl_data <= tbl_wdata;
     end
   end
 
@@ -281,9 +341,32 @@ module salal_weight_fetch #(
   end
 
   // collect pair weights for the head
-  always @(posedge clk or negedge rst_n) begin
+  assign weight_load = ~head_take & pair_stage[2];
+
+  salal_clock_gate u_gate_weights (
+    .clk       (clk),
+    .enable    (weight_load),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_reg <= {SLOTS*10{1'b0}};
+    end else begin
+      weight_reg <= weight_next;
+    end
+  end
+
+  salal_clock_gate u_gate_ready (
+    .clk       (clk),
+    .enable    (head_take | pair_issue | pair_stage[2]),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always @(posedge ready_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ready_reg <= {SLOTS{1'b0}};
       inflight_reg <= {SLOTS{1'b0}};
     end else if (head_take) begin
@@ -294,7 +377,6 @@ module salal_weight_fetch #(
         inflight_reg <= inflight_reg | pick;
       end
       if (pair_stage[2]) begin
-        weight_reg <= weight_next;
         ready_reg <= ready_next;
       end
     end
@@ -329,12 +411,23 @@ module salal_weight_fetch #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_done_reg <= 1'b0;
-      tbl_rdata_reg <= 32'd0;
     end else begin
       tbl_done_reg <= (tbl_pending & tbl_write) | tbl_stage[2];
-      if (tbl_stage[2]) begin
-        tbl_rdata_reg <= tbl_read_select ? {16'd0, bc_rdata} : pc_rdata;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_reply (
+    .clk       (clk),
+    .enable    (tbl_stage[2]),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata_reg <= 32'd0;
+    end else begin
+      tbl_rdata_reg <= tbl_read_select ? {16'd0, bc_rdata} : pc_rdata;
     end
   end
 
@@ -344,18 +437,40 @@ module salal_weight_fetch #(
       pc_men_reg <= 1'b0;
       pc_wen_reg <= 1'b0;
       pc_ren_reg <= 1'b0;
-      pc_addr_reg <= 8'd0;
-      pc_din_reg <= 32'd0;
     end else begin
       pc_men_reg <= tbl_pair | pair_issue;
       pc_wen_reg <= tbl_pair & tbl_write;
       pc_ren_reg <= (tbl_pair & ~tbl_write) | pair_issue;
-      if (tbl_pair) begin
-        pc_din_reg <= tbl_data;
-      end
-      if (tbl_pair | pair_issue) begin
-        pc_addr_reg <= tbl_pair ? tbl_address : pick_address;
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_pc_data (
+    .clk       (clk),
+    .enable    (tbl_pair),
+    .scan_en   (scan_en),
+    .gated_clk (pc_data_clk)
+  );
+
+  always @(posedge pc_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc_din_reg <= 32'd0;
+    end else begin
+      pc_din_reg <= tbl_data;
+    end
+  end
+
+  salal_clock_gate u_gate_pc_address (
+    .clk       (clk),
+    .enable    (tbl_pair | pair_issue),
+    .scan_en   (scan_en),
+    .gated_clk (pc_address_clk)
+  );
+
+  always @(posedge pc_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc_addr_reg <= 8'd0;
+    end else begin
+      pc_addr_reg <= tbl_pair ? tbl_address : pick_address;
     end
   end
 
@@ -365,18 +480,40 @@ module salal_weight_fetch #(
       bc_men_reg <= 1'b0;
       bc_wen_reg <= 1'b0;
       bc_ren_reg <= 1'b0;
-      bc_addr_reg <= 8'd0;
-      bc_din_reg <= 16'd0;
     end else begin
       bc_men_reg <= tbl_boundary | boundary_issue;
       bc_wen_reg <= tbl_boundary & tbl_write;
       bc_ren_reg <= (tbl_boundary & ~tbl_write) | boundary_issue;
-      if (tbl_boundary) begin
-        bc_din_reg <= tbl_data[15:0];
-      end
-      if (tbl_boundary | boundary_issue) begin
-        bc_addr_reg <= tbl_boundary ? tbl_address : {1'b0, entry_det[boundary_next[1:0]]};
-      end
+    end
+  end
+
+  salal_clock_gate u_gate_bc_data (
+    .clk       (clk),
+    .enable    (tbl_boundary),
+    .scan_en   (scan_en),
+    .gated_clk (bc_data_clk)
+  );
+
+  always @(posedge bc_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_din_reg <= 16'd0;
+    end else begin
+      bc_din_reg <= tbl_data[15:0];
+    end
+  end
+
+  salal_clock_gate u_gate_bc_address (
+    .clk       (clk),
+    .enable    (tbl_boundary | boundary_issue),
+    .scan_en   (scan_en),
+    .gated_clk (bc_address_clk)
+  );
+
+  always @(posedge bc_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_addr_reg <= 8'd0;
+    end else begin
+      bc_addr_reg <= tbl_boundary ? tbl_address : {1'b0, entry_det[boundary_next[1:0]]};
     end
   end
 
