@@ -1,7 +1,7 @@
 # Salal synthesis
-# Run from the repository root by tools.mk: gatesyn tools/synth.tcl OUT_DIR SOURCE_LIST
+# Run from the repository root by tools.mk: gatesyn tools/synth.tcl OUT_DIR SOURCE_LIST [THREADS]
 
-lassign $argv out_dir source_list
+lassign $argv out_dir source_list threads
 set top salal
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -12,7 +12,8 @@ set macros {
     RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 
-set_thread_count 8
+if {$threads eq ""} { set threads 8 }
+set_thread_count $threads
 
 # Take the platform's copy of a view where there is one, as sign-off does, else the kit's
 proc view {kind file} {

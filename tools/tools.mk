@@ -60,6 +60,67 @@ equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	@cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# Equivalence of the current RTL with release 1.0's, where a clock gate of the library stands for the enable of its
+# registers. The checker takes only a netlist as the candidate, so the current RTL is synthesized, proved against
+# its own reference with the gates as cells, and then against release 1.0's reference with the gates as enables.
+RELEASE_COMMIT = 0385e94
+RELEASE_RTL_DIR ?= rtl
+RELEASE_EQ_DIR ?= build/equivalence_release
+RELEASE_THREADS = 4
+release_ref = $(SYNTH_TOOL) ref --top salal $(addprefix --lib ,$(EQ_LIBS)) --threads $(RELEASE_THREADS)
+
+# Write one job of the release check from its template: $(call release_job_file,NAME,GOLDEN,CLOCK_GATES)
+release_job_file = sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@NAME@|$(1)|g" \
+	-e "s|@GOLDEN@|$(2)|g" -e "s|@CLOCK_GATES@|$(3)|" tools/eqcheck-release.yaml.in > $(RELEASE_EQ_DIR)/$(1).yaml
+
+# Run one job of the release check in the real folder behind RELEASE_EQ_DIR: $(call release_job_run,NAME)
+define release_job_run
+	@echo "equivalence-release: $(1) job, log in $(RELEASE_EQ_DIR)/$(1).run.log"
+	@cd $$(realpath $(RELEASE_EQ_DIR)) && start=$$(date +%s); \
+	$(EQ_TOOL) --config $(1).yaml > $(1).run.log 2>&1; status=$$?; \
+	{ grep -hE 'Found difference|diagnosis:|Verdict:' $(1).run.log || tail -5 $(1).run.log; } | cut -c 1-1200; \
+	python3 -c 'import json, sys; [print("equivalence-release: differs at", d["golden"], "after", d["frames"], "frames") \
+	    for d in json.load(open(sys.argv[1]))["comparison"]["differences"][:8]]' $(1).json 2>/dev/null; \
+	[ -s $(1).vcd ] && echo "equivalence-release: waves of the difference in $(RELEASE_EQ_DIR)/$(1).vcd"; \
+	echo "equivalence-release: $(1) job exit $$status after $$(($$(date +%s) - start)) s"; \
+	[ $$status -eq 0 ]
+endef
+
+.PHONY: equivalence-release
+equivalence-release:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
+	    { echo "equivalence-release: release 1.0 (commit $(RELEASE_COMMIT)) is not in this clone; fetch the full history"; exit 1; }
+	@[ -n "$(wildcard $(RELEASE_RTL_DIR)/*.v)" ] || { echo "equivalence-release: no RTL in $(RELEASE_RTL_DIR)"; exit 1; }
+	@rm -rf $(RELEASE_EQ_DIR) && mkdir -p $(RELEASE_EQ_DIR)/release $(RELEASE_EQ_DIR)/synth $(RELEASE_EQ_DIR)/in
+
+	@echo "equivalence-release: release 1.0's RTL from commit $(RELEASE_COMMIT) into $(RELEASE_EQ_DIR)/release"
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_EQ_DIR)/release
+	@[ -f $(RELEASE_EQ_DIR)/release/rtl/salal.v ] || { echo "equivalence-release: commit $(RELEASE_COMMIT) gave no rtl/salal.v"; exit 1; }
+
+	@echo "equivalence-release: synthesis of $(RELEASE_RTL_DIR) on $(RELEASE_THREADS) threads"
+	@printf '%s\n' $(sort $(wildcard $(RELEASE_RTL_DIR)/*.v)) > $(RELEASE_EQ_DIR)/synth/sources.txt
+	@start=$$(date +%s); \
+	$(SYNTH_RUN) $(RELEASE_EQ_DIR)/synth $(RELEASE_EQ_DIR)/synth/sources.txt $(RELEASE_THREADS) > $(RELEASE_EQ_DIR)/synth/synth.log 2>&1 || \
+	    { tail -20 $(RELEASE_EQ_DIR)/synth/synth.log; exit 1; }; \
+	grep -h '^synth: ' $(RELEASE_EQ_DIR)/synth/synth.log; echo "equivalence-release: synthesis took $$(($$(date +%s) - start)) s"
+	@cp $(RELEASE_EQ_DIR)/synth/salal.v $(RELEASE_EQ_DIR)/in/net.v
+	@cp -r $(RELEASE_EQ_DIR)/synth/stages $(RELEASE_EQ_DIR)/in/stages
+
+	@echo "equivalence-release: references of release 1.0 and of $(RELEASE_RTL_DIR)"
+	@$(release_ref) --findings $(RELEASE_EQ_DIR)/release.findings -o $(RELEASE_EQ_DIR)/in/release.v \
+	    $$(ls $(RELEASE_EQ_DIR)/release/rtl/*.v | sort) > $(RELEASE_EQ_DIR)/release_ref.log 2>&1 || { tail $(RELEASE_EQ_DIR)/release_ref.log; exit 1; }
+	@$(release_ref) --findings $(RELEASE_EQ_DIR)/current.findings -o $(RELEASE_EQ_DIR)/in/current.v \
+	    $(sort $(wildcard $(RELEASE_RTL_DIR)/*.v)) > $(RELEASE_EQ_DIR)/current_ref.log 2>&1 || { tail $(RELEASE_EQ_DIR)/current_ref.log; exit 1; }
+
+	@grep -HE '^(x|z|undriven|full_case|parallel_case)\b' $(RELEASE_EQ_DIR)/release.findings $(RELEASE_EQ_DIR)/current.findings | \
+	    sed 's/^/equivalence-release: open value, compared as any value, in /'
+
+	@$(call release_job_file,netlist,current,as_cells)
+	@$(call release_job_file,release,release,as_enables)
+	$(call release_job_run,netlist)
+	$(call release_job_run,release)
+	@echo "equivalence-release: $(RELEASE_RTL_DIR) is equivalent to release 1.0's RTL"
+
 # Simulation of the scan and four-state checks: $(call sim_run,TOP,FILE_LIST), plusargs follow.
 # Cell models run untimed, with their specify blocks off.
 SIM_TOOL = poppy
