@@ -68,6 +68,12 @@ reset-check-sim:
 test-reset-check-sim:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/reset_assert_at_once/run.sh
 
+.PHONY: test-equivalence-release
+
+# Show that the release equivalence passes a gate of the marker FIFO's entries and fails once the gate misses count_up
+test-equivalence-release:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/release_gate_missing_load/run.sh
+
 .PHONY: interface-check-sim test-interface-check-sim
 
 # Interface assertions bound into the RTL, over every testbench run

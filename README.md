@@ -96,6 +96,7 @@ byte for byte, as those of runs 30 and 31
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
 | `make handoff-pin-access` | Routes a top with the block from the hand-off LEF, one net from the top's edge to each signal pin, and fails on any router marker or open net |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
+| `make equivalence-release`, `make test-equivalence-release` | Equivalence of the RTL with release 1.0's RTL at the outputs and SRAM pins, with each clock gate taken as the enable of its registers, and the same check shown failing on a gate that misses a load |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make congestion`, `make worst-paths`, `make clock-gates` | The global route's crowded gcell edges as a map and by unit; the ten worst setup and hold paths of the final database by unit and cause, to every endpoint and to the clock gates' enables; the registers behind the clock gates and the tree's buffers ahead of and behind them |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
