@@ -152,6 +152,57 @@ foreach chain $chains {
     lappend ordered $order
 }
 
+# Start and end each chain on a flop of the free clock, the one nearest to the chain's end
+# The first and last flops of a chain are port registers, which sign-off holds near the mean clock arrival,
+# and a flop behind a clock gate comes later by the gate and its own subtree.
+proc free_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+proc nearest_free {order target exclude} {
+    global follower
+    lassign [$target getLocation] x0 y0
+    set best ""
+    set best_distance 0
+    foreach inst $order {
+        if {$inst in $exclude || ![free_clock $inst]} continue
+        if {"end" in $exclude && ([dict exists $follower $inst] || [llength [[[$inst findITerm Q] getNet] getBTerms]])} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set ends_moved 0
+set free_ends {}
+foreach order $ordered {
+    set head [lindex $order 0]
+    if {![free_clock $head]} {
+        set head [nearest_free $order $head {}]
+        if {$head ne ""} {
+            set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
+            incr ends_moved
+        }
+    }
+    set tail [lindex $order end]
+    if {![free_clock $tail]} {
+        set tail [nearest_free $order $tail [list [lindex $order 0] end]]
+        if {$tail ne ""} {
+            set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
+            incr ends_moved
+        }
+    }
+    if {![free_clock [lindex $order 0]] || ![free_clock [lindex $order end]]} {
+        puts "scan: a chain from [[lindex $order 0] getName] to [[lindex $order end] getName] has no free-clock flop at an end"
+    }
+    lappend free_ends $order
+}
+set ordered $free_ends
+puts "scan: $ends_moved chain ends moved to flops of the free clock"
+
 # Take the tie cells and port buffers off a scan output
 proc free_scan_output {bterm} {
     set net [$bterm getNet]
