@@ -302,3 +302,10 @@ gate-savings:
 # Show that the estimate fails when the marker FIFO's flip-flops find no bank
 test-gate-savings:
 	@sh tests/cases/gate_savings_unknown_banks/run.sh $(BANK_ACTIVITY_DIR)/banks.csv $(GATE_WORKLOAD_UNITS) $(GATE_IDLE_UNITS)
+
+.PHONY: idle-power
+
+# Sign-off's power over the idle stretch at the end of the workload run
+IDLE_OUT ?= build/signoff/idle
+idle-power: $(FLOW_DIR)/final.odb
+	signoff run $(IDLE_CONFIG) --only power --out $(IDLE_OUT)
