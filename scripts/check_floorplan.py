@@ -139,13 +139,17 @@ def main():
     result.check(abs(aspect - settings["aspect_ratio"]) / settings["aspect_ratio"] < 0.02 and core_width > core_height,
                  f"outline {core_width:.1f} x {core_height:.1f} um, {aspect:.2f} to 1 with the long axis east to west")
 
-    # Starting utilization from the synthesized area, where the synthesis report is at hand
+    # Starting utilization from the synthesized area
+    # The outline was sized at 0.50 of the frozen RTL's area and is fixed since, so a later netlist may fill it
+    # less but not more.
     result.check(settings["utilization"] == 0.5, f"starting utilization setting {settings['utilization']:.2f}")
     units = Path(sys.argv[1]).parent / "synth" / "units.rpt"
-    if units.exists():
+    if not units.exists():
+        result.check(False, f"starting utilization: no synthesis report {units}")
+    else:
         total = float(units.read_text().split("\n")[-2].split()[2])
         start = total / (core_width * core_height)
-        result.check(abs(start - 0.5) < 0.01, f"starting utilization {start:.3f} of the synthesized area")
+        result.check(start < 0.51, f"starting utilization {start:.3f} of the synthesized area, at most 0.50 in the frozen outline")
 
     # Macros: flush with the core, never rotated, R0 in the north half and MX in the south half
     macros = {name: c for name, c in design["components"].items() if c["master"].startswith(SRAM_PREFIX)}
