@@ -162,7 +162,7 @@ test-handoff-pin-access: $(HANDOFF_DIR)/salal.lef
 
 # Figures of the integration notes from the routed database: port budgets, clock arrival, supply and idle power
 INTEGRATION_DIR ?= build/integration
-INTEGRATION_RUN ?= run 18 database, rebuilt
+INTEGRATION_RUN ?= an unnamed run
 INTEGRATION_NETLIST ?= $(FLOW_DIR)/final.v
 INTEGRATION_FILES = $(FLOW_DIR)/final.def $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef \
                     $(FLOW_DIR)/final.nominal.spef $(FLOW_DIR)/scan_stitch.log $(INTEGRATION_NETLIST)

@@ -193,7 +193,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR
                  $(HANDOFF_SDC)
 
 # Name of the run that the constraints' header gives
-HANDOFF_RUN ?= unnamed
+HANDOFF_RUN ?= an unnamed run
 export HANDOFF_RUN
 
 .PHONY: handoff
