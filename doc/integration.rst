@@ -9,11 +9,11 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures marked "run 32" were measured on the routed
-database of run 32 by ``make signoff`` itself, and those marked "sign-off,
-run 32" are the figures that the sign-off command reports in that run. Run
-33, the sign-off of the release 1.0 commit (e788f2b), rebuilt the same
-database and gave the same sign-off figures.
+seven minutes. The figures marked "run 36" were measured on the routed
+database that ``make signoff`` built in run 36, the sign-off of release 1.1,
+and those marked "sign-off, run 36" are the figures that the sign-off command
+reports in that run. Release 1.1 adds clock gating to release 1.0, which
+changes the clock, timing and power figures.
 
 Placement
 ---------
@@ -22,7 +22,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 32
+.. list-table:: Pins, run 36
    :header-rows: 1
 
    * - Edge
@@ -136,11 +136,11 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off, run 32 (0.26%, or 3.15 mV, on the worse rail),
-assumes that each net is fed where the chip's TopMetal2 straps cross its
+The static drop figure of sign-off, run 36 (0.125%, or 1.5 mV, on the worse
+rail), assumes that each net is fed where the chip's TopMetal2 straps cross its
 TopMetal1 straps, at two heights.
 
-.. list-table:: Assumed feed points, run 32
+.. list-table:: Assumed feed points, run 36
    :header-rows: 1
 
    * - Net
@@ -173,15 +173,15 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
      - Current per feed point
      - Source
    * - Workload
-     - 31.37 mW
-     - 26.14 mA
-     - 0.34 mA
-     - sign-off, run 32
+     - 7.00 mW
+     - 5.83 mA
+     - 0.077 mA
+     - sign-off, run 36
    * - Idle, clocks running
-     - 28.3 mW
-     - 23.6 mA
-     - 0.31 mA
-     - run 32, scaled to sign-off, run 32 (see *Power*)
+     - 4.29 mW
+     - 3.57 mA
+     - 0.047 mA
+     - sign-off's power check over the idle window, run 36 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -195,9 +195,11 @@ its pin. The tables give the arrival of the rising edge at the clock pins,
 counted from the edge at the block's clock pin, midway between the early and
 late arrival (without the 5% OCV derate). The port registers are the
 flip-flops that capture from an input port or launch to an output port of the
-functional interface.
+functional interface. ``clk_dec`` has 314 of them in run 36, against 445 in
+run 32 (release 1.0), because the load enables of many banks now drive clock
+gate enables instead of flip-flop data inputs.
 
-.. list-table:: Clock insertion delay in ns, run 32
+.. list-table:: Clock insertion delay in ns, run 36
    :header-rows: 1
 
    * - Clock
@@ -212,90 +214,95 @@ functional interface.
      - slow
      - flip-flops
      - 4,555
-     - 1.586
-     - 1.715
-     - 2.298
-     - 0.712
+     - 1.732
+     - 1.941
+     - 2.838
+     - 1.106
    * - ``clk_dec``
      - slow
      - port registers
-     - 445
-     - 1.636
-     - 1.756
-     - 1.842
-     - 0.206
+     - 314
+     - 1.798
+     - 1.873
+     - 1.933
+     - 0.135
    * - ``clk_dec``
      - slow
      - SRAMs
      - 8
-     - 0.735
-     - 0.938
-     - 1.232
-     - 0.497
+     - 0.817
+     - 1.085
+     - 1.354
+     - 0.536
    * - ``clk_dec``
      - fast
      - flip-flops
      - 4,555
-     - 0.651
-     - 0.754
-     - 0.961
-     - 0.310
+     - 0.721
+     - 0.801
+     - 1.157
+     - 0.436
    * - ``clk_dec``
      - fast
      - port registers
-     - 445
-     - 0.731
-     - 0.779
-     - 0.804
-     - 0.073
+     - 314
+     - 0.733
+     - 0.767
+     - 0.786
+     - 0.053
    * - ``clk_dec``
      - fast
      - SRAMs
      - 8
-     - 0.307
-     - 0.433
-     - 0.539
-     - 0.232
+     - 0.345
+     - 0.466
+     - 0.564
+     - 0.219
    * - ``clk_cfg``
      - slow
      - flip-flops
      - 84
-     - 0.889
-     - 0.905
-     - 0.931
-     - 0.042
+     - 1.520
+     - 1.543
+     - 1.591
+     - 0.071
    * - ``clk_cfg``
      - slow
      - port registers
      - 77
-     - 0.889
-     - 0.903
-     - 0.931
-     - 0.042
+     - 1.520
+     - 1.539
+     - 1.590
+     - 0.070
    * - ``clk_cfg``
      - fast
      - flip-flops
      - 84
-     - 0.442
-     - 0.460
-     - 0.481
-     - 0.039
+     - 0.657
+     - 0.690
+     - 0.704
+     - 0.046
    * - ``clk_cfg``
      - fast
      - port registers
      - 77
-     - 0.442
-     - 0.460
-     - 0.481
-     - 0.039
+     - 0.657
+     - 0.690
+     - 0.704
+     - 0.046
 
 The SRAM clocks run ahead of the flip-flops on purpose, which gains time on
 every read path. To balance ``clk_dec`` with the readout bank and the
 Pauli-frame unit, make the clock reach their interface registers at the mean
-arrival of the block's port registers, 1.76 ns after the edge at ``clk_dec`` at
-the slow corner and 0.78 ns at the fast corner. The port registers then spread
-by 0.21 ns and 0.07 ns around that point. The pin columns of *Port timing*
-include this insertion delay.
+arrival of the block's port registers, 1.87 ns after the edge at ``clk_dec`` at
+the slow corner and 0.77 ns at the fast corner (run 36). The port registers
+then spread by 0.135 ns and 0.053 ns around that point. The pin columns of
+*Port timing* include this insertion delay.
+
+Over all ``clk_dec`` flip-flops the spread at the slow corner has grown from
+0.712 ns in release 1.0 (run 32) to 1.106 ns (run 36), because the tree builder
+balances the gated subtrees only coarsely. The port registers still stay
+within 0.135 ns.
 
 Port timing
 -----------
@@ -309,7 +316,7 @@ timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
 ``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
 worse corner of each, which is slow for setup and fast for hold.
 
-.. list-table:: Port budgets and worst slack in ns, run 32
+.. list-table:: Port budgets and worst slack in ns, run 36
    :header-rows: 1
 
    * - Interface
@@ -322,61 +329,61 @@ worse corner of each, which is slow for setup and fast for hold.
      - ``syn_valid``, ``syn_bits``, ``syn_round``
      - ``clk_dec``
      - 2.6
-     - +1.059
-     - +0.115
+     - +1.131
+     - +0.076
    * - Syndrome link
      - ``syn_ready``
      - ``clk_dec``
      - 2.6
-     - +2.508
-     - +0.483
+     - +2.780
+     - +0.415
    * - Correction link
      - ``cor_ready``
      - ``clk_dec``
      - 2.9
-     - +0.958
-     - +0.138
+     - +0.618
+     - +0.093
    * - Correction link
      - ``cor_valid``, ``cor_data``, ``esc_flag``
      - ``clk_dec``
      - 2.9
-     - +2.267
-     - +0.176
+     - +2.161
+     - +0.225
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - 10.0
-     - +6.254
-     - +0.132
+     - +5.091
+     - +0.108
    * - Register port
      - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - 10.0
-     - +6.278
-     - +0.386
+     - +5.541
+     - +0.678
    * - Scan, mode shift
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_dec``
      - 16.0 (40%)
-     - +20.959
-     - +0.110
+     - +21.084
+     - +0.173
    * - Scan, mode shift
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 16.0 (40%)
-     - +21.501
-     - +0.187
+     - +21.493
+     - +0.392
 
 The next two tables give the block's own timing at each port group, with its
 parasitics and the 5% OCV derate but without clock uncertainty, so that you
 can add your own. The pin columns count from the clock edge at the block's
 clock pin, as the Liberty models do. The mean columns count from the mean clock
-arrival at the block's flip-flops (1.715 ns slow and 0.754 ns fast for
-``clk_dec``, 0.905 ns and 0.460 ns for ``clk_cfg``). A negative hold time means
-that the input may change before the edge, and a negative setup time that it
-may settle after the edge.
+arrival at the block's flip-flops (1.941 ns slow and 0.801 ns fast for
+``clk_dec``, 1.543 ns and 0.690 ns for ``clk_cfg``, run 36). A negative hold
+time means that the input may change before the edge, and a negative setup
+time that it may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 32
+.. list-table:: Input setup and hold in ns, run 36
    :header-rows: 1
 
    * - Inputs
@@ -387,66 +394,66 @@ may settle after the edge.
      - Hold, mean
    * - ``syn_valid``, ``syn_bits``, ``syn_round``
      - slow
-     - 1.489
-     - 1.166
-     - 3.204
-     - -0.549
+     - 1.311
+     - 1.401
+     - 3.252
+     - -0.540
    * - 
      - fast
-     - 0.508
-     - 0.558
-     - 1.262
-     - -0.195
+     - 0.482
+     - 0.577
+     - 1.283
+     - -0.224
    * - ``cor_ready``
      - slow
-     - 1.291
-     - 1.133
-     - 3.005
-     - -0.582
+     - 1.524
+     - 1.347
+     - 3.465
+     - -0.594
    * - 
      - fast
-     - 0.388
-     - 0.536
-     - 1.142
-     - -0.218
+     - 0.530
+     - 0.560
+     - 1.331
+     - -0.241
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - slow
-     - 2.178
-     - 0.364
-     - 3.083
-     - -0.541
+     - 2.713
+     - 1.089
+     - 4.256
+     - -0.454
    * - 
      - fast
-     - 0.744
-     - 0.260
-     - 1.204
-     - -0.200
+     - 0.922
+     - 0.486
+     - 1.612
+     - -0.203
    * - ``scan_in[6:0]`` (shift)
      - slow
-     - 0.908
-     - 1.029
-     - 2.623
-     - -0.685
+     - 0.193
+     - 1.273
+     - 2.134
+     - -0.668
    * - 
      - fast
-     - 0.213
-     - 0.555
-     - 0.967
-     - -0.198
+     - 0.037
+     - 0.541
+     - 0.838
+     - -0.261
    * - ``scan_in[7]`` (shift)
      - slow
-     - 0.199
-     - 0.121
-     - 1.104
-     - -0.784
+     - 0.295
+     - 0.240
+     - 1.838
+     - -1.303
    * - 
      - fast
-     - -0.064
-     - 0.194
-     - 0.396
-     - -0.266
+     - 0.001
+     - 0.206
+     - 0.691
+     - -0.484
 
-.. list-table:: Clock to output in ns, run 32
+.. list-table:: Clock to output in ns, run 36
    :header-rows: 1
 
    * - Outputs
@@ -457,64 +464,64 @@ may settle after the edge.
      - Min, mean
    * - ``syn_ready``
      - slow
-     - 3.623
-     - 3.124
-     - 1.908
-     - 1.410
+     - 3.458
+     - 3.009
+     - 1.517
+     - 1.068
    * - 
      - fast
-     - 1.445
-     - 1.256
-     - 0.692
-     - 0.503
+     - 1.338
+     - 1.168
+     - 0.537
+     - 0.367
    * - ``cor_valid``, ``cor_data``, ``esc_flag``
      - slow
-     - 3.564
-     - 2.190
-     - 1.849
-     - 0.475
+     - 3.777
+     - 2.401
+     - 1.836
+     - 0.460
    * - 
      - fast
-     - 1.421
-     - 0.949
-     - 0.668
-     - 0.195
+     - 1.436
+     - 0.978
+     - 0.635
+     - 0.177
    * - ``cfg_ack``, ``cfg_rdata``
      - slow
-     - 4.090
-     - 2.083
-     - 3.186
-     - 1.178
+     - 5.455
+     - 3.314
+     - 3.912
+     - 1.771
    * - 
      - fast
-     - 1.625
-     - 0.877
-     - 1.165
-     - 0.417
+     - 2.058
+     - 1.373
+     - 1.368
+     - 0.683
    * - ``scan_out[6:0]`` (shift)
      - slow
-     - 4.640
-     - 2.473
-     - 2.926
-     - 0.758
+     - 4.748
+     - 2.859
+     - 2.807
+     - 0.918
    * - 
      - fast
-     - 1.791
-     - 1.049
-     - 1.038
-     - 0.295
+     - 1.776
+     - 1.131
+     - 0.974
+     - 0.329
    * - ``scan_out[7]`` (shift)
      - slow
-     - 2.850
-     - 2.426
-     - 1.946
-     - 1.521
+     - 3.058
+     - 2.671
+     - 1.515
+     - 1.128
    * - 
      - fast
-     - 1.166
-     - 1.003
-     - 0.705
-     - 0.543
+     - 1.242
+     - 1.094
+     - 0.553
+     - 0.405
 
 Use the slow-corner Liberty model for setup and the fast-corner model for
 hold. The reset pins are asynchronous and pass a two-stage synchronizer on
@@ -580,41 +587,93 @@ such a reset.
 Power
 -----
 
-.. list-table:: Power of one instance at the typical corner (1.2 V, 25 C)
+.. list-table:: Power of one instance
    :header-rows: 1
 
    * - Operating point
+     - Corner
      - Power
      - Source
    * - Workload, the testbench's stream of 12 residual defects per round
-     - 31.37 mW
-     - sign-off, run 32
+     - typical (1.2 V, 25 C)
+     - 7.00 mW
+     - sign-off, run 36
    * - Idle, both clocks running, no beats, after configuration
-     - 28.3 mW (0.90 of the workload)
-     - run 32, scaled to sign-off, run 32
+     - typical (1.2 V, 25 C)
+     - 4.29 mW
+     - sign-off's power check over the idle window, run 36
+   * - Leakage alone
+     - typical (1.2 V, 25 C)
+     - 0.0084 mW
+     - sign-off, run 36
+   * - Leakage alone
+     - slow (1.08 V, 125 C)
+     - 0.0390 mW
+     - run 36
    * - Idle as measured by the method below
-     - 31.54 mW
-     - run 32
+     - typical (1.2 V, 25 C)
+     - 4.30 mW
+     - run 36
    * - Workload as measured by the method below
-     - 34.97 mW
-     - run 32
+     - typical (1.2 V, 25 C)
+     - 11.56 mW
+     - run 36
 
-The idle figure comes from a gate-level simulation of the final netlist,
-untimed, with the PDK's cell and SRAM models. The simulation resets both
-domains, writes 16 entries of each cost table, sets ``CTRL.ENABLE``, checks
-that ``STATUS.IDLE`` and ``syn_ready`` are 1, and then records every net and
-pin in a VCD over 1,000 ``clk_dec`` cycles (7.14 us), with ``clk_cfg`` at
-50 MHz, no beats, ``cor_ready`` high and no register access. The timer reads
-that activity, which annotates every pin, and reports power at the typical
-corner with the parasitics extracted from the routed database.
+The idle window is the stretch of the testbench's workload run from 135100 to
+137100 ns (280 ``clk_dec`` cycles). Both clocks run there, the block is
+configured and enabled, no beat arrives and no register access is under way.
+Sign-off's own power check counts the activity over that window, and
+``make idle-power`` repeats it on the routed database in ``build/flow``. The
+slow-corner leakage comes from ``make leakage-slow``, which sums the leakage of
+every instance of the final netlist in the slow Liberty models. The SRAMs take
+0.0042 mW of it (run 36).
 
-The same method on the testbench's workload, recorded from the first beat to
-the end of the run, reads 34.97 mW where sign-off reads 31.37 mW. Sign-off
-uses its own extraction and its own workload window. The table therefore gives
-the idle power scaled by the ratio of the two measurements (0.902), as well as
-the measured value.
+.. list-table:: Power by group in mW, sign-off, run 36
+   :header-rows: 1
 
-.. list-table:: Idle power by group in mW, run 32
+   * - Group
+     - Workload
+     - Idle
+   * - Flip-flops
+     - 1.957
+     - 0.915
+   * - Clock tree and clock gates
+     - 3.760
+     - 3.369
+   * - Logic
+     - 0.436
+     - 0.004
+   * - SRAMs
+     - 0.848
+     - 0.001
+   * - Total
+     - 7.001
+     - 4.289
+
+Most of the flip-flop power is drawn at the clock pins, 1.656 mW at the
+workload and 0.893 mW in idle. Release 1.1 has 181 clock gates, and 4,408 of
+the 4,555 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg`` flip-flops sit
+behind them. Each gate closes while its bank does not load. In idle the clock
+power that is left goes to the tree ahead of the gates, the gates themselves
+and the flip-flops without a gate (147 on ``clk_dec`` and 11 on ``clk_cfg``).
+The eight SRAM clock pins keep toggling as well, but count no power (see the
+limits below).
+
+As a cross-check, ``make integration-figures`` measures power by a method of
+its own, from a gate-level simulation of the final netlist, untimed, with the
+PDK's cell and SRAM models. The simulation resets both domains, writes 16
+entries of each cost table, sets ``CTRL.ENABLE``, checks that ``STATUS.IDLE``
+and ``syn_ready`` are 1, and then records every net and pin in a VCD over 1,000
+``clk_dec`` cycles (7.14 us), with ``clk_cfg`` at 50 MHz, no beats,
+``cor_ready`` high and no register access. The timer reads that activity,
+which annotates every pin, and reports power at the typical corner with the
+parasitics extracted from the routed database. The idle figures of the two
+agree (4.30 mW against 4.29 mW). The same method on the testbench's workload,
+recorded from the first beat to the end of the run, reads 11.56 mW where
+sign-off reads 7.00 mW. Sign-off uses its own extraction and its own workload
+window.
+
+.. list-table:: Idle power by group in mW, the method above, run 36
    :header-rows: 1
 
    * - Group
@@ -623,43 +682,36 @@ the measured value.
      - Leakage
      - Total
    * - Flip-flops
-     - 21.715
+     - 0.911
      - 0.000
      - 0.003
-     - 21.718
+     - 0.914
    * - Clock tree and clock gates
-     - 3.970
-     - 5.845
-     - 0.000
-     - 9.815
+     - 1.680
+     - 1.696
+     - 0.001
+     - 3.377
    * - Logic
      - 0.000
      - 0.000
-     - 0.005
-     - 0.005
+     - 0.004
+     - 0.004
    * - SRAMs
      - 0.000
      - 0.000
      - 0.001
      - 0.001
 
-Idle power is almost all clock power. Of the 4,555 ``clk_dec`` flip-flops, 972
-sit behind clock gates that stay closed while no beat arrives. The other 3,583,
-the 8 SRAM clock pins and the tree in front of them keep switching at 140 MHz,
-and the 84 ``clk_cfg`` flip-flops at 50 MHz.
+The figures have these limits:
 
-The figure has these limits:
-
-* Delays are not simulated, so glitches are not counted, as in sign-off.
-* The internal power of a flip-flop depends on the state that it holds. The
-  simulation holds the state right after reset and configuration, and another
+* Both simulations run without cell delays, so glitch power is not counted.
+* The internal power of a flip-flop depends on the state that it holds. Each
+  idle figure holds the state that its own simulation left, and another
   history leaves other states.
 * The SRAMs' Liberty models give no power for a clock edge while the macro is
   disabled, so the idle SRAMs count as leakage only.
-* Leakage is taken at 25 C only. It was not measured at the slow corner's
-  125 C, where it is far higher.
-* The scaling assumes that the method reads idle and workload by the same
-  ratio.
+* The clock-pin share of the flip-flop power is an estimate, the Liberty
+  clock-pin energy at a 0.1 ns slew times each pin's toggle rate.
 
 Scan
 ----
@@ -669,21 +721,25 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 32
+.. list-table:: Chains, run 36
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock
      - Flip-flops
-   * - 0 to 5
-     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+   * - 0 to 4
+     - ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[0]`` to ``scan_out[4]``
      - ``clk_dec``
      - 651 each
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_dec``
+     - 653
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dec``
-     - 649
+     - 647
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
@@ -692,8 +748,8 @@ has flip-flops.
 The chains hold 4,639 flip-flops. The lengths follow the placement, so take
 them from the database that you receive. To shift, set ``scan_mode`` and
 ``scan_en`` to 1, hold both reset pins high and run both clocks at 25 MHz
-(40 ns) in any phase. A full load of the longest chain takes 651 cycles,
-26.04 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
+(40 ns) in any phase. A full load of the longest chain takes 653 cycles,
+26.12 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
 pins reach the flip-flops directly, and ``scan_en`` opens every clock gate.
 Neither is timed as a switching signal in either mode, so change them only
 while the clocks are stopped. In functional operation hold both at 0.
@@ -772,7 +828,7 @@ constraints.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 1.8 ns slow, run 32), so each corner
+differs between the corners (``clk_dec`` about 2.0 ns slow, run 36), so each corner
 has its own file. Use the slow files with the slow model and SPEF, and the fast
 files with the fast ones.
 
@@ -785,10 +841,10 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.63 to 1.80 ns slow, 0.72 to 0.79 ns fast, run 32). A neighbour
+gives (``clk_dec``: 1.84 to 2.04 ns slow, 0.76 to 0.84 ns fast, run 36). A neighbour
 clocked at the block's clock pin instead loses that arrival: the scan outputs
-then miss setup by 0.34 ns at the slow corner, and the syndrome inputs miss
-hold by 0.61 ns at the fast corner.
+then miss setup by 0.45 ns at the slow corner, and the syndrome inputs miss
+hold by 0.63 ns at the fast corner (run 36).
 
 ``make handoff-pin-access`` reads the LEF as your router would. It places the
 block in a top with a margin of 48 um to the east and west and 52.92 um to

@@ -313,15 +313,21 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutant check caught 27 of 30 mutants drawn over all
-modules and 17 of 20 in control logic in run 32, the sign-off run of release
-1.0, which leaves six survivors. Each of them changes a register or a memory word of the block,
-but none can be caught at the ports. Five never change an output in any
+modules and 17 of 20 in control logic in run 36, the candidate run of release
+1.1, as it did in run 32 for release 1.0. The two runs leave seven survivors
+between them: five in both, the register file's reply load in run 32 only, and
+bit 6 of a marker FIFO entry's round count in run 36 only, since the RTL of
+release 1.1 changes the draw. Each of the first six changes a register or a
+memory word of the block, but none can be caught at the ports. Five never change an output in any
 cycle, and the held-round mutant only moves one record by a cycle, which the
 testbench does not judge because the rules fix which records leave and not
 when. Because each of them changes state, an equivalence proof of the mutated
 RTL against the original does not apply. The interface check catches all six,
 which sign-off's count cannot show because its testbench may not reach inside
-the design, and they stay listed here.
+the design, and they stay listed here. The marker FIFO count is caught by the
+interface check's big-round run at the ports, as *Interface check* describes,
+and the twelve runs of the testbench never fill a round large enough to reach
+it.
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +375,20 @@ the design, and they stay listed here.
        ``reset_cfg`` one record is offered a cycle later, and the records,
        counters and ``STATUS`` equal the model in both.
    * - Control: ``~table_go`` stuck at 1 in the load of the register file's
-       ``reply_reg``
+       ``reply_reg`` (run 32)
      - The reply is then also loaded with 0 when a table access starts, so it
        no longer holds the last reply during the access. The ``clk_cfg`` side
        captures the reply only after the reply handshake, and by then the end
        of the table access has loaded its own reply, so no port changes. The
        last rule of the interface check catches it at the first table access
        that follows a nonzero reply.
+   * - Control: bit 6 of marker FIFO entry 46's ``round_count`` stuck at 0
+       (run 36)
+     - The count reaches 64 only for a round of 64 or more residual defects,
+       and in the twelve runs only the ``burst`` round does, in one entry.
+       The twelve runs pass with the mutant. The interface check's big-round
+       run puts such a round in each of the 64 entries, and its records then
+       differ from the model.
 
 The first five also survived on the testbench of commit 2d1a0c3 (run 18). The
 sixth appeared in run 31, once the reply load had been rewritten so that the

@@ -33,3 +33,5 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 32,release_signoff,signoff,0.136,0.000,0.088,0.201,0.083,4,0,656149,209
 33,release_1_0_plain_signoff,signoff,0.136,0.000,0.088,0.201,0.083,4,0,656149,209
 34,clock_power_measurement,power,,,,0.201,0.083,,,656149,209
+35,release_1_1_first_start,scripts,,,,,,,,,
+36,release_1_1_candidate,signoff,0.056,0.000,0.091,0.105,0.089,5,0,625184,360

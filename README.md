@@ -5,22 +5,89 @@ ASIC. It decodes one stabilizer type of a distance-15 patch: it takes one round
 of 112 detector outcomes per beat, cancels isolated defect pairs in a local rule
 engine, matches the remaining defects exactly over five open slots, and emits
 32-bit correction records in round order. The block is one flat level, `salal`,
-in IHP SG13G2 at 140 MHz, with about 34,000 standard cells and eight SRAM
+in IHP SG13G2 at 140 MHz, with about 30,000 standard cells and eight SRAM
 macros. It is hardened once and placed twice on the chip.
 
-![Layout of salal, run 32: SRAMs labelled by role, standard cells coloured by unit, the matcher region framed](doc/salal_layout.png)
+![Layout of salal, run 36: SRAMs labelled by role, standard cells coloured by unit, the matcher region framed](doc/salal_layout.png)
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. It lowers the block's clock power
+without changing its function, outline, frequency, pin plan, macro plan or
+testbench. Run 36 (`runs/36_release_1_1_candidate.rst`) recorded the main
+figures with `--record` from a clean checkout of commit 9841e69. The release
+commit adds that record and the documents to 9841e69, with every design file
+unchanged, and drops a doubled word from the header line of the hand-off
+constraints. The release is signed off only by the plain
+`make signoff` of the release procedure below, which the README names once it
+has passed.
+
+What changed from release 1.0, and why:
+
+- Release 1.0 drew 31.37 mW at the workload and 31.46 mW idle, 95% of it in
+  the flip-flops' clock pins and the clock tree, because only 972 of the
+  4,555 `clk_dec` flip-flops sat behind a clock gate (run 34,
+  `runs/34_clock_power_measurement.rst`). The RTL now gates each register bank
+  that the measurement selected, through the existing clock-gate wrapper, with
+  the bank's own load condition as the gate's enable (commit e2d41ca). It has
+  181 gates (132 new), and 4,408 of the 4,555 `clk_dec` flip-flops and 73 of
+  the 84 `clk_cfg` flip-flops sit behind them. Every gate opens in scan shift.
+  Seven of the eight SRAMs are enabled only for a write or for a read whose
+  data are used.
+- The RTL is equivalent to release 1.0's at every output and SRAM pin, with
+  each clock gate read as the enable of its flip-flops
+  (`make equivalence-release`). The locked testbench, the reference model and
+  the cases pass unchanged, at 50.58 cycles per round.
+- The clock tree builder bounds the slew at the register clock pins, and each
+  scan chain starts and ends on a flip-flop of a free clock, which keeps the
+  port registers balanced beside the gated subtrees.
+- The hand-off LEF clears its obstructions around each edge pin on the pin's
+  own layer (commit 040b558), and `make handoff-pin-access` routes a top to
+  every signal pin of the block from that LEF with no router marker.
+- The floorplan check holds the starting utilization to at most 0.50 of the
+  frozen outline. The outline was sized at 0.50 of the frozen RTL's area, and
+  the gated netlist fills 0.482 of it.
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Power at the workload (sign-off, typical corner), target at most 18.0 mW | 31.37 mW | 7.00 mW |
+| Power in the idle window of the workload run (sign-off, typical corner), target at most 8.0 mW | 31.46 mW | 4.29 mW |
+| Leakage, typical corner / slow corner (1.08 V, 125 C) | 0.0088 / 0.0401 mW | 0.0084 / 0.0390 mW |
+| Setup slack, func, slow corner | +0.201 ns | +0.105 ns |
+| Hold slack, fast / slow corner | +0.083 / +0.253 ns | +0.089 / +0.303 ns |
+| Matcher loop, setup at the slow corner / hold at the fast corner | +0.438 / +0.482 ns | +0.152 / +0.268 ns |
+| Synthesized standard cells | 34,005 | 29,921 |
+| Flip-flops behind clock gates (`clk_dec`, `clk_cfg`) | 972 of 4,555, 0 of 84 (49 gates) | 4,408 of 4,555, 73 of 84 (181 gates) |
+| Hold cells after the clock tree | 209 | 360 |
+| `clk_dec` insertion at the slow corner, mean over the flip-flops | 1.715 ns | 1.941 ns |
+| Port-register skew (sign-off) | 0.126 ns | 0.147 ns |
+| Source | runs 32 and 33; idle and leakage run 34 | run 36 |
+
+The idle figure is sign-off's own power check over a window of the locked
+workload run (`make idle-power`, configuration `signoff/salal_idle.toml`): 280
+`clk_dec` cycles after the run's last register access and before its closing
+reads, in which both clocks run, the block is configured and enabled, and no
+beat arrives. Release 1.0's integration notes gave 28.3 mW for idle by the
+project's own simulation, scaled to sign-off's workload figure. Run 34
+measured 31.46 mW for release 1.0 over the same window as release 1.1.
+
+The matcher loop's slack is lower than release 1.0's, though it still passes
+at both corners. The tree builder balances the gated subtrees only coarsely,
+so the matcher's 300 cost registers receive the clock over 1.05 ns at the slow
+corner, against 0.66 ns in release 1.0, and the loop's worst path launches
+0.31 ns later than it captures. The record of run 36 gives the path. The same
+spread costs the block's setup slack 0.10 ns.
 
 ## Release 1.0
 
-Release 1.0 is commit e788f2b (tag `v1.0`). The block is **signed off**: a
-plain `make signoff` from a fresh clone of that commit with an empty build
-folder (run 33, `runs/33_release_1_0_plain_signoff.rst`) gave `SIGNOFF PASS`,
-with every project check passing and all 16 recorded figures within their
-bounds. The design files of e788f2b are those of commit 0385e94, on which run
-32 recorded the main figures with `--record`; e788f2b adds that record. Commit
-0385e94 by itself does not sign off, because its `runs/signoff.csv` still holds
-run 18's figures. The chip team takes the views listed in *Integration notes*
-(Hand-off views).
+Release 1.0 is commit e788f2b (tag `v1.0`), and it stays buildable and
+named. A plain `make signoff` from a fresh clone of that commit with an empty
+build folder (run 33, `runs/33_release_1_0_plain_signoff.rst`) gave
+`SIGNOFF PASS`, with every project check passing and all 16 recorded figures
+within their bounds. The design files of e788f2b are those of commit 0385e94,
+on which run 32 recorded the main figures with `--record`, and e788f2b adds
+that record. Commit 0385e94 by itself does not sign off, because its
+`runs/signoff.csv` still holds run 18's figures.
 
 ### Release procedure
 
@@ -34,54 +101,62 @@ run 18's figures. The chip team takes the views listed in *Integration notes*
 4. Commit the record of that run. That commit changes only `runs/` and the
    documents, so the named commit stays the one that was checked.
 
-The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed twice after:
-for the reset and register-port faults that a second review of the plan found
-(design review rows R13 and R14), and to write every register with exclusive
-loads so that the equivalence reference holds no unknown value. The frozen
-outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
-646.38 um (1.866 mm2), the outline that the 50% starting utilization gave. Run
-30 changed the macro plan inside it, so that both pair masks of each end face
-one open area.
+## Targets and results
 
-Figures come from run 32 unless the row names another source. Run 33 gave
-the same figures to the last printed digit. Run 32's database is the same,
-byte for byte, as those of runs 30 and 31
-(`runs/30_pair_masks_over_south_macros.rst`).
+The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed three times
+after: for the reset and register-port faults that a second review of the
+plan found (design review rows R13 and R14), to write every register with
+exclusive loads so that the equivalence reference holds no unknown value, and
+for the clock gates of release 1.1, on the measurement of run 34. The frozen
+outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
+646.38 um (1.866 mm2), the outline that the 50% starting utilization gave.
+Run 30 changed the macro plan inside it, so that both pair masks of each end
+face one open area.
+
+The table gives release 1.1. Figures come from run 36 unless the row names
+another source.
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
-| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.201 ns in func, +1.438 ns in shift | run 32 |
-| Hold at the fast corner too, 50 ps uncertainty | +0.083 ns fast, +0.253 ns slow | run 32 |
-| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 32 |
-| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.126 ns | run 32 |
-| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 32 |
-| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), all shift their stitched length | `make scan-sim` in run 32 |
-| Clock gating | 49 gates: engine rows, previous-round register, ingress beat register, 31 cost rows | synthesis in run 32 |
-| Outline 4.5 to 1, long axis east to west, die area at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um (1,865,918 um2) | run 32 |
-| Starting utilization 50%, fixed at RTL freeze | 50.0% at the floorplan, 58.7% routed | run 32 |
-| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 32 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 32 |
-| Static IR drop 3% per rail | 0.26% (3.15 mV) on the worse rail | run 32 |
-| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 32 (testbench workload) |
-| About 31,000 cells and eight SRAM macros | 34,005 synthesized cells (32,731 without buffers and ties), 8 macros | run 32 |
-| Matcher loop slack at both corners | slow: setup +0.438 ns, hold +1.242 ns; fast: setup +4.413 ns, hold +0.482 ns | `make loop-slack` in run 32 |
-| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 32 |
-| Power (typical corner, workload) | 31.37 mW | run 32 |
+| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.105 ns in func, +1.543 ns in shift | run 36 |
+| Hold at the fast corner too, 50 ps uncertainty | +0.089 ns fast, +0.303 ns slow | run 36 |
+| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 36 |
+| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.147 ns | run 36 |
+| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 36 |
+| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), all shift their stitched length | `make scan-sim` in run 36 |
+| Clock gating | 181 gates, with 4,408 of 4,555 `clk_dec` and 73 of 84 `clk_cfg` flip-flops behind them | `make clock-gates` in run 36 |
+| Outline 4.5 to 1, long axis east to west, die area at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um (1,865,918 um2) | run 36 |
+| Starting utilization 50%, fixed at RTL freeze | outline from 50% of the frozen RTL; release 1.1's netlist fills 48.2% of it, 57.0% routed | run 36 |
+| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 36 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 36 |
+| Static IR drop 3% per rail | 0.125% (1.5 mV) on the worse rail | run 36 |
+| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 36 (testbench workload) |
+| About 31,000 cells and eight SRAM macros | 29,921 synthesized standard cells, 8 macros | run 36 |
+| Matcher loop slack at both corners | slow: setup +0.152 ns, hold +0.986 ns; fast: setup +4.188 ns, hold +0.268 ns | `make loop-slack` in run 36 |
+| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 36 |
+| Power (typical corner, workload) | 7.00 mW | run 36 |
+| Power in idle (typical corner) | 4.29 mW | `make idle-power` in run 36 |
 
 ## Closed and open
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| Global route crowding | closed: pair masks 1 and 2 moved over the south macros, so that no unit straddles a macro | 4 tracks over the adjusted capacity at the first global route (run 18: 4,858), none over the real capacity; setup +0.462 ns at global route | run 30, commit 0f74311; runs 22 to 29 for the cause and the trials |
+| Release 1.1 clock power | closed: 181 clock gates on the banks' own load conditions, equivalent to release 1.0's RTL | 7.00 mW at the workload (at most 18.0), 4.29 mW idle (at most 8.0) | run 36; run 34 for the measurement |
+| Idle power | closed: taken from sign-off's own power check over an idle window of the locked workload run, no longer by the project's scaled method | 4.29 mW (release 1.0: 31.46 mW in the same window) | `make idle-power` in run 36; run 34 |
+| Leakage at the slow corner | closed: measured beside the typical figure | 0.0390 mW at 125 C, 0.0084 mW typical | `make leakage-slow` in run 36 |
+| Matcher loop slack | open: lower than release 1.0's because the tree balances the gated matcher rows coarsely (1.05 ns of arrival spread over the cost registers, 0.66 ns in release 1.0); it still passes | slow setup +0.152 ns (1.0: +0.438), fast hold +0.268 ns (1.0: +0.482) | `make loop-slack` in run 36; record of run 36 |
+| Pair-cost SRAM enable | open: the memory still reads for defects whose reads a forced take then drops, since which reads will be dropped is not known when they are issued | 2,678 of 3,467 reads unused, about 0.15 mW | run 34; `doc/specification.rst` |
+| Edge pins in the hand-off LEF | closed: the obstructions are cleared around each pin on its own layer, and a top routes to every pin from the LEF | 254 of 254 pins reached, 0 router markers | `make handoff-pin-access` in run 36, commit 040b558 |
+| Starting utilization of the frozen outline | closed: the check holds the netlist to at most 0.50 of the outline sized at RTL freeze, in place of 0.50 within 0.01 | 0.482 | `make check-floorplan` in run 36, commit 9841e69 |
+| Global route crowding | closed: pair masks 1 and 2 moved over the south macros, so that no unit straddles a macro | 5 tracks over the adjusted capacity at the first global route (11 after the repair there), none over the real capacity | run 36; run 30, commit 0f74311; runs 22 to 29 for the cause and the trials |
 | Unknown values in the equivalence reference | closed: twelve x constants traced, none reached a register or output; the RTL now leaves none, and equivalence compares every value as defined | 0 x findings | commit 80a2c32 |
 | Release 1.0 signs off from its own checkout | closed: the release is commit e788f2b, which carries run 32's record; the release procedure above is written down | `SIGNOFF PASS`, 16 of 16 recorded figures within bounds | run 33 |
-| Die area goal of the locked limits | closed | 1,865,918 um2 against at most 1,865,920 um2 | run 32 |
-| Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps, Liberty with the die area, each read back | the top with the models within 0.10 ns of the block at each port group | run 32 |
-| Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 32; `doc/verification.rst` |
+| Die area goal of the locked limits | closed | 1,865,918 um2 against at most 1,865,920 um2 | run 36 |
+| Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps and cleared edge pins, Liberty with the die area, each read back | the top with the models within 0.10 ns of the block at each port group | run 36 |
+| Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 36; `doc/verification.rst` |
 | Metal density | unchecked: the configuration leaves sign-off's density deck off | none | configuration in `signoff/salal.toml` |
-| Glitch power | left out: sign-off's activity comes from a run without cell delays | none | run 32 |
-| Idle power | measured by the project's own method, scaled to sign-off's workload figure | 28.3 mW | run 32, `doc/integration.rst` |
-| Views read by other tools | unchecked: the LEF, Liberty and GDS were read only by the open timer and KLayout, and the models cover mode func only | none | run 32 |
+| Glitch power | left out: sign-off's activity comes from a run without cell delays | none | run 36 |
+| Views read by other tools | unchecked: the LEF, Liberty and GDS were read only by the open timer, the open router and KLayout, and the models cover mode func only | none | run 36 |
 | Marker FIFO size | open: three 64-way read multiplexers, unchanged | about 4,000 cells | synthesis in run 32 |
 | Via stacks of the core grid in detailed routing | unchecked: measured at global route only | about 3% of run 18's crowding | run 22 |
 
@@ -99,6 +174,8 @@ byte for byte, as those of runs 30 and 31
 | `make equivalence-release`, `make test-equivalence-release` | Equivalence of the RTL with release 1.0's RTL at the outputs and SRAM pins, with each clock gate taken as the enable of its registers, and the same check shown failing on a gate that misses a load |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make congestion`, `make worst-paths`, `make clock-gates` | The global route's crowded gcell edges as a map and by unit; the ten worst setup and hold paths of the final database by unit and cause, to every endpoint and to the clock gates' enables; the registers behind the clock gates and the tree's buffers ahead of and behind them |
+| `make idle-power` | Sign-off's power check over the idle window of the workload run, into `build/signoff/idle` |
+| `make power-by-unit`, `make leakage-slow`, `make bank-activity`, `make gate-savings` | Sign-off's per-instance power split by unit and by kind of cell (`POWER_DIR` names the power run), leakage at the slow corner by unit, the load fraction of every register bank in the workload run and its idle window, and the saving that a clock gate on each bank would bring; each has a `test-` target that shows it failing on a broken input |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result. Make it a link to a folder outside the checkout
