@@ -10,9 +10,11 @@ Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
 seven minutes. The figures marked "run 36" were measured on the routed
-database that ``make signoff`` built in run 36, the sign-off of release 1.1,
-and those marked "sign-off, run 36" are the figures that the sign-off command
-reports in that run. Release 1.1 adds clock gating to release 1.0, which
+database that ``make signoff`` built in run 36, the recorded candidate of
+release 1.1 (commit c303670), and those marked "sign-off, run 36" are the
+figures that the sign-off command reports in that run. Run 37, the sign-off of
+the release commit from a fresh clone, rebuilt the same database byte for byte
+and gave the same figures. Release 1.1 adds clock gating to release 1.0, which
 changes the clock, timing and power figures.
 
 Placement

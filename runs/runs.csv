@@ -35,3 +35,4 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 34,clock_power_measurement,power,,,,0.201,0.083,,,656149,209
 35,release_1_1_first_start,scripts,,,,,,,,,
 36,release_1_1_candidate,signoff,0.056,0.000,0.091,0.105,0.089,5,0,625184,360
+37,release_1_1_plain_signoff,signoff,0.056,0.000,0.091,0.105,0.089,5,0,625184,360

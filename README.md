@@ -12,15 +12,17 @@ macros. It is hardened once and placed twice on the chip.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It lowers the block's clock power
-without changing its function, outline, frequency, pin plan, macro plan or
-testbench. Run 36 (`runs/36_release_1_1_candidate.rst`) recorded the main
-figures with `--record` from a clean checkout of commit 9841e69. The release
-commit adds that record and the documents to 9841e69, with every design file
-unchanged, and drops a doubled word from the header line of the hand-off
-constraints. The release is signed off only by the plain
-`make signoff` of the release procedure below, which the README names once it
-has passed.
+Release 1.1 is commit c303670 (tag `v1.1`). It lowers the block's clock
+power without changing its function, outline, frequency, pin plan, macro plan
+or testbench. The block is **signed off**: a plain `make signoff` from a fresh
+clone of c303670 with an empty build folder (run 37,
+`runs/37_release_1_1_plain_signoff.rst`) gave `SIGNOFF PASS`, with every
+project check passing and all 16 recorded figures within their bounds. Run 36
+(`runs/36_release_1_1_candidate.rst`) had recorded those figures with
+`--record` from a clean checkout of commit 9841e69. Commit c303670 adds that
+record and the documents to 9841e69, with every design file unchanged, and
+drops a doubled word from the header line of the hand-off constraints. The
+chip team takes the views listed in *Integration notes* (Hand-off views).
 
 What changed from release 1.0, and why:
 
@@ -114,7 +116,8 @@ Run 30 changed the macro plan inside it, so that both pair masks of each end
 face one open area.
 
 The table gives release 1.1. Figures come from run 36 unless the row names
-another source.
+another source, and run 37 gave the same figures to the last printed digit on
+the same routed database, byte for byte.
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
@@ -141,7 +144,7 @@ another source.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| Release 1.1 clock power | closed: 181 clock gates on the banks' own load conditions, equivalent to release 1.0's RTL | 7.00 mW at the workload (at most 18.0), 4.29 mW idle (at most 8.0) | run 36; run 34 for the measurement |
+| Release 1.1 clock power | closed: 181 clock gates on the banks' own load conditions, equivalent to release 1.0's RTL; release commit c303670 | 7.00 mW at the workload (at most 18.0), 4.29 mW idle (at most 8.0), `SIGNOFF PASS` | runs 36 and 37; run 34 for the measurement |
 | Idle power | closed: taken from sign-off's own power check over an idle window of the locked workload run, no longer by the project's scaled method | 4.29 mW (release 1.0: 31.46 mW in the same window) | `make idle-power` in run 36; run 34 |
 | Leakage at the slow corner | closed: measured beside the typical figure | 0.0390 mW at 125 C, 0.0084 mW typical | `make leakage-slow` in run 36 |
 | Matcher loop slack | open: lower than release 1.0's because the tree balances the gated matcher rows coarsely (1.05 ns of arrival spread over the cost registers, 0.66 ns in release 1.0); it still passes | slow setup +0.152 ns (1.0: +0.438), fast hold +0.268 ns (1.0: +0.482) | `make loop-slack` in run 36; record of run 36 |
