@@ -309,3 +309,37 @@ test-gate-savings:
 IDLE_OUT ?= build/signoff/idle
 idle-power: $(FLOW_DIR)/final.odb
 	signoff run $(IDLE_CONFIG) --only power --out $(IDLE_OUT)
+
+.PHONY: clock-tree clock-tree-cts tree-picture
+
+# Clock tree report: each gate against its registers, arrivals by unit and cost row, the loop's worst paths with the
+# point where their clock paths part, and the hold cells by class. HOLD_CELLS names a list of hold cells, one a line,
+# for a database whose 7_cts.hold_cells.rpt has no hold_cell lines.
+TREE_REPORT ?= $(FLOW_DIR)/clock_tree.rpt
+TREE_CTS_REPORT ?= $(FLOW_DIR)/clock_tree_cts.rpt
+TREE_HOLD_REPORT ?= $(FLOW_DIR)/7_cts.hold_cells.rpt
+HOLD_CELLS ?=
+TREE_DEF ?= $(FLOW_DIR)/final.def
+TREE_PICTURE ?= $(FLOW_DIR)/clock_tree.png
+
+# Run the report on one database: $(call tree_report,DEF,SPEF_STEM,REPORT)
+define tree_report
+	@mkdir -p $(dir $(3))
+	@echo "clock-tree: $(1) with $(if $(2),$(2).slow.spef and $(2).fast.spef,estimated wires), log in $(3:.rpt=.log)"
+	@TREE_DEF=$(1) TREE_SPEF=$(2) TREE_REPORT=$(3) TREE_HOLD_REPORT=$(TREE_HOLD_REPORT) HOLD_CELLS=$(HOLD_CELLS) \
+	    $(STA_RUN) scripts/clock_tree.tcl > $(3:.rpt=.log) 2>&1 || { grep -E '^(Error|tree: )' $(3:.rpt=.log) | tail -5; exit 1; }
+	@cat $(3)
+endef
+
+clock-tree: THREADS := 4
+clock-tree:
+	$(call tree_report,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final,$(TREE_REPORT))
+
+clock-tree-cts: THREADS := 4
+clock-tree-cts:
+	$(call tree_report,$(FLOW_DIR)/7_cts.def,,$(TREE_CTS_REPORT))
+
+# Picture of the tree over the outline (TREE_DEF=$(FLOW_DIR)/7_cts.def for the clock tree stage)
+tree-picture:
+	@mkdir -p $(dir $(TREE_PICTURE))
+	$(GDS_RUN) scripts/tree_picture.py $(TREE_DEF) $(TREE_PICTURE)
