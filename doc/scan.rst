@@ -3,12 +3,22 @@ Scan
 
 Every flip-flop of ``salal`` is a scan flip-flop (sg13g2_sdfrbpq) after the
 floorplan, with its scan enable on ``scan_en``. Eight chains are stitched by
-location after the first global placement. The ``clk_dec`` flip-flops are
-sorted along the long axis and cut into seven slices of equal count, and the
-last slice takes the remainder. The ``clk_cfg`` flip-flops form chain 7. Each
-chain runs through its area in bands, turning at the end of each band. No
-chain crosses a clock domain, so the chains need no lockup latches, and no
-chain ends on the first stage of a synchronizer.
+location after the first global placement, bank by bank. The ``clk_dec``
+flip-flops are grouped by the clock gate that clocks them, and each free
+flip-flop stands alone. The groups are sorted by centre along the long axis
+and cut into seven chains of equal count, so that a cut splits only the group
+it falls in. Inside a chain the groups follow one another in bands of 40 um,
+and each group's flip-flops run in bands from the corner nearest to where the
+last group ended. The ``clk_cfg`` flip-flops form chain 7, ordered the same
+way. No chain crosses a clock domain, so the chains need no lockup latches,
+and no chain ends on the first stage of a synchronizer.
+
+A shift path between two banks runs between two subtrees of the clock, whose
+arrivals differ by more than those inside one bank, so it is the shift path
+that most often needs a hold delay cell. Grouping by gate cut the neighbouring
+flip-flops behind different gates from 3,395 to 296 and the scan wire from
+536 to 186 mm in run 39 (``scan: flop pairs across clock gates`` in
+``build/flow/scan_stitch.log``).
 
 The clock gates open while ``scan_en`` is 1, and ``scan_mode`` bypasses both
 reset synchronizers, so that the reset ports reach the flip-flops directly.

@@ -62,7 +62,22 @@ proc clock_root {net} {
     return ""
 }
 
-# Sort the scan flops by clock domain, with their places
+# Find the clock gate in front of a flop, or an empty name for a flop on the free clock
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} { return [$source getName] }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+
+# Sort the scan flops by clock domain, with their places and clock gates
 set domain_flops(clk_dec) {}
 set domain_flops(clk_cfg) {}
 foreach inst [$block getInsts] {
@@ -70,7 +85,9 @@ foreach inst [$block getInsts] {
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {![info exists domain_flops($root)]} { error "scan: [$inst getName] is clocked from '$root'" }
     set domain($inst) $root
+    set gate($inst) [clock_gate $inst]
     lassign [$inst getLocation] x y
+    set place($inst) [list $x $y]
     lappend domain_flops($root) [list $inst $x $y]
 }
 puts "scan: [llength $domain_flops(clk_dec)] flops on clk_dec, [llength $domain_flops(clk_cfg)] on clk_cfg"
@@ -117,23 +134,130 @@ proc serpentine {items band} {
     return $order
 }
 
-# Cut the clk_dec flops into slices along the long axis, one chain each, and keep clk_cfg whole
-set chains {}
-set by_x [lsort -real -index 1 $domain_flops(clk_dec)]
-set per_chain [expr {int(ceil([llength $by_x] / double($scan_chains_dec)))}]
-for {set chain 0} {$chain < $scan_chains_dec} {incr chain} {
-    lappend chains [serpentine [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $scan_band]
+# Order flops in bands, starting at the corner nearest to a point
+# Mirroring the places turns the bands and the first row, and the corner whose first flop lies nearest wins.
+proc serpentine_from {items band x0 y0} {
+    global place
+    set best {}
+    set best_distance 0
+    foreach flip_x {1 -1} {
+        foreach flip_y {1 -1} {
+            set mirrored [lmap item $items {
+                lassign $item inst x y
+                list $inst [expr {$flip_x * $x}] [expr {$flip_y * $y}]
+            }]
+            set order [serpentine $mirrored $band]
+            lassign $place([lindex $order 0]) x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $order
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
 }
-lappend chains [serpentine $domain_flops(clk_cfg) $scan_band]
 
-# Put each synchronizer's second stage right behind its first, so that no chain ends on a first stage
+# Group flops by their clock gate, each free-clock flop on its own
+proc gate_groups {items} {
+    global gate
+    set members [dict create]
+    foreach item $items {
+        set inst [lindex $item 0]
+        dict lappend members [expr {$gate($inst) eq "" ? $inst : $gate($inst)}] $item
+    }
+    return $members
+}
+
+# Order a chain's gates by centroid in bands, and each gate's flops in bands from where the last gate ended
+proc order_by_gate {items band} {
+    global place
+    set members [gate_groups $items]
+    set centres {}
+    dict for {key group} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $group {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        lappend centres [list $key [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    set keys [serpentine $centres $band]
+    lassign [lsearch -exact -inline -index 0 $centres [lindex $keys 0]] key x y
+    set order {}
+    foreach key $keys {
+        set path [serpentine_from [dict get $members $key] $band $x $y]
+        lappend order {*}$path
+        lassign $place([lindex $path end]) x y
+    }
+    return $order
+}
+
+# Cut a domain into chains of equal count, keeping each gate's flops together
+# The gates go along the long axis by centroid, each with its flops by x, so that a cut splits only the gate it falls in.
+proc chains_by_gate {items count band} {
+    global follower moved place
+    set members [gate_groups $items]
+    set groups {}
+    dict for {key group} $members {
+        set sum_x 0.0
+        foreach item $group { set sum_x [expr {$sum_x + [lindex $item 1]}] }
+        lappend groups [list [lsort -real -index 1 $group] [expr {$sum_x / [llength $group]}]]
+    }
+    set run {}
+    foreach group [lsort -real -index 1 $groups] {
+        foreach item [lindex $group 0] {
+            set inst [lindex $item 0]
+            if {$inst in $moved} continue
+            lappend run $item
+            if {[dict exists $follower $inst] && [dict get $follower $inst] ne ""} {
+                set second [dict get $follower $inst]
+                lappend run [list $second {*}$place($second)]
+            }
+        }
+    }
+
+    # Cut the run into chains, one flop later where a cut would part a synchronizer's stages
+    set per_chain [expr {int(ceil([llength $run] / double($count)))}]
+    set chains {}
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set end [expr {$chain == $count - 1 ? [llength $run] - 1 : $start + $per_chain - 1}]
+        if {[lindex $run [expr {$end + 1}] 0] in $moved} { incr end }
+        lappend chains [order_by_gate [lrange $run $start $end] $band]
+        set start [expr {$end + 1}]
+    }
+    return $chains
+}
+
+# List the second stages of the synchronizers, which travel with their first stages
 set moved {}
 foreach first [dict keys $follower] {
     set second [dict get $follower $first]
     if {$second ne ""} { lappend moved $second }
 }
-set ordered {}
-foreach chain $chains {
+
+# Rebuild the earlier order by location, to count what the order by gate saves
+# The earlier order read scan_band in database units, so each band was 40 nm high and a chain crossed its slice
+# at almost every flop. It is rebuilt here unchanged so that the counts compare with what it stitched.
+set before {}
+set by_x [lsort -real -index 1 $domain_flops(clk_dec)]
+set per_chain [expr {int(ceil([llength $by_x] / double($scan_chains_dec)))}]
+for {set chain 0} {$chain < $scan_chains_dec} {incr chain} {
+    lappend before [serpentine [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $scan_band]
+}
+lappend before [serpentine $domain_flops(clk_cfg) $scan_band]
+
+# Order the clk_dec chains and the clk_cfg chain gate by gate
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round($scan_band * $dbu)}]
+set chains [chains_by_gate $domain_flops(clk_dec) $scan_chains_dec $band]
+lappend chains [order_by_gate $domain_flops(clk_cfg) $band]
+
+# Put each synchronizer's second stage right behind its first, so that no chain ends on a first stage
+proc follow_synchronizers {chain} {
+    global follower moved
     set order {}
     foreach inst $chain {
         if {$inst in $moved} continue
@@ -149,7 +273,7 @@ foreach chain $chains {
         set order [linsert [lrange $order 0 end-1] 0 $last]
     }
     if {[dict exists $follower [lindex $order end]]} { error "scan: a chain ends on a synchronizer's first stage" }
-    lappend ordered $order
+    return $order
 }
 
 # Start and end each chain on a flop of the free clock, the one nearest to the chain's end
@@ -176,9 +300,8 @@ proc nearest_free {order target exclude} {
     }
     return $best
 }
-set ends_moved 0
-set free_ends {}
-foreach order $ordered {
+proc free_ends {order} {
+    global ends_moved
     set head [lindex $order 0]
     if {![free_clock $head]} {
         set head [nearest_free $order $head {}]
@@ -195,13 +318,42 @@ foreach order $ordered {
             incr ends_moved
         }
     }
+    return $order
+}
+
+# Count the neighbouring flops behind different gates, and the scan wire between neighbours
+proc crossings {chains} {
+    global gate place
+    set count 0
+    set length 0
+    foreach chain $chains {
+        foreach inst [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+            if {$gate($inst) ne $gate($next)} { incr count }
+            lassign $place($inst) x0 y0
+            lassign $place($next) x1 y1
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+    }
+    return [list $count $length]
+}
+
+set ends_moved 0
+set before [lmap chain $before { free_ends [follow_synchronizers $chain] }]
+set ends_moved 0
+set ordered {}
+foreach chain $chains {
+    set order [free_ends [follow_synchronizers $chain]]
     if {![free_clock [lindex $order 0]] || ![free_clock [lindex $order end]]} {
         puts "scan: a chain from [[lindex $order 0] getName] to [[lindex $order end] getName] has no free-clock flop at an end"
     }
-    lappend free_ends $order
+    lappend ordered $order
 }
-set ordered $free_ends
 puts "scan: $ends_moved chain ends moved to flops of the free clock"
+
+lassign [crossings $before] count_before length_before
+lassign [crossings $ordered] count_after length_after
+puts [format "scan: flop pairs across clock gates %d before, %d after; scan wire %.0f um before, %.0f um after" \
+    $count_before $count_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 
 # Take the tie cells and port buffers off a scan output
 proc free_scan_output {bterm} {
