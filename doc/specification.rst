@@ -195,6 +195,82 @@ ahead of need, and a forced take can drop a read whose data are still on
 their way. The other seven memories are enabled only for a write or a read
 whose data are used.
 
+Clock plan
+~~~~~~~~~~
+
+``clk_dec`` enters at x = 1,489 um on the north edge, above the engine and
+north of the matcher, and must reach registers along the whole 2,877 um of the
+core and eight SRAMs at its two ends. The data flow sets what has to be clocked
+together. The matcher's cost rows form the update loop that limits the clock,
+so every row must be clocked at the same time, and the weight and log banks
+that feed the rows must not come later than the rows. The SRAMs must be
+clocked well before the registers that drive their inputs, because their input
+hold times are long (0.94 ns at the slow corner and 0.28 ns at the fast
+corner). Every other path runs between banks of one unit or of neighbouring
+units, and needs only a tree that is balanced over the block.
+
+The plan has four parts, built in this order by the clock tree stage.
+
+#. Every clock gate is moved to the centre of the registers it clocks before
+   the tree is built, so that a gate heads a short subtree of its own.
+#. Banks of up to 16 registers within 300 um, such as a cost row or a marker
+   FIFO entry, get their leaf buffers by hand, one buffer for every eight
+   registers or fewer. Every bank of the matcher gets them too, and a bank of
+   more than 16 registers gets one strong buffer beside its gate in front of
+   its leaves. The leaves are therefore the same for every cost row and every
+   marker FIFO entry.
+#. The 33 gates of the matcher hang on one balanced level, the matcher tap. The
+   gates are cut in halves across their longer side until each group has eight
+   or fewer, each group gets a buffer at its centre, and one buffer over those
+   five drives them. The tree builder then joins the matcher tap, the other
+   146 gates and the 147 free flip-flops to the port, and balances them,
+   counting the delay behind the tap and behind each gate.
+#. The SRAMs' clock pins are left out of the tree builder's sinks and get a
+   branch of their own from the port once the tree stands: two buffers a side,
+   no more than 700 um apart, carry the clock 1,050 um west and 1,360 um east,
+   and one buffer sits in front of each SRAM's clock pin.
+
+.. list-table:: Taps and their arrivals at the slow corner (run 39)
+   :header-rows: 1
+
+   * - Tap
+     - Drives
+     - Target
+     - Measured
+   * - Tree builder's trunk
+     - 146 gates and 147 free flip-flops of every unit
+     - registers within 0.6 ns, mean no later than in release 1.1
+     - registers 1.70 to 2.29 ns, mean 2.03 ns
+   * - Matcher tap
+     - 33 matcher gates (30 cost rows, log, step, and an unused row gate)
+     - cost rows within 0.25 ns, no later than the trunk's registers
+     - tap 0.96 ns, gates 1.34 to 1.40 ns, cost rows 1.70 to 1.93 ns
+   * - SRAM branch
+     - the eight SRAM clock pins
+     - at least 0.74 ns ahead of the registers that drive the SRAM inputs
+     - 0.86 to 0.92 ns
+   * - ``clk_cfg``
+     - two gates and 11 free flip-flops of the register port
+     - balanced
+     - 1.49 to 1.56 ns
+
+The SRAMs' lead comes from their hold time. Data launched by a register (0.35
+ns clock to output at the slow corner) must still be stable for 0.94 ns after
+the SRAM's clock, plus the 0.05 ns uncertainty and the 0.1 ns that the flow's
+hold repair keeps, so the SRAM must be clocked 0.74 ns or more ahead of the
+register. At the fast corner both delays shrink to about 0.4 of their slow
+values and the lead needed is 0.27 ns. The lead also gives every read path
+from an SRAM's output the same time. This is skew on purpose, and it removed
+almost every hold cell at the SRAM inputs (the record of run 39).
+
+The nets of the matcher tap and of the SRAM branch are routed with double
+spacing (a non-default rule), as are the upper half of the tree builder's
+levels by its own rule. The leaf nets take the default rule.
+
+The cost rows are not given skew on purpose. The loop runs from every row to
+every other row, so an earlier launch on one path is a later capture on
+another, and the plan keeps the rows together instead.
+
 Resets
 ------
 

@@ -5,6 +5,31 @@
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 
+# Clock plan for clk_dec
+# Every gate moves to the centre of its registers. The matcher's gates hang on one balanced level of buffers, its
+# tap, so that every cost row is clocked at the same time. The tree builder joins that tap, the other gates and the
+# free flip-flops to the port. The SRAMs' clock pins get a short branch of their own from the port, so that they
+# are clocked well ahead of the registers that drive their inputs.
+set clock_regions {
+    matcher {u_back.u_matcher}
+}
+set clock_level_buffer sg13g2_buf_4
+set clock_level_spacing *2
+
+# Leaf buffers by hand
+# Banks of up to 16 registers within 300 um, and every bank of the matcher, get their leaf buffers by hand, so that
+# the cost rows and marker FIFO entries all have the same leaf. Other banks are left to the tree builder.
+set clock_leaf_buffer sg13g2_buf_4
+set clock_leaf_upper_buffer sg13g2_buf_8
+set clock_leaf_registers 16
+set clock_leaf_span 300.0
+set clock_region_leaf_span 1000.0
+
+# SRAM clock branch
+# Two buffers a side carry the clock 1,050 um west and 1,360 um east, and one sits at each SRAM's clock pin.
+set clock_sram_buffer sg13g2_buf_16
+set clock_sram_step 700.0
+
 # Port buffers
 set port_buffer sg13g2_buf_4
 
@@ -95,7 +120,7 @@ set corner_capacitance(fast) 0.88
 # The ECO times the same parasitics as sign-off and keeps a little setup in hand for the rerouted nets. Hold on
 # extracted wires needs less margin than before routing, and a wide margin there only pads ends that meet.
 set eco_rounds 4
-set eco_setup_margin 0.05
+set eco_setup_margin 0.25
 set eco_hold_margin 0.05
 
 # Give the estimates and the extraction the technology LEF's cut resistances
