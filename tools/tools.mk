@@ -13,9 +13,11 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL = laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
-# Clock tree options of the layout tool's own: let the SRAM clock pins run early by up to 0.5 ns where timing gains,
-# and hold the slew at register clock pins to 0.2 ns at the slow corner, since the subtrees behind clock gates were
-# built with single-drive buffers whose slew reached 0.25 ns (0.151 ns at the typical corner, over its 0.15 ns limit)
+# Clock tree options of the layout tool's own: up to 0.5 ns of skew on purpose where timing gains, which the tool
+# drops on this block (CTS-0925, since hold at the clock gates is not checked), and the slew at register clock pins
+# held to 0.2 ns at the slow corner, since the subtrees behind clock gates were built with single-drive buffers whose
+# slew reached 0.25 ns (0.151 ns at the typical corner, over its 0.15 ns limit). The SRAMs' early clock comes from
+# the clock plan in flow/cts.tcl.
 export PNR_CTS_OPTIONS = -useful_skew 0.5 -max_sink_slew 0.2
 
 # Price of setup slack in area for the ECO's repairs, in the layout tool's own terms
