@@ -12,7 +12,7 @@ macros. It is hardened once and placed twice on the chip.
 
 ## Release 1.1
 
-Release 1.1 is commit c303670 (tag `v1.1`). It lowers the block's clock
+Release 1.1 is commit c303670 (c30367028cc681343f12df5b180737e4b51c2bbf). It lowers the block's clock
 power without changing its function, outline, frequency, pin plan, macro plan
 or testbench. The block is **signed off**: a plain `make signoff` from a fresh
 clone of c303670 with an empty build folder (run 37,
@@ -82,14 +82,22 @@ spread costs the block's setup slack 0.10 ns.
 
 ## Release 1.0
 
-Release 1.0 is commit e788f2b (tag `v1.0`), and it stays buildable and
-named. A plain `make signoff` from a fresh clone of that commit with an empty
+Release 1.0 is commit e788f2b (e788f2b753130971b8cfce8c2615590779f249a0),
+and it stays buildable and named. A plain `make signoff` from a fresh clone of that commit with an empty
 build folder (run 33, `runs/33_release_1_0_plain_signoff.rst`) gave
 `SIGNOFF PASS`, with every project check passing and all 16 recorded figures
 within their bounds. The design files of e788f2b are those of commit 0385e94,
 on which run 32 recorded the main figures with `--record`, and e788f2b adds
 that record. Commit 0385e94 by itself does not sign off, because its
 `runs/signoff.csv` still holds run 18's figures.
+
+### Releases
+
+A release is named by its commit. `runs/releases.csv` lists every release with
+its full commit hash, the run that recorded its figures, the run that signed it
+off and the commit whose design files it carries. A clone holds no tags, so
+you build a release from a fresh clone with `git checkout COMMIT` followed by
+`make signoff`.
 
 ### Release procedure
 
@@ -99,9 +107,11 @@ that record. Commit 0385e94 by itself does not sign off, because its
    will be named, and it changes no design file.
 3. Run a plain `make signoff` (no `--record`) from a fresh clone of that commit
    with an empty build folder. Only `SIGNOFF PASS` with every project script
-   passing releases the commit. Tag it, and cite this run in this README.
-4. Commit the record of that run. That commit changes only `runs/` and the
-   documents, so the named commit stays the one that was checked.
+   passing releases the commit.
+4. Commit the record of that run, a row for the release in
+   `runs/releases.csv` and the release's section in this README, which names the
+   commit by its hash. That commit changes only `runs/` and the documents, so
+   the named commit stays the one that was checked.
 
 ## Targets and results
 
