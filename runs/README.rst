@@ -432,6 +432,28 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 625,184
      - 360
+   * - 38
+     - release 1.1's clock tree measured (runs 36 and 37's layout)
+     - report
+     - +0.056
+     - 0.000
+     - +0.091
+     -
+     - 5
+     - 0
+     - 625,184
+     - 360
+   * - 39
+     - clock plan: gates at their registers, matcher tap, SRAM branch, chains by bank
+     - final
+     - +0.253
+     - 0.000
+     - +0.104
+     - +0.287 / +0.104
+     - 1
+     - 0
+     - 612,568
+     - 50
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
