@@ -45,7 +45,8 @@ FLOP_CELL = re.compile(r"sg13g2_(s?df|dll|dlh)")
 GATE_CELL = re.compile(r"sg13g2_slgcp")
 SRAM_CELL = re.compile(r"RM_IHPSG13")
 PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap|antenna)")
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clock_leaf|clock_tap|clock_sram)")
+CLOCK_NET = ("clknet_", "clock_leaf", "clock_tap", "clock_sram")
 CLOCK_PINS = {"CLK", "A_CLK", "GATE_N"}
 
 
@@ -282,7 +283,7 @@ def assign(power, instances, aliases, directions):
             category = "clock tree"
         else:
             category = "logic"
-        if category == "logic" and any(find(net).startswith("clknet_")
+        if category == "logic" and any(find(net).startswith(CLOCK_NET)
                                        for pin, nets in instance["pins"].items()
                                        if pin in directions.get(cell, set()) for net in nets):
             category = "clock tree"
