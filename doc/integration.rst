@@ -9,13 +9,17 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures marked "run 36" were measured on the routed
-database that ``make signoff`` built in run 36, the recorded candidate of
-release 1.1 (commit c303670), and those marked "sign-off, run 36" are the
-figures that the sign-off command reports in that run. Run 37, the sign-off of
-the release commit from a fresh clone, rebuilt the same database byte for byte
-and gave the same figures. Release 1.1 adds clock gating to release 1.0, which
-changes the clock, timing and power figures.
+seven minutes. The figures marked "run 40" were measured on the routed
+database of run 40, which holds the layout of release 1.2, and those marked
+"sign-off, run 40" are the figures that the sign-off command reports on that
+database. A comparison with release 1.1 cites run 36, its recorded
+candidate.
+
+Release 1.2 keeps the RTL, outline, pins, macros and testbench of release 1.1,
+which added clock gating to release 1.0. Only the layout changes: ``clk_dec``
+is built to a clock plan, the scan chains are stitched bank by bank, and the
+routed ECO repairs setup to 0.25 ns. The clock, timing and power figures
+change with it.
 
 Placement
 ---------
@@ -24,7 +28,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 36
+.. list-table:: Pins, run 40
    :header-rows: 1
 
    * - Edge
@@ -138,11 +142,11 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off, run 36 (0.125%, or 1.5 mV, on the worse
+The static drop figure of sign-off, run 40 (0.057%, or 0.69 mV, on the worse
 rail), assumes that each net is fed where the chip's TopMetal2 straps cross its
 TopMetal1 straps, at two heights.
 
-.. list-table:: Assumed feed points, run 36
+.. list-table:: Assumed feed points, run 40
    :header-rows: 1
 
    * - Net
@@ -175,15 +179,15 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
      - Current per feed point
      - Source
    * - Workload
-     - 7.00 mW
-     - 5.83 mA
-     - 0.077 mA
-     - sign-off, run 36
+     - 6.535 mW
+     - 5.45 mA
+     - 0.072 mA
+     - sign-off, run 40
    * - Idle, clocks running
-     - 4.29 mW
-     - 3.57 mA
-     - 0.047 mA
-     - sign-off's power check over the idle window, run 36 (see *Power*)
+     - 3.866 mW
+     - 3.22 mA
+     - 0.042 mA
+     - sign-off's power check over the idle window, run 40 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -197,11 +201,11 @@ its pin. The tables give the arrival of the rising edge at the clock pins,
 counted from the edge at the block's clock pin, midway between the early and
 late arrival (without the 5% OCV derate). The port registers are the
 flip-flops that capture from an input port or launch to an output port of the
-functional interface. ``clk_dec`` has 314 of them in run 36, against 445 in
-run 32 (release 1.0), because the load enables of many banks now drive clock
-gate enables instead of flip-flop data inputs.
+functional interface. ``clk_dec`` has 314 of them in run 40, as in release
+1.1, against 445 in run 32 (release 1.0), because the load enables of many
+banks drive clock gate enables instead of flip-flop data inputs.
 
-.. list-table:: Clock insertion delay in ns, run 36
+.. list-table:: Clock insertion delay in ns, run 40
    :header-rows: 1
 
    * - Clock
@@ -216,95 +220,99 @@ gate enables instead of flip-flop data inputs.
      - slow
      - flip-flops
      - 4,555
-     - 1.732
-     - 1.941
-     - 2.838
-     - 1.106
+     - 1.618
+     - 1.929
+     - 2.182
+     - 0.564
    * - ``clk_dec``
      - slow
      - port registers
      - 314
-     - 1.798
-     - 1.873
-     - 1.933
-     - 0.135
+     - 1.835
+     - 1.918
+     - 2.051
+     - 0.216
    * - ``clk_dec``
      - slow
      - SRAMs
      - 8
-     - 0.817
-     - 1.085
-     - 1.354
-     - 0.536
+     - 0.816
+     - 0.846
+     - 0.876
+     - 0.060
    * - ``clk_dec``
      - fast
      - flip-flops
      - 4,555
-     - 0.721
-     - 0.801
-     - 1.157
-     - 0.436
+     - 0.624
+     - 0.769
+     - 0.902
+     - 0.278
    * - ``clk_dec``
      - fast
      - port registers
      - 314
-     - 0.733
-     - 0.767
-     - 0.786
-     - 0.053
+     - 0.731
+     - 0.751
+     - 0.799
+     - 0.069
    * - ``clk_dec``
      - fast
      - SRAMs
      - 8
-     - 0.345
-     - 0.466
-     - 0.564
-     - 0.219
+     - 0.333
+     - 0.355
+     - 0.386
+     - 0.053
    * - ``clk_cfg``
      - slow
      - flip-flops
      - 84
-     - 1.520
-     - 1.543
-     - 1.591
-     - 0.071
+     - 1.416
+     - 1.431
+     - 1.481
+     - 0.065
    * - ``clk_cfg``
      - slow
      - port registers
      - 77
-     - 1.520
-     - 1.539
-     - 1.590
-     - 0.070
+     - 1.416
+     - 1.428
+     - 1.459
+     - 0.043
    * - ``clk_cfg``
      - fast
      - flip-flops
      - 84
-     - 0.657
-     - 0.690
-     - 0.704
-     - 0.046
+     - 0.615
+     - 0.632
+     - 0.656
+     - 0.041
    * - ``clk_cfg``
      - fast
      - port registers
      - 77
-     - 0.657
-     - 0.690
-     - 0.704
-     - 0.046
+     - 0.622
+     - 0.632
+     - 0.656
+     - 0.034
 
-The SRAM clocks run ahead of the flip-flops on purpose, which gains time on
-every read path. To balance ``clk_dec`` with the readout bank and the
-Pauli-frame unit, make the clock reach their interface registers at the mean
-arrival of the block's port registers, 1.87 ns after the edge at ``clk_dec`` at
-the slow corner and 0.77 ns at the fast corner (run 36). The port registers
-then spread by 0.135 ns and 0.053 ns around that point. The pin columns of
-*Port timing* include this insertion delay.
+The SRAMs are clocked about 1.1 ns ahead of the flip-flops by design (0.82 to
+0.88 ns against a mean of 1.93 ns at the slow corner), because their input
+hold times are long (see *Salal-QEC specification*, section *Clock plan*).
 
-Over all ``clk_dec`` flip-flops the spread at the slow corner has grown from
-0.712 ns in release 1.0 (run 32) to 1.106 ns (run 36), because the tree builder
-balances the gated subtrees only coarsely. The port registers still stay
-within 0.135 ns.
+To balance ``clk_dec`` with the readout bank and the Pauli-frame unit, make
+the clock reach their interface registers at the mean arrival of the block's
+port registers, 1.92 ns after the edge at ``clk_dec`` at the slow corner and
+0.75 ns at the fast corner (run 40). The port registers then spread by
+0.216 ns and 0.069 ns around that point. The pin columns of *Port timing*
+include this insertion delay.
+
+Over all ``clk_dec`` flip-flops the spread at the slow corner is 0.564 ns
+(run 40), against 1.106 ns in release 1.1 (run 36) and 0.712 ns in release 1.0
+(run 32). The clock plan moves every gate to the centre of its registers and
+drives the matcher's 33 gates from one balanced level of buffers, which keeps
+the gated subtrees together.
 
 Port timing
 -----------
@@ -318,7 +326,7 @@ timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
 ``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
 worse corner of each, which is slow for setup and fast for hold.
 
-.. list-table:: Port budgets and worst slack in ns, run 36
+.. list-table:: Port budgets and worst slack in ns, run 40
    :header-rows: 1
 
    * - Interface
@@ -331,61 +339,61 @@ worse corner of each, which is slow for setup and fast for hold.
      - ``syn_valid``, ``syn_bits``, ``syn_round``
      - ``clk_dec``
      - 2.6
-     - +1.131
-     - +0.076
+     - +1.232
+     - +0.107
    * - Syndrome link
      - ``syn_ready``
      - ``clk_dec``
      - 2.6
-     - +2.780
-     - +0.415
+     - +3.185
+     - +0.305
    * - Correction link
      - ``cor_ready``
      - ``clk_dec``
      - 2.9
-     - +0.618
-     - +0.093
+     - +0.843
+     - +0.155
    * - Correction link
      - ``cor_valid``, ``cor_data``, ``esc_flag``
      - ``clk_dec``
      - 2.9
-     - +2.161
-     - +0.225
+     - +2.386
+     - +0.183
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - 10.0
-     - +5.091
-     - +0.108
+     - +6.384
+     - +0.211
    * - Register port
      - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - 10.0
-     - +5.541
-     - +0.678
+     - +6.023
+     - +0.577
    * - Scan, mode shift
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_dec``
      - 16.0 (40%)
-     - +21.084
-     - +0.173
+     - +21.381
+     - +0.168
    * - Scan, mode shift
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 16.0 (40%)
-     - +21.493
-     - +0.392
+     - +21.367
+     - +0.440
 
 The next two tables give the block's own timing at each port group, with its
 parasitics and the 5% OCV derate but without clock uncertainty, so that you
 can add your own. The pin columns count from the clock edge at the block's
 clock pin, as the Liberty models do. The mean columns count from the mean clock
-arrival at the block's flip-flops (1.941 ns slow and 0.801 ns fast for
-``clk_dec``, 1.543 ns and 0.690 ns for ``clk_cfg``, run 36). A negative hold
+arrival at the block's flip-flops (1.929 ns slow and 0.769 ns fast for
+``clk_dec``, 1.431 ns and 0.632 ns for ``clk_cfg``, run 40). A negative hold
 time means that the input may change before the edge, and a negative setup
 time that it may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 36
+.. list-table:: Input setup and hold in ns, run 40
    :header-rows: 1
 
    * - Inputs
@@ -396,66 +404,66 @@ time that it may settle after the edge.
      - Hold, mean
    * - ``syn_valid``, ``syn_bits``, ``syn_round``
      - slow
-     - 1.311
-     - 1.401
-     - 3.252
-     - -0.540
+     - 1.096
+     - 1.454
+     - 3.025
+     - -0.475
    * - 
      - fast
-     - 0.482
-     - 0.577
-     - 1.283
-     - -0.224
+     - 0.427
+     - 0.569
+     - 1.196
+     - -0.200
    * - ``cor_ready``
      - slow
-     - 1.524
-     - 1.347
-     - 3.465
-     - -0.594
+     - 1.184
+     - 1.345
+     - 3.114
+     - -0.585
    * - 
      - fast
-     - 0.530
-     - 0.560
-     - 1.331
-     - -0.241
+     - 0.444
+     - 0.521
+     - 1.213
+     - -0.248
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - slow
-     - 2.713
-     - 1.089
-     - 4.256
-     - -0.454
+     - 1.529
+     - 0.679
+     - 2.959
+     - -0.752
    * - 
      - fast
-     - 0.922
-     - 0.486
-     - 1.612
-     - -0.203
+     - 0.521
+     - 0.340
+     - 1.153
+     - -0.291
    * - ``scan_in[6:0]`` (shift)
      - slow
-     - 0.193
-     - 1.273
-     - 2.134
-     - -0.668
+     - -0.263
+     - 1.162
+     - 1.666
+     - -0.767
    * - 
      - fast
-     - 0.037
-     - 0.541
-     - 0.838
-     - -0.261
+     - -0.151
+     - 0.512
+     - 0.618
+     - -0.257
    * - ``scan_in[7]`` (shift)
      - slow
-     - 0.295
-     - 0.240
-     - 1.838
-     - -1.303
+     - 0.535
+     - 0.012
+     - 1.966
+     - -1.419
    * - 
      - fast
-     - 0.001
-     - 0.206
-     - 0.691
-     - -0.484
+     - 0.094
+     - 0.115
+     - 0.726
+     - -0.517
 
-.. list-table:: Clock to output in ns, run 36
+.. list-table:: Clock to output in ns, run 40
    :header-rows: 1
 
    * - Outputs
@@ -466,64 +474,64 @@ time that it may settle after the edge.
      - Min, mean
    * - ``syn_ready``
      - slow
-     - 3.458
-     - 3.009
-     - 1.517
-     - 1.068
+     - 3.168
+     - 2.793
+     - 1.239
+     - 0.863
    * - 
      - fast
-     - 1.338
-     - 1.168
-     - 0.537
-     - 0.367
+     - 1.222
+     - 1.081
+     - 0.453
+     - 0.311
    * - ``cor_valid``, ``cor_data``, ``esc_flag``
      - slow
-     - 3.777
-     - 2.401
-     - 1.836
-     - 0.460
+     - 3.666
+     - 2.412
+     - 1.737
+     - 0.483
    * - 
      - fast
-     - 1.436
-     - 0.978
-     - 0.635
-     - 0.177
+     - 1.401
+     - 0.958
+     - 0.632
+     - 0.189
    * - ``cfg_ack``, ``cfg_rdata``
      - slow
-     - 5.455
-     - 3.314
-     - 3.912
-     - 1.771
+     - 4.864
+     - 3.026
+     - 3.434
+     - 1.595
    * - 
      - fast
-     - 2.058
-     - 1.373
-     - 1.368
-     - 0.683
+     - 1.826
+     - 1.228
+     - 1.194
+     - 0.597
    * - ``scan_out[6:0]`` (shift)
      - slow
-     - 4.748
-     - 2.859
-     - 2.807
-     - 0.918
+     - 4.446
+     - 2.500
+     - 2.516
+     - 0.571
    * - 
      - fast
-     - 1.776
-     - 1.131
-     - 0.974
-     - 0.329
+     - 1.659
+     - 0.993
+     - 0.890
+     - 0.224
    * - ``scan_out[7]`` (shift)
      - slow
-     - 3.058
-     - 2.671
-     - 1.515
-     - 1.128
+     - 3.103
+     - 2.708
+     - 1.673
+     - 1.277
    * - 
      - fast
-     - 1.242
-     - 1.094
-     - 0.553
-     - 0.405
+     - 1.252
+     - 1.104
+     - 0.621
+     - 0.472
 
 Use the slow-corner Liberty model for setup and the fast-corner model for
 hold. The reset pins are asynchronous and pass a two-stage synchronizer on
@@ -598,28 +606,28 @@ Power
      - Source
    * - Workload, the testbench's stream of 12 residual defects per round
      - typical (1.2 V, 25 C)
-     - 7.00 mW
-     - sign-off, run 36
+     - 6.535 mW
+     - sign-off, run 40
    * - Idle, both clocks running, no beats, after configuration
      - typical (1.2 V, 25 C)
-     - 4.29 mW
-     - sign-off's power check over the idle window, run 36
+     - 3.866 mW
+     - sign-off's power check over the idle window, run 40
    * - Leakage alone
      - typical (1.2 V, 25 C)
-     - 0.0084 mW
-     - sign-off, run 36
+     - 0.0082 mW
+     - sign-off, run 40
    * - Leakage alone
      - slow (1.08 V, 125 C)
-     - 0.0390 mW
-     - run 36
+     - 0.0380 mW
+     - run 40
    * - Idle as measured by the method below
      - typical (1.2 V, 25 C)
-     - 4.30 mW
-     - run 36
+     - 3.875 mW
+     - run 40
    * - Workload as measured by the method below
      - typical (1.2 V, 25 C)
-     - 11.56 mW
-     - run 36
+     - 11.058 mW
+     - run 40
 
 The idle window is the stretch of the testbench's workload run from 135100 to
 137100 ns (280 ``clk_dec`` cycles). Both clocks run there, the block is
@@ -628,36 +636,42 @@ Sign-off's own power check counts the activity over that window, and
 ``make idle-power`` repeats it on the routed database in ``build/flow``. The
 slow-corner leakage comes from ``make leakage-slow``, which sums the leakage of
 every instance of the final netlist in the slow Liberty models. The SRAMs take
-0.0042 mW of it (run 36).
+0.0042 mW of it (run 40).
 
-.. list-table:: Power by group in mW, sign-off, run 36
+.. list-table:: Power by group in mW, sign-off, run 40
    :header-rows: 1
 
    * - Group
      - Workload
      - Idle
    * - Flip-flops
-     - 1.957
+     - 1.948
      - 0.915
    * - Clock tree and clock gates
-     - 3.760
-     - 3.369
+     - 3.326
+     - 2.946
    * - Logic
-     - 0.436
+     - 0.414
      - 0.004
    * - SRAMs
      - 0.848
      - 0.001
    * - Total
-     - 7.001
-     - 4.289
+     - 6.535
+     - 3.866
 
-Most of the flip-flop power is drawn at the clock pins, 1.656 mW at the
-workload and 0.893 mW in idle. Release 1.1 has 181 clock gates, and 4,408 of
-the 4,555 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg`` flip-flops sit
-behind them. Each gate closes while its bank does not load. In idle the clock
-power that is left goes to the tree ahead of the gates, the gates themselves
-and the flip-flops without a gate (147 on ``clk_dec`` and 11 on ``clk_cfg``).
+The groups are sign-off's own split (sequential, clock, combinational and
+macro power). Of the clock tree's 3.326 mW at the workload, 0.818 mW is drawn
+by the shared tree above the gates, and the rest by the gates and the
+subtrees behind them (``make power-by-unit``).
+
+Most of the flip-flop power is drawn at the clock pins, 1.658 mW at the
+workload and 0.893 mW in idle (run 40). The block has 181 clock gates, and
+4,408 of the 4,555 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg``
+flip-flops sit behind them. Each gate closes while its bank does not load. In
+idle the clock power that is left goes to the tree ahead of the gates, the
+gates themselves and the flip-flops without a gate (147 on ``clk_dec`` and 11
+on ``clk_cfg``).
 The eight SRAM clock pins keep toggling as well, but count no power (see the
 limits below).
 
@@ -670,12 +684,12 @@ and ``syn_ready`` are 1, and then records every net and pin in a VCD over 1,000
 ``cor_ready`` high and no register access. The timer reads that activity,
 which annotates every pin, and reports power at the typical corner with the
 parasitics extracted from the routed database. The idle figures of the two
-agree (4.30 mW against 4.29 mW). The same method on the testbench's workload,
-recorded from the first beat to the end of the run, reads 11.56 mW where
-sign-off reads 7.00 mW. Sign-off uses its own extraction and its own workload
+agree (3.875 mW against 3.866 mW). The same method on the testbench's workload,
+recorded from the first beat to the end of the run, reads 11.058 mW where
+sign-off reads 6.535 mW. Sign-off uses its own extraction and its own workload
 window.
 
-.. list-table:: Idle power by group in mW, the method above, run 36
+.. list-table:: Idle power by group in mW, the method above, run 40
    :header-rows: 1
 
    * - Group
@@ -689,10 +703,10 @@ window.
      - 0.003
      - 0.914
    * - Clock tree and clock gates
-     - 1.680
-     - 1.696
+     - 1.496
+     - 1.459
      - 0.001
-     - 3.377
+     - 2.956
    * - Logic
      - 0.000
      - 0.000
@@ -723,25 +737,21 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 36
+.. list-table:: Chains, run 40
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock
      - Flip-flops
-   * - 0 to 4
-     - ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[0]`` to ``scan_out[4]``
+   * - 0 to 5
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
      - ``clk_dec``
      - 651 each
-   * - 5
-     - ``scan_in[5]``, ``scan_out[5]``
-     - ``clk_dec``
-     - 653
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dec``
-     - 647
+     - 649
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
@@ -750,8 +760,8 @@ has flip-flops.
 The chains hold 4,639 flip-flops. The lengths follow the placement, so take
 them from the database that you receive. To shift, set ``scan_mode`` and
 ``scan_en`` to 1, hold both reset pins high and run both clocks at 25 MHz
-(40 ns) in any phase. A full load of the longest chain takes 653 cycles,
-26.12 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
+(40 ns) in any phase. A full load of the longest chain takes 651 cycles,
+26.04 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
 pins reach the flip-flops directly, and ``scan_en`` opens every clock gate.
 Neither is timed as a switching signal in either mode, so change them only
 while the clocks are stopped. In functional operation hold both at 0.
@@ -830,7 +840,7 @@ constraints.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 2.0 ns slow, run 36), so each corner
+differs between the corners (``clk_dec`` about 2.0 ns slow, run 40), so each corner
 has its own file. Use the slow files with the slow model and SPEF, and the fast
 files with the fast ones.
 
@@ -843,10 +853,10 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.84 to 2.04 ns slow, 0.76 to 0.84 ns fast, run 36). A neighbour
+gives (``clk_dec``: 1.83 to 2.03 ns slow, 0.73 to 0.81 ns fast, run 40). A neighbour
 clocked at the block's clock pin instead loses that arrival: the scan outputs
-then miss setup by 0.45 ns at the slow corner, and the syndrome inputs miss
-hold by 0.63 ns at the fast corner (run 36).
+then miss setup by 0.18 ns at the slow corner, and the syndrome inputs miss
+hold by 0.64 ns at the fast corner (run 40).
 
 ``make handoff-pin-access`` reads the LEF as your router would. It places the
 block in a top with a margin of 48 um to the east and west and 52.92 um to

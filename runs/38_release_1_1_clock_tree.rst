@@ -10,7 +10,8 @@ were named by the repair's own numbering, because the stage's report of release 
 .. image:: 38_clock_tree_release_1_1.png
 
 The tree builder placed 295 buffers ahead of the 179 ``clk_dec`` gates, 5 to 7 on most paths (2 to 10 in all),
-and 1,427 behind them. It treated each gate as one sink where it stood. Of the 180 gates that clock
+and 1,427 behind them. For comparison, release 1.0's database, rebuilt in this run from commit e788f2b with
+``make final`` and read with ``make clock-gates``, has 1,127 buffers ahead of its 49 gates and 395 behind them. It treated each gate as one sink where it stood. Of the 180 gates that clock
 registers, 28 stood outside the box of their own registers, and the mean distance to the registers' centre was
 34.5 um (659 um at most). For the 30 cost-row gates the distance was 12 to 215 um, and 22 stood outside
 their row. Their clock arrived at 1.29 to 1.89 ns at the slow corner, their own delay was 0.19 to 0.63 ns,
