@@ -465,6 +465,17 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 612,567
      - 50
+   * - 41
+     - plain sign-off of the release 1.2 commit
+     - signoff
+     - +0.253
+     - 0.000
+     - +0.104
+     - +0.266 / +0.104
+     - 1
+     - 0
+     - 612,567
+     - 50
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which

@@ -12,15 +12,17 @@ macros. It is hardened once and placed twice on the chip.
 
 ## Release 1.2
 
-Release 1.2 rebuilds the clock tree of `clk_dec` to a plan and gives the
-matcher loop back its margin, with the RTL, function, outline, pin plan, macro
-plan, power grid and testbench of release 1.1. Run 40
-(`runs/40_release_1_2_candidate.rst`) recorded its figures with `--record`
-from a clean checkout of commit 1b3fa55 and gave `SIGNOFF PASS`, with every
-project check passing. The commit that adds that record and these documents,
-with every design file unchanged, is the release. It is named in
-`runs/releases.csv` once a plain `make signoff` from a fresh clone of it
-passes, as the release procedure below says.
+Release 1.2 is commit 4af50c3 (4af50c3c1db52adbc7a239b85abbc80af36cb408). It
+rebuilds the clock tree of `clk_dec` to a plan and gives the matcher loop back
+its margin, with the RTL, function, outline, pin plan, macro plan, power grid
+and testbench of release 1.1. The block is **signed off**: a plain
+`make signoff` from a fresh clone of 4af50c3 with an empty build folder (run
+41, `runs/41_release_1_2_plain_signoff.rst`) gave `SIGNOFF PASS`, with every
+project check passing and all 16 recorded figures within their bounds. Run 40
+(`runs/40_release_1_2_candidate.rst`) had recorded those figures with
+`--record` from a clean checkout of commit 1b3fa55. Commit 4af50c3 adds that
+record, the documents and a fix to the power split by unit, which sign-off's
+run does not call, with every design file unchanged.
 
 ![Clock tree of salal, run 40: the tree builder's buffers ahead of the gates in black, each gate as a square, each unit's subtree in its colour](doc/salal_clock_tree.png)
 
@@ -192,7 +194,7 @@ Run 30 changed the macro plan inside it, so that both pair masks of each end
 face one open area.
 
 The table gives release 1.2. Figures come from run 40 unless the row names
-another source.
+another source, and run 41 rebuilt the same routed database, byte for byte.
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
@@ -219,7 +221,7 @@ another source.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| Release 1.2 clock structure | closed: `clk_dec` built to the clock plan of the specification (gates at their registers, hand-built leaves for compact banks and the matcher, the matcher's gates on one balanced tap, the SRAMs on an early branch of their own), chains stitched bank by bank | loop +0.706 / +0.502 ns, setup +0.266 ns, 50 hold cells, 6.54 mW | runs 38 to 40 |
+| Release 1.2 clock structure | closed, release commit 4af50c3: `clk_dec` built to the clock plan of the specification (gates at their registers, hand-built leaves for compact banks and the matcher, the matcher's gates on one balanced tap, the SRAMs on an early branch of their own), chains stitched bank by bank | loop +0.706 / +0.502 ns, setup +0.266 ns, 50 hold cells, 6.54 mW, `SIGNOFF PASS` | runs 38 to 41 |
 | Matcher loop slack | closed: the cost rows are clocked within 0.23 ns at the slow corner (release 1.1: 1.05 ns), with no skew on purpose | slow setup +0.706 ns (1.0: +0.438), fast hold +0.502 ns (1.0: +0.482) | `make loop-slack` and `make clock-tree` in run 40; run 39 |
 | Hold cells | closed: the SRAMs are clocked about 1.1 ns ahead of the registers, and shift paths cross between subtrees only between banks | 50 after the clock tree (1.0: 209, 1.1: 360) | run 40; runs 38 and 39 for the causes |
 | Block setup slack | closed: the routed ECO repairs setup to 0.25 ns | +0.266 ns (1.0: +0.201, 1.1: +0.105) | run 40 |
