@@ -822,11 +822,13 @@ constraints.
        obstruction cleared around the pins on that layer (see *Keep-out*)
      - ``scripts/check_lef.py`` against the final DEF, the timer, which
        reads it under the top, and the router in a top of its own
-   * - ``salal_slow.lib``, ``salal_fast.lib``
-     - Timing models of the routed block, one corner a session, from the
-       corner's own parasitics and an SDC without driving cells, with the die
-       area as cell area
-     - ``scripts/check_liberty.py``, and the timer in a top of its own
+   * - ``salal_slow.lib``, ``salal_fast.lib``,
+       ``salal_shift_slow.lib``, ``salal_shift_fast.lib``
+     - Timing models of the routed block, one mode and corner a session,
+       from the corner's own parasitics and the mode's constraints without
+       driving cells, with the die area as cell area
+     - ``scripts/check_liberty.py``, and the timer in a top of its own, which
+       times each scan port of the shift models against its chain's clock
    * - ``salal.v``, ``salal_slow.spef``, ``salal_fast.spef``
      - Copies of the final netlist and of each corner's parasitics
      - The timer, with the constraints below
@@ -844,10 +846,39 @@ differs between the corners (``clk_dec`` about 2.0 ns slow, run 40), so each cor
 has its own file. Use the slow files with the slow model and SPEF, and the fast
 files with the fast ones.
 
-The models describe mode func only. ``scan_en`` and ``scan_mode`` are held at
-0 there and have no checks, and the reset pins have setup but no hold, because
-hold from an asynchronous reset is a false path. Shift mode is covered by the
-shift constraints on the netlist, not by the models.
+Each model describes one mode at one corner, as the table below gives. Every
+model holds the cell ``salal`` in a library named after its file, so load only
+one model of the block for each corner of a timing session. At the top, set
+the clocks and the scan controls of the mode as the block's constraints do.
+
+.. list-table:: Timing models
+   :header-rows: 1
+
+   * - Mode
+     - Slow corner (setup)
+     - Fast corner (hold)
+     - Clock periods
+     - Set at the top
+   * - func
+     - ``salal_slow.lib``
+     - ``salal_fast.lib``
+     - ``clk_dec`` 7.14 ns, ``clk_cfg`` 20 ns
+     - ``scan_mode`` and ``scan_en`` at 0
+   * - shift
+     - ``salal_shift_slow.lib``
+     - ``salal_shift_fast.lib``
+     - ``clk_dec`` and ``clk_cfg`` 40 ns
+     - ``scan_mode`` and ``scan_en`` at 1, ``rst_dec_n`` and ``rst_cfg_n``
+       held high
+
+Each model was written with ``scan_mode`` and ``scan_en`` held by case
+analysis, so neither has checks in any model, and neither is timed as a
+switching signal (see *Scan*). The scan ports have setup, hold and
+clock-to-output arcs in every model, against ``clk_dec`` for chains 0 to 6 and
+``clk_cfg`` for chain 7. The reset pins have setup but no hold, because hold
+from an asynchronous reset is a false path. In mode shift the reset pins
+bypass their synchronizers and reach the flip-flops directly, so their setup
+is larger in the shift models than in the func models.
 
 The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
@@ -870,5 +901,4 @@ refused by ``scripts/check_lef.py``, which wants every pin at least its
 layer's minimum spacing away from the obstruction of its layer.
 
 The record of run 31 gives the read-back figures and what the read-back does
-not check, such as readers other than the open timer and KLayout and timing of
-shift mode in the models.
+not check, such as readers other than the open timer and KLayout.

@@ -119,6 +119,7 @@ if {$view_kind eq "lef"} {
     exit
 }
 set corner $view_kind
+set mode $::env(HANDOFF_MODE)
 define_corners $corner
 read_liberty -corner $corner $corner_cells($corner)
 foreach macro $sram_masters {
@@ -126,24 +127,28 @@ foreach macro $sram_masters {
 }
 read_db $build/final.odb
 
-# Drop the input drivers from the constraints
+# Drop the input drivers from the constraints of the mode
 # A driving cell would be counted into every arc of the model, and the chip times its own drivers.
 set source [open constraints/salal.sdc]
 set text [read $source]
 close $source
-set filtered [open $handoff/salal_model.sdc w]
-puts $filtered "set sdc_mode func"
+file mkdir $handoff/sdc
+set model_sdc $handoff/sdc/model_${mode}_$corner.sdc
+set filtered [open $model_sdc w]
+puts $filtered "set sdc_mode $mode"
 foreach line [split $text "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
 }
 close $filtered
 set ::clock_tree_built 1
-read_sdc $handoff/salal_model.sdc
+read_sdc $model_sdc
 
 # Time the routed design with its own parasitics of this corner
+# The func models keep the plain names salal_slow and salal_fast.
 read_spef -corner $corner $build/final.$corner.spef
-set lib_file $handoff/salal_$corner.lib
-write_timing_model -corner $corner -library_name salal_$corner $lib_file
+set library [expr {$mode eq "func" ? "salal_$corner" : "salal_${mode}_$corner"}]
+set lib_file $handoff/$library.lib
+write_timing_model -corner $corner -library_name $library $lib_file
 
 # Give the model the die's area
 # The writer counts the cells' area, but the chip gives the block its whole outline.

@@ -184,13 +184,13 @@ eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, parasitics and constraints
+# Hand-off views: GDS, abstract LEF, Liberty for each mode and corner, netlist, parasitics and constraints
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR)/salal.v \
-                 $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).lib $(HANDOFF_DIR)/salal_$(corner).spef) \
-                 $(HANDOFF_SDC)
+HANDOFF_LIB := $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).lib $(HANDOFF_DIR)/salal_shift_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR)/salal.v $(HANDOFF_LIB) \
+                 $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).spef) $(HANDOFF_SDC)
 
 # Name of the run that the constraints' header gives
 HANDOFF_RUN ?= an unnamed run
@@ -207,14 +207,16 @@ $(HANDOFF_DIR)/salal.v: $(FLOW_DIR)/final.odb
 $(HANDOFF_DIR)/salal_%.spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $@) && cp $(FLOW_DIR)/final.$*.spef $@
 
-# Each corner's timing view is written in a session of its own, so that no other corner's delays leak into it
+# Each timing view is written in a session of its own, so that no other corner's delays leak into it.
+# The func models keep the names salal_slow.lib and salal_fast.lib, and the shift models add the mode's name.
 $(HANDOFF_DIR)/salal.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_lef.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/abstract_lef.log
 $(HANDOFF_DIR)/salal_%.lib: $(FLOW_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(if $(filter shift_%,$*),shift,func) HANDOFF_VIEW=$(lastword $(subst _, ,$*)) \
+		$(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/abstract_$*.log
 
 # Constraints with the port delays as numbers, one file for each mode and corner, written from the routed database

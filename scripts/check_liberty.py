@@ -13,8 +13,8 @@ DOMAINS = [(r"^(syn_|cor_|esc_flag$|rst_dec_n$|scan_(in|out)\[[0-6]\]$)", "clk_d
 PARTIAL_INPUTS = {
     "rst_dec_n": ({"setup_rising"}, "hold is a false path from the asynchronous reset"),
     "rst_cfg_n": ({"setup_rising"}, "hold is a false path from the asynchronous reset"),
-    "scan_en": (set(), "held at 0 in mode func, in which the model is written"),
-    "scan_mode": (set(), "held at 0 in mode func, in which the model is written"),
+    "scan_en": (set(), "held constant by case analysis in the mode that the model is written for"),
+    "scan_mode": (set(), "held constant by case analysis in the mode that the model is written for"),
 }
 
 

@@ -1,13 +1,13 @@
 #!/bin/sh
 # Read-back on broken copies of the hand-off views: a TopMetal2 shape in the GDS, a model without cor_ready's
-# checks, and a missing constraints file
+# checks, a shift model that checks scan_in[7] against clk_dec, and a missing constraints file
 # Usage: run.sh HANDOFF_DIR FLOW_DIR "TIMER COMMAND" "KLAYOUT PYTHON"
 set -u
 handoff=$1
 flow=$2
 timer=$3
 layout_python=$4
-work=build/tests/handoff_broken_views
+work=$(dirname "$handoff")/tests/handoff_broken_views
 rm -rf $work
 mkdir -p $work/handoff
 failed=0
@@ -77,4 +77,37 @@ expect $? '^TIMING READBACK FAIL' $work/timing.log "a top in which cor_ready is 
 echo "test: run the read-back without salal_shift_fast.sdc"
 bash scripts/handoff_readback.sh $work/handoff "$flow" "$timer" "$layout_python" > $work/readback.log 2>&1
 expect $? 'salal_shift_fast.sdc is missing' $work/readback.log "a missing view"
+
+# Every other view is intact here, so the whole read-back runs and only the shift model's checks fail.
+# The constraint reports are copied, because the read-back writes its own beside them.
+echo "test: move scan_in[7]'s checks to clk_dec in a copy of the slow shift model"
+mkdir -p $work/shift
+for view in "$handoff"/salal* ; do
+    ln -s "$(realpath "$view")" $work/shift/
+done
+cp -r "$handoff/sdc" $work/shift/sdc
+rm $work/shift/salal_shift_slow.lib
+python3 - "$handoff/salal_shift_slow.lib" $work/shift/salal_shift_slow.lib <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("scan_in[7]") {')
+end, depth = text.index("{", start), 0
+while True:
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    if depth == 0:
+        break
+    end += 1
+group = text[start:end]
+moved = group.count('related_pin : "clk_cfg";')
+text = text[:start] + group.replace('related_pin : "clk_cfg";', 'related_pin : "clk_dec";') + text[end:]
+open(sys.argv[2], "w").write(text)
+print(f"test: {moved} timing groups of scan_in[7] moved to clk_dec")
+PYTHON
+bash scripts/handoff_readback.sh $work/shift "$flow" "$timer" "$layout_python" > $work/readback_shift.log 2>&1
+status=$?
+expect $status '^models: FAIL salal_shift_slow: scan_in\[7\] has' $work/readback_shift.log "a shift model with scan_in[7] on clk_dec"
+expect $status '^timing: FAIL scan_in\[7\] is timed against clk_dec, not clk_cfg' $work/readback_shift.log \
+    "a top in which scan_in[7] is timed against clk_dec"
+expect $status '^HANDOFF READBACK FAIL: liberty-shift-slow models top-shift-slow$' $work/readback_shift.log \
+    "that model in its three checks, and nothing else"
 exit $failed
