@@ -378,3 +378,88 @@ chip. The static drop must stay within 3% on each rail.
 The macros' input hold times, 0.3 to 0.4 ns at the fast corner and up to
 1.0 ns at the slow one, need about 600 delay cells at the address, data and
 control pins. They are placed in the rows in front of each pin edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry clusters of unused cells, so that a functional change
+found after the base masks are made needs only new metal and via masks. A
+change of the register port or of a control state machine typically needs one
+or two registers and about ten gates of two or three inputs, and a cluster
+holds that.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 3
+     - inverter
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input logic, an AND or OR with an inverter
+   * - ``sg13g2_a21o_1``
+     - 1
+     - AND-OR, also a three-input hold or set term
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - AND-OR-invert, the design's most common gate
+   * - ``sg13g2_xor2_1``
+     - 1
+     - XOR, or an inverter with one input tied high
+   * - ``sg13g2_mux2_1``
+     - 1
+     - multiplexer, or an AND with one data input tied low
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer or short delay
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's flip-flop, with scan and reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the cluster's own ties
+
+Every input of a spare is tied low, and each flip-flop's reset is tied high,
+so that no spare floats or switches. Each tie cell drives at most eight pins,
+the library's fanout limit. The flip-flops also have their clock tied low and
+stay off the clock tree: a clock pin on the tree would draw clock power and
+load a leaf for nothing, and the nearest leaf net is reached in metal once a
+flip-flop is used. The reset can be moved to the domain's reset net in metal as
+well, or left tied for a register without a reset. The gates are held with
+``dont_touch`` through repair. The flip-flops cannot be, since the tree
+builder refuses such a flip-flop, but nothing repairs an unconnected one.
+
+Every register of the design must have a complete cluster within 150 um, so
+that a rerouted net stays short beside the logic it changes, the matcher, the
+commit and the register port included. The clusters sit on a hexagonal lattice
+whose rows lie 1.5 reaches apart, with sites the square root of 3 reaches apart
+along a row, the layout that covers the plane with the fewest sites. The reach
+is 145 um, 5 um inside the promise, to leave room for legalization and repair.
+The lattice's offset is chosen for the fewest sites, a site that falls into a
+macro's halo moves out to its edge, and only the sites needed to reach every
+register are kept, the densest first. The clusters therefore follow where the
+registers are. A cluster in the matcher's region joins the region.
+
+.. list-table:: Spare clusters of the base layout (run 42)
+   :header-rows: 1
+
+   * - Zone
+     - Clusters
+   * - West end, x below 850 um
+     - 9
+   * - Centre, x from 850 to 1,378 um
+     - 8
+   * - Matcher region
+     - 6
+   * - Between the matcher region and the east end
+     - 5
+   * - East end, x above 2,075 um
+     - 11
+
+The 39 clusters hold 741 cells (1.9% of the base layout's cells, 546 of them
+usable), 10,684 um2 of cell area or 0.58% of the core, and 0.12 uW of leakage
+at the typical corner. The farthest register is 145 um from a cluster.

@@ -73,9 +73,16 @@ $(FLOW_DIR)/5_scan_stitch.hash: $(FLOW_DIR)/4_place_global.odb FORCE
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/5_scan_stitch.hash
 	$(call run_stage,scan_stitch)
 
+# Spare cells for metal-only changes
+$(FLOW_DIR)/5_spares.hash: $(FLOW_DIR)/5_scan_stitch.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/5_scan_stitch.odb flow/spares.tcl flow/floorplan_settings.tcl $(PLACE_COMMON))
+$(FLOW_DIR)/5_spares.odb: $(FLOW_DIR)/5_spares.hash
+	$(call run_stage,spares)
+	@grep '^spares: [0-9]* clusters' $(FLOW_DIR)/spares.log
+
 # Detailed placement with timing repair
-$(FLOW_DIR)/6_place_detail.hash: $(FLOW_DIR)/5_scan_stitch.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl $(PLACE_COMMON))
+$(FLOW_DIR)/6_place_detail.hash: $(FLOW_DIR)/5_spares.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_DIR)/5_spares.odb flow/place_detail.tcl $(PLACE_COMMON))
 $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.hash
 	$(call run_stage,place_detail)
 	@cat $(FLOW_DIR)/6_place_detail.timing.rpt
@@ -235,7 +242,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 
 # Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
-SIGNOFF_SCRIPTS ?= cell-count check-floorplan loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures equivalence-release test-equivalence-release
 SIGNOFF_OUT ?= build/signoff/salal

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/place_settings.tcl
-load_design $build/5_scan_stitch.odb
+load_design $build/5_spares.odb
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement

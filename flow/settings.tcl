@@ -106,9 +106,31 @@ proc check_supply_pins {} {
     puts "flow: every supply pin is connected"
 }
 
+# Spare cells, whose flip-flops have no clock until a change uses them
+set spare_cells spare_*
+
 # Check that every timing endpoint is constrained and every clock reaches its registers
 proc check_timing_constraints {} {
+    global spare_cells
     set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+
+    # Drop the spare flip-flops from the unclocked list, and a warning that lists nothing else
+    set kept {}
+    set header ""
+    set items {}
+    foreach line [concat [split $text "\n"] [list "Warning: end"]] {
+        if {[string match "Warning:*" $line] || [string trim $line] eq ""} {
+            if {$header ne "" && ([llength $items] || ![string match "*unclocked*" $header])} {
+                lappend kept $header {*}$items
+            }
+            set header [expr {[string match "Warning:*" $line] ? $line : ""}]
+            set items {}
+            continue
+        }
+        if {$header ne "" && [string match "*unclocked*" $header] && [string match "$spare_cells/CLK" [string trim $line]]} continue
+        if {$header eq ""} { lappend kept $line } else { lappend items $line }
+    }
+    set text [join [lrange $kept 0 end] "\n"]
     if {[string trim $text] ne ""} {
         puts $text
         error "flow: the constraints leave paths open"
