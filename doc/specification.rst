@@ -220,9 +220,12 @@ The plan has four parts, built in this order by the clock tree stage.
    its leaves. The leaves are therefore the same for every cost row and every
    marker FIFO entry.
 #. The 33 gates of the matcher hang on one balanced level, the matcher tap. The
-   gates are cut in halves across their longer side until each group has eight
-   or fewer, each group gets a buffer at its centre, and one buffer over those
-   five drives them. The tree builder then joins the matcher tap, the other
+   gates are cut across their longer side into the fewest groups of eight or
+   fewer, five groups of six or seven, each group gets a strong buffer
+   (``sg13g2_buf_8``) at its centre, and one more over those five drives them.
+   Groups of equal size and strong buffers keep the five arrivals together,
+   which the loop's hold slack at the fast corner depends on. Leaf groups are
+   cut the same way. The tree builder then joins the matcher tap, the other
    146 gates and the 147 free flip-flops to the port, and balances them,
    counting the delay behind the tap and behind each gate.
 #. The SRAMs' clock pins are left out of the tree builder's sinks and get a

@@ -44,14 +44,17 @@ proc span {items} {
     list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-# Cut pins in halves across their longer side until each group has at most the fanout limit
-proc fanout_groups {items} {
+# Cut pins across their longer side into the fewest groups within the fanout limit, of sizes that differ by one
+# at most, so that the buffers above them carry like loads and arrive together.
+proc fanout_groups {items {groups 0}} {
     global tree_fanout
-    if {[llength $items] <= $tree_fanout} { return [list $items] }
+    if {!$groups} { set groups [expr {([llength $items] + $tree_fanout - 1) / $tree_fanout}] }
+    if {$groups <= 1} { return [list $items] }
     lassign [span $items] x0 y0 x1 y1
     set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [fanout_groups [lrange $sorted 0 $half-1]] [fanout_groups [lrange $sorted $half end]]
+    set first [expr {$groups / 2}]
+    set cut [expr {int(round(double([llength $sorted]) * $first / $groups))}]
+    concat [fanout_groups [lrange $sorted 0 $cut-1] $first] [fanout_groups [lrange $sorted $cut end] [expr {$groups - $first}]]
 }
 
 # Drive each group of pins from a buffer at the group's centre, level by level, until at most $top pins remain

@@ -13,7 +13,7 @@ set cts_cluster_diameter 60.0
 set clock_regions {
     matcher {u_back.u_matcher}
 }
-set clock_level_buffer sg13g2_buf_4
+set clock_level_buffer sg13g2_buf_8
 set clock_level_spacing *2
 
 # Leaf buffers by hand
