@@ -1,0 +1,250 @@
+Release history
+===============
+
+A release of ``salal`` is a commit that gave ``SIGNOFF PASS`` from a fresh
+clone with an empty build folder. Release 1.1 added clock gating to release
+1.0, and release 1.2 changed only the layout. ``runs/releases.csv`` gives each
+release's full commit hash, the run that recorded its figures and the run that
+signed it off. The list of releases, how you build one and the release
+procedure are in *Salal-QEC* (Releases). The newest release comes first on
+this page.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 4af50c3 (4af50c3c1db52adbc7a239b85abbc80af36cb408). It
+rebuilds the clock tree of ``clk_dec`` to a plan and gives the matcher loop back
+its margin, with the RTL, function, outline, pin plan, macro plan, power grid
+and testbench of release 1.1. The block is **signed off**: a plain
+``make signoff`` from a fresh clone of 4af50c3 with an empty build folder (run
+41, ``runs/41_release_1_2_plain_signoff.rst``) gave ``SIGNOFF PASS``, with every
+project check passing and all 16 recorded figures within their bounds. Run 40
+(``runs/40_release_1_2_candidate.rst``) had recorded those figures with
+``--record`` from a clean checkout of commit 1b3fa55. Commit 4af50c3 adds that
+record, the documents and a fix to the power split by unit, which sign-off's
+run does not call, with every design file unchanged.
+
+.. figure:: salal_clock_tree.png
+   :width: 100%
+   :alt: Clock tree of salal, run 40
+
+   Clock tree of salal, run 40: the tree builder's buffers ahead of the gates
+   in black, each gate as a square, each unit's subtree in its colour
+
+What changed from release 1.1, and why (runs 38 and 39,
+``runs/38_release_1_1_clock_tree.rst`` and ``runs/39_clock_plan.rst``):
+
+- Release 1.1's tree set the loop's slack by chance. The tree builder took
+  each gate as one sink where the placer had left it, so the cost rows were
+  clocked over 1.05 ns, and a row whose gate hung on a weak leaf buffer
+  launched 0.3 to 0.9 ns after the rows it fed. The clock tree stage now moves
+  every gate to the centre of its registers, builds the leaves of the small
+  compact banks and of every matcher bank by hand, and hangs the matcher's 33
+  gates on one balanced level of buffers, so that the 300 cost registers are
+  clocked within 0.23 ns. The tree builder joins that tap, the other gates and
+  the free flip-flops to the port.
+- The SRAMs' inputs have long hold times (0.94 ns at the slow corner). The
+  SRAMs' clock pins now have a branch of their own from the port, two buffers
+  a side and one at each pin, which clocks them about 1.1 ns ahead of the
+  registers. Almost no hold cell is left at the SRAM inputs.
+- 222 of release 1.1's 360 hold cells sat on scan shift paths between two
+  gated subtrees. The chains are now stitched bank by bank, which cut the
+  neighbouring flip-flops behind different gates from 3,395 to 296.
+- The routed ECO repairs setup to 0.25 ns instead of 0.05 ns. The block's
+  worst paths, in the commit unit and from the sequencer into the step log,
+  end at +0.266 ns at sign-off.
+- The derivation of the plan is in the specification's clocking section
+  (*Clock plan*). ``make clock-tree`` reports each gate, the arrivals by unit
+  and cost row, the loop's worst paths and the hold cells by kind, and
+  ``make tree-picture`` draws the tree.
+
+.. list-table:: Releases 1.0 to 1.2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Matcher loop, setup at the slow corner / hold at the fast corner
+     - +0.438 / +0.482 ns
+     - +0.152 / +0.268 ns
+     - +0.706 / +0.502 ns
+   * - Setup slack, func, slow corner (sign-off)
+     - +0.201 ns
+     - +0.105 ns
+     - +0.266 ns
+   * - Hold slack, fast / slow corner (sign-off)
+     - +0.083 / +0.253 ns
+     - +0.089 / +0.303 ns
+     - +0.104 / +0.298 ns
+   * - ``clk_dec`` arrival spread over the flip-flops, slow corner
+     - 0.712 ns
+     - 1.106 ns
+     - 0.564 ns
+   * - Arrival spread over the 300 cost registers, slow corner
+     - 0.66 ns
+     - 1.05 ns
+     - 0.23 ns
+   * - ``clk_dec`` insertion at the slow corner, mean over the flip-flops
+     - 1.715 ns
+     - 1.941 ns
+     - 1.929 ns
+   * - Port-register skew (sign-off)
+     - 0.126 ns
+     - 0.147 ns
+     - 0.135 ns
+   * - Hold cells after the clock tree
+     - 209
+     - 360
+     - 50
+   * - Clock buffers ahead of / behind the ``clk_dec`` gates
+     - 1,127 / 395 (49 gates)
+     - 295 / 1,427 (179 gates)
+     - 192 / 1,281 (179 gates), SRAM branch included ahead
+   * - Power at the workload (sign-off, typical corner), target at most 18.0 mW
+     - 31.37 mW
+     - 7.00 mW
+     - 6.54 mW
+   * - Power in the idle window (sign-off, typical corner), target at most
+       8.0 mW
+     - 31.46 mW
+     - 4.29 mW
+     - 3.87 mW
+   * - Clock tree and gates at the workload / idle (sign-off's clock power)
+     - 9.68 mW / not split
+     - 3.76 / 3.37 mW
+     - 3.33 / 2.95 mW
+   * - Leakage, typical corner / slow corner (1.08 V, 125 C)
+     - 0.0088 / 0.0401 mW
+     - 0.0084 / 0.0390 mW
+     - 0.0082 / 0.0380 mW
+   * - Synthesized standard cells
+     - 34,005
+     - 29,921
+     - 29,921
+   * - Source
+     - runs 32 and 33; idle and leakage run 34; buffers run 38
+     - runs 36 and 38
+     - runs 39 and 40
+
+The spread over the cost rows and the loop's paths come from ``make clock-tree``
+and ``make loop-slack``, the other arrival figures from
+``make integration-figures``, and the buffer counts from ``make clock-gates``.
+The loop's worst setup path still carries 0.2 ns of skew, mostly the timer's
+5% derates on the clock path below the matcher tap that two rows do not share.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c303670 (c30367028cc681343f12df5b180737e4b51c2bbf). It
+lowers the block's clock power without changing its function, outline,
+frequency, pin plan, macro plan or testbench. The block is **signed off**: a
+plain ``make signoff`` from a fresh clone of c303670 with an empty build folder
+(run 37, ``runs/37_release_1_1_plain_signoff.rst``) gave ``SIGNOFF PASS``, with
+every project check passing and all 16 recorded figures within their bounds.
+Run 36 (``runs/36_release_1_1_candidate.rst``) had recorded those figures with
+``--record`` from a clean checkout of commit 9841e69. Commit c303670 adds that
+record and the documents to 9841e69, with every design file unchanged, and
+drops a doubled word from the header line of the hand-off constraints. The
+chip team takes the views listed in *Integration notes* (Hand-off views).
+
+What changed from release 1.0, and why:
+
+- Release 1.0 drew 31.37 mW at the workload and 31.46 mW idle, 95% of it in
+  the flip-flops' clock pins and the clock tree, because only 972 of the
+  4,555 ``clk_dec`` flip-flops sat behind a clock gate (run 34,
+  ``runs/34_clock_power_measurement.rst``). The RTL now gates each register
+  bank that the measurement selected, through the existing clock-gate wrapper,
+  with the bank's own load condition as the gate's enable (commit e2d41ca). It
+  has 181 gates (132 new), and 4,408 of the 4,555 ``clk_dec`` flip-flops and 73
+  of the 84 ``clk_cfg`` flip-flops sit behind them. Every gate opens in scan
+  shift. Seven of the eight SRAMs are enabled only for a write or for a read
+  whose data are used.
+- The RTL is equivalent to release 1.0's at every output and SRAM pin, with
+  each clock gate read as the enable of its flip-flops
+  (``make equivalence-release``). The locked testbench, the reference model and
+  the cases pass unchanged, at 50.58 cycles per round.
+- The clock tree builder bounds the slew at the register clock pins, and each
+  scan chain starts and ends on a flip-flop of a free clock, which keeps the
+  port registers balanced beside the gated subtrees.
+- The hand-off LEF clears its obstructions around each edge pin on the pin's
+  own layer (commit 040b558), and ``make handoff-pin-access`` routes a top to
+  every signal pin of the block from that LEF with no router marker.
+- The floorplan check holds the starting utilization to at most 0.50 of the
+  frozen outline. The outline was sized at 0.50 of the frozen RTL's area, and
+  the gated netlist fills 0.482 of it.
+
+.. list-table:: Releases 1.0 and 1.1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power at the workload (sign-off, typical corner), target at most 18.0 mW
+     - 31.37 mW
+     - 7.00 mW
+   * - Power in the idle window of the workload run (sign-off, typical corner),
+       target at most 8.0 mW
+     - 31.46 mW
+     - 4.29 mW
+   * - Leakage, typical corner / slow corner (1.08 V, 125 C)
+     - 0.0088 / 0.0401 mW
+     - 0.0084 / 0.0390 mW
+   * - Setup slack, func, slow corner
+     - +0.201 ns
+     - +0.105 ns
+   * - Hold slack, fast / slow corner
+     - +0.083 / +0.253 ns
+     - +0.089 / +0.303 ns
+   * - Matcher loop, setup at the slow corner / hold at the fast corner
+     - +0.438 / +0.482 ns
+     - +0.152 / +0.268 ns
+   * - Synthesized standard cells
+     - 34,005
+     - 29,921
+   * - Flip-flops behind clock gates (``clk_dec``, ``clk_cfg``)
+     - 972 of 4,555, 0 of 84 (49 gates)
+     - 4,408 of 4,555, 73 of 84 (181 gates)
+   * - Hold cells after the clock tree
+     - 209
+     - 360
+   * - ``clk_dec`` insertion at the slow corner, mean over the flip-flops
+     - 1.715 ns
+     - 1.941 ns
+   * - Port-register skew (sign-off)
+     - 0.126 ns
+     - 0.147 ns
+   * - Source
+     - runs 32 and 33; idle and leakage run 34
+     - run 36
+
+The idle figure is sign-off's own power check over a window of the locked
+workload run (``make idle-power``, configuration ``signoff/salal_idle.toml``):
+280 ``clk_dec`` cycles after the run's last register access and before its
+closing reads, in which both clocks run, the block is configured and enabled,
+and no beat arrives. Release 1.0's integration notes gave 28.3 mW for idle by
+the project's own simulation, scaled to sign-off's workload figure. Run 34
+measured 31.46 mW for release 1.0 over the same window as release 1.1.
+
+The matcher loop's slack is lower than release 1.0's, though it still passes
+at both corners. The tree builder balances the gated subtrees only coarsely,
+so the matcher's 300 cost registers receive the clock over 1.05 ns at the slow
+corner, against 0.66 ns in release 1.0, and the loop's worst path launches
+0.31 ns later than it captures. The record of run 36 gives the path. The same
+spread costs the block's setup slack 0.10 ns.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e788f2b (e788f2b753130971b8cfce8c2615590779f249a0),
+and it stays buildable and named. A plain ``make signoff`` from a fresh clone
+of that commit with an empty build folder (run 33,
+``runs/33_release_1_0_plain_signoff.rst``) gave ``SIGNOFF PASS``, with every
+project check passing and all 16 recorded figures within their bounds. The
+design files of e788f2b are those of commit 0385e94, on which run 32 recorded
+the main figures with ``--record``, and e788f2b adds that record. Commit
+0385e94 by itself does not sign off, because its ``runs/signoff.csv`` still
+holds run 18's figures. Release 1.0's figures are given beside those of the
+later releases in the tables of *Release 1.1* and *Release 1.2*.
