@@ -463,6 +463,6 @@ registers are. A cluster in the matcher's region joins the region.
    * - East end, x above 2,075 um
      - 11
 
-The 39 clusters hold 741 cells (1.9% of the base layout's cells, 546 of them
-usable), 10,684 um2 of cell area or 0.58% of the core, and 0.12 uW of leakage
-at the typical corner. The farthest register is 145 um from a cluster.
+The 39 clusters hold 741 cells (1.8% of the base layout's 40,185 cells, 546 of
+them usable), 10,684 um2 of cell area or 0.58% of the core, and 0.12 uW of
+leakage at the typical corner. The farthest register is 145 um from a cluster.
