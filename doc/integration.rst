@@ -590,9 +590,11 @@ Bring an instance up in this order:
    random, and leave it clear in the other.
 #. Set ``CTRL.ENABLE``. The block then raises ``syn_ready`` and takes beats.
 
-A decoder reset that meets a table write can store that write twice, at its
-own entry and at entry 0 of the pair-cost table, so reload the tables after
-such a reset.
+After any reset, write ``TBL_ADDR`` before the first table write, because
+``TBL_DATA`` stores nothing until then. A decoder reset never stores a table
+write twice or at an entry that was not selected for it. Repeat every request
+that was not acknowledged before ``rst_dec_n`` fell, as the interface
+specification's Resets section describes.
 
 Power
 -----

@@ -221,7 +221,9 @@ then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The host may raise
 ``cfg_req`` again only after it has seen ``cfg_ack`` low. An access takes
 about four ``clk_cfg`` cycles plus four ``clk_dec`` cycles, and a table access
 may wait longer for the table's single port. After a write, ``cfg_rdata`` is
-0. ``cfg_rdata`` is held from one acknowledge to the next.
+0, except after a ``TBL_DATA`` write while ``TBL_ADDR`` is unselected, which
+returns the entry as a read does. ``cfg_rdata`` is held from one acknowledge
+to the next.
 
 All registers live in the ``clk_dec`` domain. Addresses are word addresses.
 A read of an address that is not listed returns 0, and a write to it has no
@@ -269,12 +271,14 @@ effect.
      - ``TBL_ADDR``
      - RW
      - bits 7:0 entry index, bit 8 table select (0 pair cost, 1 boundary
-       cost). Reset 0.
+       cost). Reset 0, and unselected until written (see Resets).
    * - 0x07
      - ``TBL_DATA``
      - RW
      - A write stores ``cfg_wdata`` into the selected entry, a read returns it.
-       Either access then adds 1 to the entry index (modulo 256).
+       Either access then adds 1 to the entry index (modulo 256). While
+       ``TBL_ADDR`` is unselected, a write stores nothing and returns the
+       entry's data as a read does.
 
 The counters are not cleared by a flush.
 
@@ -344,14 +348,56 @@ their resets are low.
 ``rst_dec_n`` alone
    Clears every decoder state, the registers and counters, ``cor_valid`` and
    ``syn_ready``. The cost tables keep their contents, and no SRAM access
-   starts after the domain has entered reset. The register port: a request
-   that was not yet acknowledged stays pending while the domain is in reset
-   and is carried out after it, with its write applied to the freshly reset
-   registers. A request that was acknowledged before the reset took effect
-   before it. A ``TBL_DATA`` write can therefore land twice: at its entry
-   before the reset, and again at entry 0 of the pair-cost table after it,
-   because ``TBL_ADDR`` was reset. Reload the tables after a decoder reset that
-   meets a table write.
+   starts after the domain has entered reset. ``TBL_ADDR`` returns to 0 and
+   is left unselected, so ``TBL_DATA`` stores nothing until ``TBL_ADDR`` is
+   written again.
+
+   The register port keeps track of its request across a decoder reset. The
+   ``clk_dec`` side takes a request at the first edge at which it is out of
+   reset, idle and sees the request level. A register access is carried out
+   at that edge, and a ``TBL_DATA`` access starts its table access there. A
+   record that the request was taken, and a second synchronizer of the
+   request level that clears it when the request falls, have no reset. A
+   request that was taken before the reset is therefore not carried out again
+   after it: the ``clk_dec`` side replies 0 to it at once. The table gives the outcome of a request that is
+   still unacknowledged when the domain enters reset, or that is raised while
+   the domain is in reset. Such a request is acknowledged after the domain
+   leaves reset, or, if the ``clk_dec`` side finished it just before the
+   reset, its acknowledge can also rise while the domain is in reset.
+
+   .. list-table:: Requests across a decoder reset
+      :header-rows: 1
+      :widths: 16 42 42
+
+      * - Request
+        - Taken before the reset took effect
+        - Not taken before the reset
+      * - Register read
+        - ``cfg_rdata`` is 0
+        - Carried out after the reset, and returns the reset value
+      * - Register write
+        - Applied once before the reset, which then clears the register.
+          ``cfg_rdata`` is 0
+        - Carried out after the reset, on the freshly reset registers
+      * - ``TBL_DATA`` read
+        - ``cfg_rdata`` is 0, and the entry index does not step
+        - Reads pair-cost entry 0 and steps ``TBL_ADDR`` to 1
+      * - ``TBL_DATA`` write
+        - Stored once at the entry that ``TBL_ADDR`` selected if the table
+          access reached the SRAM before the reset, and not stored
+          otherwise. ``cfg_rdata`` is 0
+        - Stores nothing. Reads pair-cost entry 0 into ``cfg_rdata`` and
+          steps ``TBL_ADDR`` to 1
+
+   A request that is raised while the domain is in reset is never taken
+   before it, and is carried out at the first ``clk_dec`` edge after the
+   domain leaves reset. No write can therefore land at an entry that
+   ``TBL_ADDR`` did not select when the request was issued, and none lands
+   twice. The host cannot tell from the acknowledge alone whether a request
+   that met the reset was carried out. After a decoder reset, write
+   ``TBL_ADDR`` again and repeat every request that was not acknowledged
+   before ``rst_dec_n`` fell. Repeating a request is safe. To see whether a
+   table write landed, read its entry back.
 
 ``rst_cfg_n`` alone
    Clears ``cfg_ack`` and ``cfg_rdata`` and the request level, and the block
@@ -363,7 +409,8 @@ their resets are low.
    reset the port waits until the ``clk_dec`` side has finished with that
    request: it takes no new request until the synchronized reply has been low
    on eight consecutive ``clk_cfg`` edges. The wait is long enough for any
-   ``clk_dec`` that runs at least as fast as ``clk_cfg``.
+   ``clk_dec`` that runs at least as fast as ``clk_cfg``. ``TBL_ADDR`` and its
+   selection belong to the ``clk_dec`` domain and are kept.
 
 Scan
 ----

@@ -32,6 +32,15 @@ the sequencer's slot-field functions take the slot fields as arguments.
 Synthesis then gave 34,401 cells and 4,639 registers. The outline did not
 change.
 
+Release 1.3 changes the register file alone, after the base layers of its
+layout were made, so that a register request that meets a decoder reset is
+carried out at most once and no table write lands at an entry that
+``TBL_ADDR`` did not select (*Salal-QEC interface*, section *Resets*). Four
+registers are added: a record that the request in hand was taken and a
+synchronizer of the request level, both without a reset, and a flag that
+``TBL_ADDR`` has been written since the reset. The change is made in the
+layout with spare cells and metal only (see *Spare cells*).
+
 Data flow
 ---------
 

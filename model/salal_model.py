@@ -402,3 +402,53 @@ class SalalModel:
         for detector in sorted(merged):
             self.records.append((target.index, merged[detector]))
 
+
+
+class RegisterPort:
+    """Table accesses of the register port across decoder resets: TBL_ADDR, its selection and the two tables."""
+
+    TBL_ADDR = 0x06
+    TBL_DATA = 0x07
+
+    def __init__(self, pair_table, boundary_table):
+        self.tables = [list(pair_table), list(boundary_table)]
+        self.decoder_reset()
+
+    def decoder_reset(self):
+        self.tbl_addr = 0
+        self.selected = False
+
+    def _entry(self):
+        return self.tbl_addr >> 8 & 1, self.tbl_addr & 0xFF
+
+    def _step(self):
+        self.tbl_addr = self.tbl_addr & 0x100 | (self.tbl_addr + 1) & 0xFF
+
+    def carry_out(self, write, address, data=0):
+        """One request carried out; returns cfg_rdata. Only the table registers are modelled."""
+        if address == self.TBL_ADDR:
+            if write:
+                self.tbl_addr = data & 0x1FF
+                self.selected = True
+                return 0
+            return self.tbl_addr
+        if address != self.TBL_DATA:
+            return 0
+        table, index = self._entry()
+        stored = self.tables[table][index]
+        if write and self.selected:
+            self.tables[table][index] = data & (0xFFFFFFFF if table == 0 else 0xFFFF)
+            stored = None
+        self._step()
+        return 0 if stored is None else stored
+
+    def across_reset(self, write, address, data=0, taken=False, reached_sram=False):
+        """A request that meets a decoder reset: taken before it, or carried out after it. Returns cfg_rdata."""
+        if taken:
+            if write and address == self.TBL_DATA and reached_sram and self.selected:
+                table, index = self._entry()
+                self.tables[table][index] = data & (0xFFFFFFFF if table == 0 else 0xFFFF)
+            self.decoder_reset()
+            return 0
+        self.decoder_reset()
+        return self.carry_out(write, address, data)

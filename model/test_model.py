@@ -183,5 +183,56 @@ class EngineTest(unittest.TestCase):
         self.assertFalse(self.model.round_gap)
 
 
+class RegisterPortTest(unittest.TestCase):
+    def setUp(self):
+        self.pair = [0x1000 + index for index in range(256)]
+        self.boundary = [0x2000 + index for index in range(256)]
+
+    def port(self):
+        return sm.RegisterPort(self.pair, self.boundary)
+
+    def test_write_lands_once_at_its_entry(self):
+        for taken in (False, True):
+            for reached in (False, True):
+                port = self.port()
+                port.carry_out(True, port.TBL_ADDR, 0x100 | 50)
+                reply = port.across_reset(True, port.TBL_DATA, 0xABCD, taken=taken, reached_sram=reached)
+                changed = [index for index in range(256) if port.tables[1][index] != self.boundary[index]]
+                self.assertEqual(port.tables[0], self.pair, "no write lands in the pair-cost table")
+                self.assertEqual(changed, [50] if taken and reached else [])
+                self.assertEqual(reply, 0 if taken else self.pair[0])
+                self.assertEqual(port.tbl_addr, 0 if taken else 1)
+
+    def test_unselected_table_write_stores_nothing(self):
+        port = self.port()
+        replies = [port.carry_out(True, port.TBL_DATA, 0x5555) for _ in range(3)]
+        self.assertEqual(replies, self.pair[:3])
+        self.assertEqual(port.tables[0], self.pair)
+        self.assertEqual(port.tbl_addr, 3)
+        port.carry_out(True, port.TBL_ADDR, 3)
+        self.assertEqual(port.carry_out(True, port.TBL_DATA, 0x5555), 0)
+        self.assertEqual(port.tables[0][3], 0x5555)
+
+    def test_register_write_across_reset(self):
+        port = self.port()
+        self.assertEqual(port.across_reset(True, port.TBL_ADDR, 0x1A5, taken=True), 0)
+        self.assertEqual(port.tbl_addr, 0)
+        self.assertFalse(port.selected)
+        port.across_reset(True, port.TBL_ADDR, 0x1A5, taken=False)
+        self.assertEqual(port.tbl_addr, 0x1A5)
+        self.assertTrue(port.selected)
+
+    def test_broken_port_is_caught(self):
+        class StoresUnselected(sm.RegisterPort):
+            def carry_out(self, write, address, data=0):
+                self.selected = True
+                return super().carry_out(write, address, data)
+
+        port = StoresUnselected(self.pair, self.boundary)
+        port.carry_out(True, port.TBL_ADDR, 0x100 | 50)
+        port.across_reset(True, port.TBL_DATA, 0xABCD, taken=False)
+        self.assertNotEqual(port.tables[0], self.pair, "the broken copy stores at pair-cost entry 0")
+
+
 if __name__ == "__main__":
     unittest.main()
