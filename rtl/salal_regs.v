@@ -71,8 +71,11 @@ module salal_regs #(
   reg  [31:0] tbl_wdata_reg;
   reg  [31:0] read_value;
   reg         record_seen;
+  reg         request_taken;
+  reg         tbl_addr_set;
 
   wire request_sync;
+  wire request_level;
 
   salal_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -81,8 +84,28 @@ module salal_regs #(
     .q     (request_sync)
   );
 
+  // Follow the request level through a decoder reset
+  // This synchronizer has no reset, so that a request taken before a decoder reset is known after it.
+  salal_sync #(.WIDTH(1), .RESET(0)) u_request_level (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_level)
+  );
+
+  // Mark the request in hand once it is taken
+  // The flag has no reset and falls only with the request.
+  always @(posedge clk) begin
+    request_taken <= (request_level & request_taken) | ((state == ACCESS_IDLE) & request_sync);
+  end
+
+  // Reply 0 at once to a request that was taken before a decoder reset, and carry out only the others
+  wire request_again = request_taken & (state == ACCESS_IDLE);
+  wire request_act   = request_sync & ~request_again;
+  wire reply_again   = request_sync & request_again;
+
   // decode the access
-  wire access    = (state == ACCESS_IDLE) & request_sync;
+  wire access    = (state == ACCESS_IDLE) & request_act;
   wire is_table  = request_addr == ADDR_TBL_DATA;
   wire reg_write = access & request_we & ~is_table;
   wire reg_read  = access & ~request_we & ~is_table;
@@ -117,12 +140,12 @@ module salal_regs #(
       done_reg     <= 1'b0;
       request_lost <= 1'b0;
     end else begin
-      request_lost <= (state != ACCESS_IDLE) & (request_lost | ((state == ACCESS_TABLE) & ~request_sync));
+      request_lost <= (state != ACCESS_IDLE) & (request_lost | ((state == ACCESS_TABLE) & ~request_act));
       case (state)
         ACCESS_IDLE: begin
           if (table_go) begin
             state <= ACCESS_TABLE;
-          end else if (access) begin
+          end else if (access | reply_again) begin
             done_reg <= 1'b1;
             state    <= ACCESS_DONE;
           end
@@ -131,7 +154,7 @@ module salal_regs #(
         // a clk_cfg reset a late reply could acknowledge the next request.
         ACCESS_TABLE: begin
           if (tbl_done) begin
-            if (request_lost | ~request_sync) begin
+            if (request_lost | ~request_act) begin
               state <= ACCESS_IDLE;
             end else begin
               done_reg <= 1'b1;
@@ -140,7 +163,7 @@ module salal_regs #(
           end
         end
         default: begin
-          if (!request_sync) begin
+          if (!request_act) begin
             done_reg <= 1'b0;
             state    <= ACCESS_IDLE;
           end
@@ -152,7 +175,7 @@ module salal_regs #(
   // hold the reply data for clk_cfg
   // The reply has no reset, so that a clk_dec reset never changes data that
   // clk_cfg may be capturing.
-  wire reply_load = (access & ~table_go) | table_end;
+  wire reply_load = (access & ~table_go) | table_end | reply_again;
   wire reply_clk;
 
   salal_clock_gate u_gate_reply (
@@ -189,7 +212,7 @@ module salal_regs #(
       tbl_we_reg    <= 1'b0;
       tbl_wdata_reg <= 32'd0;
     end else begin
-      tbl_we_reg    <= request_we;
+      tbl_we_reg    <= request_we & tbl_addr_set;
       tbl_wdata_reg <= request_wdata;
     end
   end
@@ -217,6 +240,17 @@ module salal_regs #(
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
+
+  // Allow table writes once TBL_ADDR is written after a reset
+  // The address clock runs in the idle state only for a TBL_ADDR write. Until then a TBL_DATA write stores
+  // nothing and reads its entry instead, so that no write lands at the entry that the reset selected.
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_addr_set <= 1'b0;
+    end else begin
+      tbl_addr_set <= tbl_addr_set | (state == ACCESS_IDLE);
+    end
+  end
 
   always @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
