@@ -156,26 +156,53 @@ the model. Every run has a watchdog, and its last line is ``BENCH PASS`` or
        4, 12 or 30 cycles after ``cfg_ack`` rises: ``cfg_ack`` and
        ``cfg_rdata`` must hold until ``cfg_req`` falls, and each access must
        take effect once (``TBL_DATA`` reads and a write step ``TBL_ADDR``
-       once, and ``STATUS`` clears).
+       once, and ``STATUS`` clears). Right after the power-up reset, before
+       ``TBL_ADDR`` is written, three ``TBL_DATA`` writes and a read must each
+       step ``TBL_ADDR`` by 1, and each write must return what its entry reads
+       afterwards and store nothing.
    * - ``+test=reset_dec``
      - ``rst_dec_n`` alone in mid-traffic, with a register write raised during
        the reset and a beat offered from the first cycle after it. The records
        before the reset must be a prefix of the model's, and the records and
        counters after it must equal the model's prediction for the new traffic.
-       Then ``rst_dec_n`` during table writes at four delays, a readback of the
-       tables, and writes of ``TBL_ADDR`` and ``CTRL`` whose requests are raised
-       during a decoder reset and held through its release, each read back.
-       In a third phase of traffic, boundary-cost entries 112 to 255 are
-       written while the weight fetch uses the table port, and read back at the
-       end. Four more table writes meet the pin falling at 0.02 to 0.97 of a
-       cycle. Phase ``d`` drops the pin 0.97 of a cycle into a cycle while a
-       record waits for ``cor_ready``, and phase ``e`` offers a beat and a
-       ``CTRL`` write in the first cycle after the domain leaves reset. In
-       every phase the monitors apply the reset timing of *Salal-QEC
-       interface*, section *Resets*: transfers up to the second edge at which
-       the pin is sampled low count, and from then until the domain leaves
-       reset ``syn_ready`` and ``cor_valid`` must be low and an offered record
-       may be withdrawn.
+
+       Then ``rst_dec_n`` meets ``TBL_DATA`` writes to boundary-cost entry 50,
+       at four delays with the pin falling 0.3 of a cycle after an edge and at
+       four more with it falling 0.02 to 0.97 of a cycle after one. Each
+       outcome must fit one column of the table *Requests across a decoder
+       reset* in *Salal-QEC interface*, section *Resets*, as the readings
+       below describe, and pair-cost entry 0 must keep its data.
+
+       Two sweeps follow, one of ``TBL_DATA`` writes and one of ``TBL_ADDR``
+       writes. The domain enters reset just after each ``clk_dec`` edge in
+       turn, from the first edge after ``cfg_req`` rises until the pin falls
+       just after ``cfg_ack`` has risen. Each outcome is judged as above. After each ``TBL_ADDR``
+       write, a ``TBL_DATA`` write must show the address unselected (it
+       returns pair-cost entry 0 and stores nothing) if ``TBL_ADDR`` reads 0,
+       and selected (it returns 0 and stores) if ``TBL_ADDR`` reads the written
+       value. Each sweep prints a ``SWEEP`` line with the count of resets in
+       each column, and fails if either column stays empty.
+
+       After one more decoder reset, three ``TBL_DATA`` writes and a read with
+       no ``TBL_ADDR`` write since must each return their pair-cost entry and
+       step ``TBL_ADDR`` by 1, and the entries must read back unchanged. A
+       ``TBL_DATA`` write raised during a decoder reset must return pair-cost
+       entry 0, leave ``TBL_ADDR`` at 1 and store nothing. Both tables are
+       then read back in full. The case's pair-cost entry 0 is 0, which would
+       hide these replies, so the run stores a marker there from the first of
+       these table writes until the readback.
+
+       Writes of ``TBL_ADDR`` and ``CTRL`` whose requests are raised during a
+       decoder reset and held through its release are each read back. In a
+       third phase of traffic, boundary-cost entries 112 to 255 are written
+       while the weight fetch uses the table port, and read back at the end.
+       Phase ``d`` drops the pin 0.97 of a cycle into a cycle while a record
+       waits for ``cor_ready``, and phase ``e`` offers a beat and a ``CTRL``
+       write in the first cycle after the domain leaves reset. In every phase
+       the monitors apply the reset timing of *Salal-QEC interface*, section
+       *Resets*: transfers up to the second edge at which the pin is sampled
+       low count, and from then until the domain leaves reset ``syn_ready``
+       and ``cor_valid`` must be low and an offered record may be withdrawn.
    * - ``+test=reset_cfg``
      - ``rst_cfg_n`` alone during a table rewrite in mid-traffic, and during a
        table write while idle. Decoding must go on unchanged, no acknowledge
@@ -298,11 +325,26 @@ room:
 * The flush starts at the first falling ``clk_dec`` edge with ``syn_ready``
   low after the ``CTRL`` write is raised. A held beat is too early only if a
   poll that began after it transferred still reads ``FLUSH`` as 1.
-* A ``TBL_DATA`` write whose request is still unacknowledged when
-  ``rst_dec_n`` falls can be written twice: once by the write in progress and
-  once after the reset, at index 0 of the pair-cost table. The testbench
-  accepts old or new data in both entries, so you must reload both tables after
-  such a reset.
+* The ports show which column of *Requests across a decoder reset* a write
+  fell in only through ``TBL_ADDR``, read after the write. It reads 0 if the
+  write was taken before the reset. After a ``TBL_DATA`` write carried out
+  after the reset it reads 1, and ``cfg_rdata`` must then have returned
+  pair-cost entry 0. After a ``TBL_ADDR`` write carried out after the reset it
+  reads the written value. Any other combination fails.
+* A ``TBL_DATA`` write that was taken before the reset is stored only if its
+  table access reached the SRAM, which the ports do not show. Its own entry
+  may therefore hold old or new data, unless ``cfg_ack`` rose before the pin
+  fell, in which case it must hold the new data. Every other entry must keep
+  its data.
+* The rule that ``cfg_rdata`` is 0 after a write does not apply to a
+  ``TBL_DATA`` write while ``TBL_ADDR`` is unselected, which returns the
+  entry. The testbench checks that reply instead, and keeps the rule for
+  every other write.
+* ``TBL_ADDR`` is taken to be unselected after every reset of the
+  ``clk_dec`` domain, the power-up reset included. ``TBL_ADDR`` across
+  ``rst_cfg_n`` alone is not checked.
+* The SRAMs hold unknown data after power-up, so after the power-up reset each
+  reply is compared with a later read of its entry, not with the case's table.
 * A write-1-to-clear and an event in the same cycle cannot be forced from the
   ports. The testbench checks that a clear with no event around it leaves
   ``ESC`` clear and that an event counted after a clear leaves it set.
@@ -395,6 +437,14 @@ sixth appeared in run 31, once the reply load had been rewritten so that the
 equivalence reference holds no unknown value. On the testbench before run 18,
 the register port's acknowledge that fell without waiting for ``cfg_req``
 survived, and the held accesses of ``regs`` were added for it.
+
+A register write that meets a decoder reset could be applied both before and
+after the reset without a port showing it, because the reset clears the
+register in between and the second write leaves what a write carried out only
+after the reset would leave. Only a ``TBL_DATA`` write shows a second landing,
+through its reply and the entries, and ``reset_dec`` checks it there. The
+sweeps of ``reset_dec`` place the pin 0.3 of a cycle after a ``clk_dec`` edge,
+so the boundary between the two columns is seen at one pin phase per edge.
 
 Findings of the equivalence reference
 -------------------------------------

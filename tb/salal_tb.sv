@@ -43,9 +43,11 @@ module salal_tb;
   end
 
   // The register port clock starts off phase to keep the two domains apart
+  localparam real CFG_PERIOD_NS = 20.0;
+
   initial begin
     #3.3;
-    forever #10 clk_cfg = ~clk_cfg;
+    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
   end
 
   // Ports
@@ -121,6 +123,7 @@ module salal_tb;
   bit w1c_running = 1'b0;
   bit cfg_task_running = 1'b0;
   bit cfg_abort = 1'b0;
+  bit table_reply_open = 1'b0;
   bit dec_in_reset = 1'b1;
   bit cfg_in_reset = 1'b1;
   longint dec_fall_cycle = -10;
@@ -282,7 +285,9 @@ module salal_tb;
       end
     end
     done = !cfg_abort;
-    if (write && done && result !== 32'h0)
+
+    // A TBL_DATA write that finds TBL_ADDR unselected returns the entry, and its caller checks that
+    if (write && done && result !== 32'h0 && !(table_reply_open && address == ADDR_TBL_DATA))
       fail($sformatf("cfg_rdata is %08h after a write, not 0", result));
   endtask
 
@@ -778,6 +783,7 @@ module salal_tb;
     expect_reg(ADDR_RECORDS, 32'h0, 32'hFFFFFFFF, "RECORDS after reset");
     expect_reg(ADDR_ESC_COUNT, 32'h0, 32'hFFFFFFFF, "ESC_COUNT after reset");
     expect_reg(ADDR_TBL_ADDR, 32'h0, 32'hFFFFFFFF, "TBL_ADDR after reset");
+    unselected_table_writes("the power-up reset", 1'b0);
 
     // Unlisted addresses read 0 and ignore writes
     for (int address = 8; address < 256; address += 7) begin
@@ -1188,35 +1194,291 @@ module salal_tb;
     run_ops(1);
   endtask
 
-  task automatic dec_reset_during_table_write(input int delay, input real fraction);
-    logic [31:0] boundary_old, pair_old, changed, data;
-    logic [31:0] ignored;
+  // Pair-cost entry 0 of the reset_dec case is 0, and a TBL_DATA write that a decoder reset meets can
+  // return that entry. Store a marker there while such writes run, so that the reply tells.
+  localparam logic [31:0] PAIR_MARKER = 32'hA5C3_0E01;
+  logic [31:0] pair_first;
+
+  task automatic mark_pair_entry;
+    pair_first = pair_table[0];
+    pair_table[0] = PAIR_MARKER;
+    write_table_entry(9'h000, PAIR_MARKER);
+  endtask
+
+  task automatic unmark_pair_entry;
+    pair_table[0] = pair_first;
+    write_table_entry(9'h000, pair_first);
+  endtask
+
+  // Write TBL_DATA, reply checked by the caller
+  task automatic open_table_write(input logic [31:0] data, output logic [31:0] reply);
     bit done;
+    cfg_lock();
+    table_reply_open = 1'b1;
+    cfg_access(1'b1, ADDR_TBL_DATA, data, reply, done);
+    table_reply_open = 1'b0;
+    cfg_unlock();
+  endtask
+
+  // Place a TBL_DATA write that met a decoder reset in one column of the table. TBL_ADDR, read
+  // after the write, is 0 if it was taken before the reset and 1 if it was carried out after.
+  task automatic judge_table_write(input string name, input logic [31:0] index, input logic [31:0] reply,
+                                   input logic [31:0] entry_data, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, output bit taken);
+    taken = index === 32'h0;
+    if (taken) begin
+      check(reply === 32'h0, $sformatf("%s taken before the reset returns 0 (%08h)", name, reply));
+      check(entry_data === old_value || entry_data === new_value,
+            $sformatf("%s taken before the reset leaves %08h, old %08h or new %08h", name, entry_data, old_value,
+                      new_value));
+    end else begin
+      check(index === 32'h1 && reply === pair_table[0],
+            $sformatf("%s carried out after the reset steps TBL_ADDR to 1 (%08h) and returns pair-cost entry 0 (%08h, expected %08h)",
+                      name, index, reply, pair_table[0]));
+      check(entry_data === old_value,
+            $sformatf("%s carried out after the reset stores nothing (%08h, old %08h)", name, entry_data, old_value));
+    end
+  endtask
+
+  task automatic dec_reset_during_table_write(input int delay, input real fraction);
+    logic [31:0] boundary_old, pair_old, changed, data, index, reply;
+    bit done, taken;
     $display("rst_dec_n during a table write, %0d cycles after the request", delay);
     read_table_entry(9'h100 | 9'd50, boundary_old);
     read_table_entry(9'h000, pair_old);
     changed = boundary_old ^ 32'h0000_0155;
     reg_write(ADDR_TBL_ADDR, 32'h100 | 32'd50);
     cfg_lock();
+    table_reply_open = 1'b1;
     fork
-      cfg_access(1'b1, ADDR_TBL_DATA, changed, ignored, done);
+      cfg_access(1'b1, ADDR_TBL_DATA, changed, reply, done);
       begin
         @(posedge cfg_req);
         repeat (delay) @(posedge clk_dec);
         pulse_dec_reset(12, fraction);
       end
     join
+    table_reply_open = 1'b0;
     cfg_unlock();
     check(done, "table write across the decoder reset acknowledged");
 
+    reg_read(ADDR_TBL_ADDR, index);
     read_table_entry(9'h100 | 9'd50, data);
     check(data === boundary_old || data === changed,
           $sformatf("boundary entry 50 holds old or new data (%08h)", data));
+    judge_table_write($sformatf("table write cut %0d cycles after the request", delay), index, reply, data,
+                      boundary_old, changed, taken);
     read_table_entry(9'h000, data);
-    check(data === pair_old || data === changed, $sformatf("pair entry 0 holds old or new data (%08h)", data));
+    check(data === pair_old, $sformatf("pair entry 0 keeps its old data (%08h, old %08h)", data, pair_old));
     write_table_entry(9'h100 | 9'd50, boundary_old);
     write_table_entry(9'h000, pair_old);
     expect_reg(ADDR_ROUNDS, 32'h0, 32'hFFFFFFFF, "ROUNDS cleared by the decoder reset");
+  endtask
+
+  // Write cut by a decoder reset that takes effect just after the arrival-th clk_dec edge from the
+  // request's rise. The pin falls two edges earlier, so for the first arrivals it falls before the request.
+  task automatic cut_by_dec_reset(input logic [7:0] address, input logic [31:0] data, input int arrival,
+                                  output logic [31:0] reply, output bit acked_first);
+    realtime request_time, fall_time, ack_time;
+    int waited = 0;
+    bit done;
+    cfg_lock();
+    table_reply_open = 1'b1;
+    fork
+      begin
+        repeat (2) @(negedge clk_cfg);
+        cfg_access(1'b1, address, data, reply, done);
+      end
+      begin
+        @(negedge clk_cfg);
+        request_time = $realtime + 2.0 * CFG_PERIOD_NS;
+        @(posedge clk_dec);
+        while ($realtime + (4 - arrival) * period_ns < request_time)
+          @(posedge clk_dec);
+        dec_reset_fall();
+        fall_time = $realtime;
+        repeat (12) @(posedge clk_dec);
+        dec_reset_rise();
+      end
+      begin
+        @(posedge cfg_req);
+        if ($realtime > request_time + 0.001 || $realtime < request_time - 0.001)
+          fail($sformatf("request to %02h rises at %0.3f ns, not at %0.3f ns as the reset was placed", address,
+                         $realtime, request_time));
+        while (cfg_ack !== 1'b1 && waited <= 20000) begin
+          @(posedge clk_dec);
+          waited++;
+        end
+        ack_time = $realtime;
+      end
+    join
+    table_reply_open = 1'b0;
+    cfg_unlock();
+    acked_first = ack_time < fall_time;
+    check(done, $sformatf("write to %02h with the reset arriving at edge %0d acknowledged", address, arrival));
+  endtask
+
+  task automatic dec_reset_cut_table_write(input int arrival, output bit taken, output bit stored);
+    logic [8:0] entry;
+    logic [31:0] old_value, new_value, reply, index, data;
+    bit acked_first;
+    string name = $sformatf("TBL_DATA write with the reset arriving at edge %0d", arrival);
+    entry = 9'h100 | 9'(64 + arrival % 48);
+    old_value = {16'h0, boundary_table[entry[7:0]]};
+    new_value = old_value ^ 32'h0000_2A4B;
+    reg_write(ADDR_TBL_ADDR, {23'h0, entry});
+    cut_by_dec_reset(ADDR_TBL_DATA, new_value, arrival, reply, acked_first);
+
+    reg_read(ADDR_TBL_ADDR, index);
+    read_table_entry(entry, data);
+    judge_table_write(name, index, reply, data, old_value, new_value, taken);
+    stored = taken && data === new_value;
+    if (acked_first)
+      check(stored, $sformatf("%s, acknowledged before rst_dec_n fell, is stored (%08h)", name, data));
+    read_table_entry(9'h000, data);
+    check(data === pair_table[0], $sformatf("%s leaves pair-cost entry 0 at %08h", name, data));
+    if (stored)
+      write_table_entry(entry, old_value);
+  endtask
+
+  task automatic dec_reset_cut_address_write(input int arrival, output bit taken);
+    logic [8:0] entry;
+    logic [31:0] old_value, new_value, reply, index, data;
+    bit acked_first;
+    string name = $sformatf("TBL_ADDR write with the reset arriving at edge %0d", arrival);
+    entry = 9'h100 | 9'(64 + arrival % 48);
+    reg_write(ADDR_TBL_ADDR, 32'h0FF);
+    cut_by_dec_reset(ADDR_TBL_ADDR, {23'h0, entry}, arrival, reply, acked_first);
+
+    // Sort by the TBL_ADDR value
+    reg_read(ADDR_TBL_ADDR, index);
+    taken = index === 32'h0;
+    check(taken || index === {23'h0, entry},
+          $sformatf("%s leaves TBL_ADDR at %08h, 0 or %08h", name, index, {23'h0, entry}));
+    if (acked_first)
+      check(taken, $sformatf("%s, acknowledged before rst_dec_n fell, is cleared by the reset", name));
+
+    // Probe the selection with a TBL_DATA write
+    old_value = {16'h0, boundary_table[entry[7:0]]};
+    new_value = old_value ^ 32'h0000_5A96;
+    open_table_write(new_value, reply);
+    reg_read(ADDR_TBL_ADDR, index);
+    if (taken)
+      check(reply === pair_table[0] && index === 32'h1,
+            $sformatf("TBL_DATA write after the %s, taken before the reset, returns pair-cost entry 0 (%08h) and steps TBL_ADDR to 1 (%08h)",
+                      name, reply, index));
+    else
+      check(reply === 32'h0 && index === {23'h0, entry[8], entry[7:0] + 8'd1},
+            $sformatf("TBL_DATA write after the %s, carried out after the reset, returns 0 (%08h) and steps TBL_ADDR (%08h)",
+                      name, reply, index));
+    read_table_entry(entry, data);
+    check(data === (taken ? old_value : new_value),
+          $sformatf("entry %03h holds %08h after the %s, expected %08h", entry, data, name,
+                    taken ? old_value : new_value));
+    read_table_entry(9'h000, data);
+    check(data === pair_table[0], $sformatf("%s leaves pair-cost entry 0 at %08h", name, data));
+    if (!taken)
+      write_table_entry(entry, old_value);
+  endtask
+
+  // Decoder reset arriving at every clk_dec cycle from a write's request to its acknowledge
+  task automatic dec_reset_sweep(input bit table_write);
+    string name = table_write ? "TBL_DATA write" : "TBL_ADDR write";
+    int span = 0;
+    int taken_count = 0;
+    int stored_count = 0;
+    logic [31:0] result;
+    bit done, taken, stored;
+
+    // Time one undisturbed handshake
+    reg_write(ADDR_TBL_ADDR, 32'h100 | 32'd64);
+    cfg_lock();
+    fork
+      cfg_access(1'b1, table_write ? ADDR_TBL_DATA : ADDR_TBL_ADDR,
+                 table_write ? {16'h0, boundary_table[64]} : 32'h100 | 32'd64, result, done);
+      begin
+        @(posedge cfg_req);
+        while (cfg_ack !== 1'b1 && span < 1000) begin
+          @(posedge clk_dec);
+          span++;
+        end
+      end
+    join
+    cfg_unlock();
+    $display("%s handshake takes %0d clk_dec cycles", name, span);
+
+    // Sweep until the pin falls just after the acknowledge
+    for (int arrival = 1; arrival <= span + 3; arrival++) begin
+      if (table_write) begin
+        dec_reset_cut_table_write(arrival, taken, stored);
+        if (stored)
+          stored_count++;
+      end else begin
+        dec_reset_cut_address_write(arrival, taken);
+      end
+      if (taken)
+        taken_count++;
+    end
+    $display("SWEEP %s: %0d resets, %0d taken before the reset%s, %0d carried out after it", name, span + 3,
+             taken_count, table_write ? $sformatf(" (%0d of them stored)", stored_count) : "",
+             span + 3 - taken_count);
+    check(taken_count > 0 && taken_count < span + 3,
+          $sformatf("%s sweep reaches both columns (%0d taken, %0d carried out)", name, taken_count,
+                    span + 3 - taken_count));
+  endtask
+
+  // TBL_DATA accesses before any TBL_ADDR write
+  task automatic unselected_table_writes(input string after, input bit known);
+    logic [31:0] reply [4];
+    logic [31:0] data;
+    string access [4] = '{"write", "write", "read", "write"};
+    $display("TBL_DATA accesses after %s, before any TBL_ADDR write", after);
+    for (int index = 0; index < 4; index++) begin
+      if (access[index] == "read")
+        reg_read(ADDR_TBL_DATA, reply[index]);
+      else
+        open_table_write(~pair_table[index], reply[index]);
+      if (known)
+        check(reply[index] === pair_table[index],
+              $sformatf("TBL_DATA %s after %s returns pair-cost entry %0d (%08h)", access[index], after, index,
+                        reply[index]));
+      expect_reg(ADDR_TBL_ADDR, index + 1, 32'hFFFFFFFF,
+                 $sformatf("TBL_ADDR after %0d TBL_DATA accesses after %s", index + 1, after));
+    end
+
+    // Read the entries back
+    reg_write(ADDR_TBL_ADDR, 32'h000);
+    for (int index = 0; index < 4; index++) begin
+      reg_read(ADDR_TBL_DATA, data);
+      check(data === reply[index] && data !== ~pair_table[index],
+            $sformatf("pair-cost entry %0d reads %08h, as returned to the TBL_DATA %s after %s", index, data,
+                      access[index], after));
+    end
+  endtask
+
+  // TBL_DATA write raised during a decoder reset
+  task automatic dec_reset_table_write_raised;
+    logic [8:0] entry = 9'h100 | 9'd60;
+    logic [31:0] old_value, reply, data;
+    $display("TBL_DATA written with the request raised during rst_dec_n");
+    read_table_entry(entry, old_value);
+    fork
+      pulse_dec_reset(16);
+      begin
+        @(negedge rst_dec_n);
+        repeat (2) @(negedge clk_cfg);
+        open_table_write(old_value ^ 32'h0000_0F0F, reply);
+      end
+    join
+    check(reply === pair_table[0],
+          $sformatf("TBL_DATA write raised during the reset returns pair-cost entry 0 (%08h)", reply));
+    expect_reg(ADDR_TBL_ADDR, 32'h1, 32'hFFFFFFFF, "TBL_ADDR after a TBL_DATA write raised during the reset");
+    read_table_entry(entry, data);
+    check(data === old_value,
+          $sformatf("boundary entry 60 keeps %08h through a TBL_DATA write raised during the reset", data));
+    read_table_entry(9'h000, data);
+    check(data === pair_table[0],
+          $sformatf("pair-cost entry 0 keeps %08h through a TBL_DATA write raised during the reset", data));
   endtask
 
   // Registers written from inside a decoder reset
@@ -1377,14 +1639,21 @@ module salal_tb;
         load_phase("a");
         run_ops();
         dec_reset_in_traffic();
+        mark_pair_entry();
         for (int delay = 1; delay <= 10; delay += 3)
           dec_reset_during_table_write(delay, 0.3);
         dec_reset_during_table_write(2, 0.97);
         dec_reset_during_table_write(5, 0.97);
         dec_reset_during_table_write(3, 0.6);
         dec_reset_during_table_write(8, 0.02);
+        dec_reset_sweep(1'b1);
+        dec_reset_sweep(1'b0);
+        pulse_dec_reset(8);
+        unselected_table_writes("a decoder reset", 1'b1);
+        dec_reset_table_write_raised();
         read_tables(112, mismatches, -1, -1);
         check(mismatches == 0, "tables keep their contents through the decoder resets");
+        unmark_pair_entry();
         dec_reset_register_write(ADDR_TBL_ADDR, 32'h1A5);
         dec_reset_register_write(ADDR_CTRL, 32'h3);
         control = 32'h1;
