@@ -50,34 +50,51 @@ EQ_LIBS = $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
 EQ_DIR = $(FLOW_DIR)/eqcheck
 EQ_NETLIST = $(FLOW_DIR)/5_scan_stitch.v
 
-# Equivalence of the last CI netlist (stitched scan) with the RTL in functional mode, scan outputs left out.
-# An x that the RTL reads (see the findings) may then take any value in the netlist.
-# The checker wants a real folder with its inputs one level below it.
-.PHONY: equivalence
-equivalence: $(FLOW_DIR)/5_scan_stitch.odb
-	@echo "equivalence: $(EQ_NETLIST) against the RTL"
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@$(SYNTH_TOOL) ref --top salal $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --findings $(EQ_DIR)/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
-	@sed -e '/^ *scan_out,$$/d' -e 's/, *scan_out *)/)/' -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	@golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/ref.findings; then golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(EQ_DIR)/ref.findings"; fi; \
-	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
-	@cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+# Equivalence of a layout netlist with the RTL in functional mode, scan outputs left out:
+# $(call equivalence_run,FOLDER,NETLIST). An x that the RTL reads (see the findings) may then take any value in the
+# netlist. The checker wants a real folder with its inputs one level below it. Spare cells drive nothing, and
+# their flip-flops are accepted as registers that nothing reads.
+define equivalence_run
+	@echo "equivalence: $(2) against the RTL"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYNTH_TOOL) ref --top salal $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --findings $(1)/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail $(1)/ref.log; exit 1; }
+	@sed -e '/^ *scan_out,$$/d' -e 's/, *scan_out *)/)/' -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' \
+	    -e 's/\.X(scan_out\[[0-9]*\])/.X()/' $(2) > $(1)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(1)/ref.findings; then golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(1)/ref.findings"; fi; \
+	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(1)/job.yaml
+	@cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
 
-# Equivalence of the current RTL with release 1.0's, where a clock gate of the library stands for the enable of its
-# registers. The checker takes only a netlist as the candidate, so the current RTL is synthesized, proved against
-# its own reference with the gates as cells, and then against release 1.0's reference with the gates as enables.
-RELEASE_COMMIT = 0385e94
+# The last CI netlist, with the scan chains stitched
+.PHONY: equivalence equivalence-final
+equivalence: $(FLOW_DIR)/5_scan_stitch.odb
+	$(call equivalence_run,$(EQ_DIR),$(EQ_NETLIST))
+
+# The final netlist, after every repair and any metal-only change
+equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/salal.v
+	$(call equivalence_run,$(FLOW_DIR)/eqcheck_final,$(FLOW_DIR)/final.v)
+
+# Equivalence of the current RTL with the last release's, release 1.2. The checker takes only a netlist as the
+# candidate, so the current RTL is synthesized and proved against its own reference. Release 1.3 changes the
+# register file alone: with the change's own registers held at the values that leave the old behaviour
+# (RELEASE_CHANGE_HOLD), the netlist must equal release 1.2's RTL, and with them free it must differ from it.
+# Every difference therefore comes from those registers and the logic that they drive.
+RELEASE_COMMIT = 4af50c3
+RELEASE_NAME = release 1.2
+RELEASE_CHANGE_HOLD = u_regs.request_taken=0 u_regs.tbl_addr_set=1
 RELEASE_RTL_DIR ?= rtl
 RELEASE_EQ_DIR ?= build/equivalence_release
 RELEASE_THREADS = 4
 release_ref = $(SYNTH_TOOL) ref --top salal $(addprefix --lib ,$(EQ_LIBS)) --threads $(RELEASE_THREADS)
 
-# Write one job of the release check from its template: $(call release_job_file,NAME,GOLDEN,CLOCK_GATES)
+# Write one job of the release check from its template: $(call release_job_file,NAME,GOLDEN,CANDIDATE,CLOCK_GATES)
 release_job_file = sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@NAME@|$(1)|g" \
-	-e "s|@GOLDEN@|$(2)|g" -e "s|@CLOCK_GATES@|$(3)|" tools/eqcheck-release.yaml.in > $(RELEASE_EQ_DIR)/$(1).yaml
+	-e "s|@GOLDEN@|$(2)|g" -e "s|@CANDIDATE@|$(3)|g" -e "s|@CLOCK_GATES@|$(4)|" tools/eqcheck-release.yaml.in \
+	> $(RELEASE_EQ_DIR)/$(1).yaml
 
-# Run one job of the release check in the real folder behind RELEASE_EQ_DIR: $(call release_job_run,NAME)
+# Run one job of the release check in the real folder behind RELEASE_EQ_DIR, which must end with the checker's
+# exit status EXPECTED (0 equivalent, 1 a difference found): $(call release_job_run,NAME,EXPECTED)
 define release_job_run
 	@echo "equivalence-release: $(1) job, log in $(RELEASE_EQ_DIR)/$(1).run.log"
 	@cd $$(realpath $(RELEASE_EQ_DIR)) && start=$$(date +%s); \
@@ -86,18 +103,18 @@ define release_job_run
 	python3 -c 'import json, sys; [print("equivalence-release: differs at", d["golden"], "after", d["frames"], "frames") \
 	    for d in json.load(open(sys.argv[1]))["comparison"]["differences"][:8]]' $(1).json 2>/dev/null; \
 	[ -s $(1).vcd ] && echo "equivalence-release: waves of the difference in $(RELEASE_EQ_DIR)/$(1).vcd"; \
-	echo "equivalence-release: $(1) job exit $$status after $$(($$(date +%s) - start)) s"; \
-	[ $$status -eq 0 ]
+	echo "equivalence-release: $(1) job exit $$status after $$(($$(date +%s) - start)) s, $(2) expected"; \
+	[ $$status -eq $(2) ]
 endef
 
 .PHONY: equivalence-release
 equivalence-release:
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
-	    { echo "equivalence-release: release 1.0 (commit $(RELEASE_COMMIT)) is not in this clone; fetch the full history"; exit 1; }
+	    { echo "equivalence-release: $(RELEASE_NAME) (commit $(RELEASE_COMMIT)) is not in this clone; fetch the full history"; exit 1; }
 	@[ -n "$(wildcard $(RELEASE_RTL_DIR)/*.v)" ] || { echo "equivalence-release: no RTL in $(RELEASE_RTL_DIR)"; exit 1; }
 	@rm -rf $(RELEASE_EQ_DIR) && mkdir -p $(RELEASE_EQ_DIR)/release $(RELEASE_EQ_DIR)/synth $(RELEASE_EQ_DIR)/in
 
-	@echo "equivalence-release: release 1.0's RTL from commit $(RELEASE_COMMIT) into $(RELEASE_EQ_DIR)/release"
+	@echo "equivalence-release: $(RELEASE_NAME)'s RTL from commit $(RELEASE_COMMIT) into $(RELEASE_EQ_DIR)/release"
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_EQ_DIR)/release
 	@[ -f $(RELEASE_EQ_DIR)/release/rtl/salal.v ] || { echo "equivalence-release: commit $(RELEASE_COMMIT) gave no rtl/salal.v"; exit 1; }
 
@@ -109,8 +126,10 @@ equivalence-release:
 	grep -h '^synth: ' $(RELEASE_EQ_DIR)/synth/synth.log; echo "equivalence-release: synthesis took $$(($$(date +%s) - start)) s"
 	@cp $(RELEASE_EQ_DIR)/synth/salal.v $(RELEASE_EQ_DIR)/in/net.v
 	@cp -r $(RELEASE_EQ_DIR)/synth/stages $(RELEASE_EQ_DIR)/in/stages
+	@python3 scripts/hold_registers.py $(RELEASE_EQ_DIR)/in/net.v $(RELEASE_EQ_DIR)/in/held.v $(RELEASE_CHANGE_HOLD) \
+	    > $(RELEASE_EQ_DIR)/hold.log 2>&1; status=$$?; sed 's/^/equivalence-release: /' $(RELEASE_EQ_DIR)/hold.log; exit $$status
 
-	@echo "equivalence-release: references of release 1.0 and of $(RELEASE_RTL_DIR)"
+	@echo "equivalence-release: references of $(RELEASE_NAME) and of $(RELEASE_RTL_DIR)"
 	@$(release_ref) --findings $(RELEASE_EQ_DIR)/release.findings -o $(RELEASE_EQ_DIR)/in/release.v \
 	    $$(ls $(RELEASE_EQ_DIR)/release/rtl/*.v | sort) > $(RELEASE_EQ_DIR)/release_ref.log 2>&1 || { tail $(RELEASE_EQ_DIR)/release_ref.log; exit 1; }
 	@$(release_ref) --findings $(RELEASE_EQ_DIR)/current.findings -o $(RELEASE_EQ_DIR)/in/current.v \
@@ -119,11 +138,13 @@ equivalence-release:
 	@grep -HE '^(x|z|undriven|full_case|parallel_case)\b' $(RELEASE_EQ_DIR)/release.findings $(RELEASE_EQ_DIR)/current.findings | \
 	    sed 's/^/equivalence-release: open value, compared as any value, in /'
 
-	@$(call release_job_file,netlist,current,as_cells)
-	@$(call release_job_file,release,release,as_enables)
-	$(call release_job_run,netlist)
-	$(call release_job_run,release)
-	@echo "equivalence-release: $(RELEASE_RTL_DIR) is equivalent to release 1.0's RTL"
+	@$(call release_job_file,netlist,current,net,as_cells)
+	@$(call release_job_file,held,release,held,as_cells)
+	@$(call release_job_file,change,release,net,as_cells)
+	$(call release_job_run,netlist,0)
+	$(call release_job_run,held,0)
+	$(call release_job_run,change,1)
+	@echo "equivalence-release: $(RELEASE_RTL_DIR) equals $(RELEASE_NAME)'s RTL but for $(RELEASE_CHANGE_HOLD) and the logic they drive"
 
 # Simulation of the scan and four-state checks: $(call sim_run,TOP,FILE_LIST), plusargs follow.
 # Cell models run untimed, with their specify blocks off.
