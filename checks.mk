@@ -70,9 +70,9 @@ test-reset-check-sim:
 
 .PHONY: test-equivalence-release
 
-# Show that the release equivalence passes a gate of the marker FIFO's entries and fails once the gate misses count_up
+# Show that the release equivalence fails on a change outside the register file's and on RTL without the change
 test-equivalence-release:
-	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/release_gate_missing_load/run.sh
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/release_change_outside/run.sh
 
 .PHONY: interface-check-sim test-interface-check-sim
 
