@@ -345,9 +345,10 @@ tree-picture:
 	$(GDS_RUN) scripts/tree_picture.py $(TREE_DEF) $(TREE_PICTURE)
 
 # Spare cells of the final layout: every register within 150 um of a complete cluster, with the spares' count,
-# area and leakage at the typical corner. SPARE_CHECK_ARGS=--unused asks for unused clusters, as in a base layout.
+# area and leakage at the typical corner, and the cells that a change has used. SPARE_CHECK_ARGS=--unused asks for
+# unused clusters, as in a base layout.
 .PHONY: spare-check test-spare-check
-SPARE_CHECK_ARGS ?= --unused
+SPARE_CHECK_ARGS ?=
 SPARE_LIBERTY = $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 spare-check: $(FLOW_DIR)/final.odb
 	@python3 scripts/spare_check.py $(FLOW_DIR)/final.def $(SPARE_CHECK_ARGS) --liberty $(SPARE_LIBERTY)

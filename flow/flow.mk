@@ -141,11 +141,66 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.hash
 	$(call run_stage,eco)
 	@cat $(FLOW_DIR)/10_eco.timing.rpt
 
+# The final database: the full flow's, or a metal-only change of a base layout that is rebuilt from its commit.
+# Release 1.3 is the change of flow/metal_eco.tcl on the base layout of commit 1e69895, the first with spare cells.
+# With METAL_ECO_BASE_COMMIT empty, the final database comes from the RTL through every stage above.
+METAL_ECO_BASE_COMMIT ?= 1e698955cd9c60f78d254b37911f0609c0e23156
+METAL_ECO_DIR ?= build/base
+METAL_ECO_BASE := $(METAL_ECO_DIR)/src/build/flow
+export METAL_ECO_BASE
+
+ifeq ($(METAL_ECO_BASE_COMMIT),)
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/10_eco.odb FORCE
 	$(call hash_stamp,$@,$(FLOW_DIR)/10_eco.odb flow/final.tcl $(ROUTE_COMMON))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call run_stage,final)
 	@cat $(FLOW_DIR)/final.timing.rpt
+else
+# Rebuild the base from its own commit, in a tree of its own, with none of this make's settings
+$(METAL_ECO_DIR)/commit.txt: FORCE
+	@mkdir -p $(dir $@)
+	@git rev-parse --verify --quiet $(METAL_ECO_BASE_COMMIT)^{commit} > $@.new || \
+	    { echo "flow: base commit $(METAL_ECO_BASE_COMMIT) is not in this clone; fetch the full history"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(METAL_ECO_BASE)/final.odb: $(METAL_ECO_DIR)/commit.txt
+	@echo "flow: base layout from commit $(METAL_ECO_BASE_COMMIT) in $(METAL_ECO_DIR)/src"
+	@rm -rf $(METAL_ECO_DIR)/src && mkdir -p $(METAL_ECO_DIR)/src
+	@git archive $$(cat $<) | tar -x -C $(METAL_ECO_DIR)/src
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_BUILD -u FLOW_NETLIST -u METAL_ECO_BASE \
+	    $(MAKE) -C $(METAL_ECO_DIR)/src final > $(METAL_ECO_DIR)/flow.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/flow.log; exit 1; }
+	@grep -E '^(flow: [a-z_]+ took|final )' $(METAL_ECO_DIR)/flow.log
+
+base: $(METAL_ECO_BASE)/final.odb
+
+$(FLOW_DIR)/final.hash: $(METAL_ECO_BASE)/final.odb FORCE
+	$(call hash_stamp,$@,$(METAL_ECO_DIR)/commit.txt flow/metal_eco.tcl $(ROUTE_COMMON))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	$(call run_stage,metal_eco)
+	@cat $(FLOW_DIR)/metal_eco.before.rpt $(FLOW_DIR)/final.timing.rpt
+endif
+
+# Report of the metal-only change: spares used, nets rerouted, the base's cells untouched, and the slack of every
+# scene and of the matcher loop before and after it
+.PHONY: eco-report test-eco-report
+eco-report: $(FLOW_DIR)/final.odb
+	@[ -f $(METAL_ECO_BASE)/final.def ] || { echo "eco: no base layout in $(METAL_ECO_BASE); set METAL_ECO_BASE_COMMIT"; exit 1; }
+	@LOOP_DEF=$(METAL_ECO_BASE)/final.def LOOP_SPEF=$(METAL_ECO_BASE)/final $(STA_RUN) scripts/loop_slack.tcl \
+	    > $(FLOW_DIR)/loop_slack_base.rpt 2>&1 || { tail -5 $(FLOW_DIR)/loop_slack_base.rpt; exit 1; }
+	@LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(FLOW_DIR)/final $(STA_RUN) scripts/loop_slack.tcl \
+	    > $(FLOW_DIR)/loop_slack.rpt 2>&1 || { tail -5 $(FLOW_DIR)/loop_slack.rpt; exit 1; }
+	@python3 scripts/eco_report.py $(METAL_ECO_BASE)/final.def $(FLOW_DIR)/final.def $(FLOW_DIR)/metal_eco.log \
+	    $(FLOW_DIR)/metal_eco.before.rpt $(FLOW_DIR)/final.timing.rpt $(FLOW_DIR)/loop_slack_base.rpt $(FLOW_DIR)/loop_slack.rpt \
+	    > $(FLOW_DIR)/eco_report.rpt; status=$$?; cat $(FLOW_DIR)/eco_report.rpt; exit $$status
+
+# Registers whose cones the new RTL's registers reach, against the base's synthesized netlist
+.PHONY: eco-cones
+eco-cones: $(METAL_ECO_BASE)/final.odb $(SYNTH_DIR)/salal.v
+	@python3 scripts/eco_cones.py $(METAL_ECO_BASE)/synth/salal.v $(SYNTH_DIR)/salal.v > $(FLOW_DIR)/eco_cones.rpt; \
+	    status=$$?; cat $(FLOW_DIR)/eco_cones.rpt; exit $$status
+
+# Show that the report fails on a layout in which one cell of the base has moved
+test-eco-report: $(FLOW_DIR)/final.odb
+	@sh tests/cases/eco_moved_cell/run.sh $(METAL_ECO_BASE)/final.def $(FLOW_DIR)
 
 # The same on the routed design, with the final parasitics of each corner
 loop-slack: $(FLOW_DIR)/final.odb
@@ -183,7 +238,7 @@ worst-paths: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/stream_gds.py
 	$(GDS_RUN) scripts/stream_gds.py $(FLOW_DIR)/final.def $@
 
-.PHONY: cts route-global route-detail eco final gds
+.PHONY: cts route-global route-detail eco final gds base
 cts: $(FLOW_DIR)/7_cts.odb
 route-global: $(FLOW_DIR)/8_route_global.odb
 route-detail: $(FLOW_DIR)/9_route_detail.odb
@@ -242,7 +297,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 
 # Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
-SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check eco-cones eco-report test-eco-report equivalence-final loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures equivalence-release test-equivalence-release
 SIGNOFF_OUT ?= build/signoff/salal

@@ -7,6 +7,13 @@ synth = "build/flow/synth/salal.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Release 1.3 changes metal and via layers only, on the base layout rebuilt from its commit by the flow.
+# The netlist, the logic and the clock tree's sinks change with the spares that the change connects.
+[frozen]
+start = "build/base/src/build/flow/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "metal-only change of the register file on spare cells of the base layout"
+
 # The four SRAM types of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
