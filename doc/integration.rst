@@ -904,3 +904,51 @@ layer's minimum spacing away from the obstruction of its layer.
 
 The record of run 31 gives the read-back figures and what the read-back does
 not check, such as readers other than the open timer and KLayout.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block's base layers hold 39 clusters of spare cells, so that a functional
+change found after the base masks are made needs new metal and via masks only.
+Each cluster holds three inverters, two NAND2, two NOR2, an AND-OR, an
+AND-OR-invert, an XOR2, a MUX2, a buffer and two scan flip-flops with reset,
+with its own tie cells, all named ``spare_NN_*``. The clusters sit where the
+registers are, and every register of the base layout has a complete cluster
+within 150 um (*Salal-QEC specification*, section *Spare cells*, gives the mix,
+the ties and the lattice). The GDS and the DEF show them, and the netlist
+carries them with their inputs tied and their outputs open.
+
+A later change uses them as release 1.3 does (the record of its run gives the
+figures):
+
+#. Synthesize the new RTL and list the registers that the new or changed
+   registers reach (``make eco-cones``), to find the points where the new logic
+   joins the old.
+#. Write the patch as rewiring of spare pins in a copy of
+   ``flow/metal_eco.tcl``, choosing cells from the nearest clusters. A spare
+   flip-flop gets its clock from the nearest leaf net of its domain, and its
+   reset from the domain's reset net or from its cluster's tie high cell.
+#. Route only the changed nets, check that no cell of the base moved
+   (``make eco-report``), and prove the patched netlist equal to the new RTL
+   (``make equivalence-final``).
+
+Release 1.3 used 19 spares of clusters 14 and 05, about 125 um from the
+register file, which leaves 37 clusters unused. 290 registers of the east end
+around the register file are now more than 150 um from an unused cluster, the
+farthest 227 um (``make spare-check SPARE_CHECK_ARGS=--unused``). A second
+change there would reach farther, or use the two clusters' remaining cells.
+
+After a metal-only change, the chip team must take the new GDS, netlist,
+SPEF and timing models, and rerun at the top:
+
+* DRC, LVS and the antenna check of the full chip, since every metal and via
+  layer may have changed.
+* Static timing of every mode and corner with the new models, since a
+  rerouted net or a new register changes the block's internal paths, and may
+  change its port arcs.
+* Equivalence or simulation of the top with the new netlist, and the scan
+  patterns, since spare flip-flops are not on any chain.
+* The power grid check, if the change added switching logic of note.
+
+The LEF, the pin positions, the outline and the supply straps do not change,
+so the floorplan and the top's routing to the block's pins stand.
