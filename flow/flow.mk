@@ -14,6 +14,14 @@ PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_DIR)/salal.v
 
+# Release 1.3 is the change of flow/metal_eco.tcl on the base layout of commit 1e69895, the first with spare
+# cells, which the flow rebuilds from that commit in a tree of its own. With METAL_ECO_BASE_COMMIT empty, the final
+# database comes from the RTL through every stage.
+METAL_ECO_BASE_COMMIT ?= 1e698955cd9c60f78d254b37911f0609c0e23156
+METAL_ECO_DIR ?= build/base
+METAL_ECO_BASE := $(METAL_ECO_DIR)/src/build/flow
+export METAL_ECO_BASE
+
 .PHONY: synth floorplan place ci-flow flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -89,10 +97,17 @@ $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.hash
 
 place: $(FLOW_DIR)/6_place_detail.odb
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design: the flow's own, or the base layout's for a metal-only change
+ifeq ($(strip $(METAL_ECO_BASE_COMMIT)),)
+STITCHED_TARGET = $(FLOW_DIR)/5_scan_stitch.odb
+STITCHED_DEF = $(FLOW_DIR)/5_scan_stitch.def
+else
+STITCHED_TARGET = $(METAL_ECO_DIR)/src/build/flow/final.odb
+STITCHED_DEF = $(METAL_ECO_DIR)/src/build/flow/5_scan_stitch.def
+endif
 .PHONY: check-floorplan test-check-floorplan loop-slack loop-slack-placed
-check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_scan_stitch.def
+check-floorplan: $(STITCHED_TARGET)
+	python3 scripts/check_floorplan.py $(STITCHED_DEF)
 
 # Show that the check fails on a macro turned the wrong way
 test-check-floorplan: $(FLOW_DIR)/5_scan_stitch.odb
@@ -141,13 +156,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.hash
 	$(call run_stage,eco)
 	@cat $(FLOW_DIR)/10_eco.timing.rpt
 
-# The final database: the full flow's, or a metal-only change of a base layout that is rebuilt from its commit.
-# Release 1.3 is the change of flow/metal_eco.tcl on the base layout of commit 1e69895, the first with spare cells.
-# With METAL_ECO_BASE_COMMIT empty, the final database comes from the RTL through every stage above.
-METAL_ECO_BASE_COMMIT ?= 1e698955cd9c60f78d254b37911f0609c0e23156
-METAL_ECO_DIR ?= build/base
-METAL_ECO_BASE := $(METAL_ECO_DIR)/src/build/flow
-export METAL_ECO_BASE
+# The final database: the full flow's, or a metal-only change of a base layout (see the top of this file).
 
 ifeq ($(METAL_ECO_BASE_COMMIT),)
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/10_eco.odb FORCE
@@ -177,6 +186,7 @@ $(FLOW_DIR)/final.hash: $(METAL_ECO_BASE)/final.odb FORCE
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call run_stage,metal_eco)
 	@cat $(FLOW_DIR)/metal_eco.before.rpt $(FLOW_DIR)/final.timing.rpt
+	@cp $(METAL_ECO_BASE)/scan_stitch.log $(FLOW_DIR)/scan_stitch.log
 endif
 
 # Report of the metal-only change: spares used, nets rerouted, the base's cells untouched, and the slack of every
