@@ -65,8 +65,45 @@ set address_gate [find_cell {u_regs.u_gate_address.u_cell}]
 set reply_gate_cell [find_cell {u_regs.u_gate_reply.u_cell}]
 set done_reg [find_cell {u_regs.done_reg$}]
 set reset_net [pin_net $state0 RESET_B]
-set clock_net [pin_net $sync2 CLK]
-puts "eco: decoder reset [$reset_net getName], request clock [$clock_net getName]"
+puts "eco: decoder reset [$reset_net getName]"
+
+# Find the ungated clk_dec leaf with room for one more sink nearest to a flip-flop
+# A leaf net of the tree builder's clk_dec trunk is driven by a buffer chain from the port alone. Its sinks stay
+# within the library's fanout limit of eight.
+proc from_clock_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_dec"}] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+proc clock_leaf_for {flop} {
+    global block tree_fanout
+    lassign [$flop getLocation] x y
+    set best ""
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_*_clk_dec [$net getName]]} continue
+        set sinks 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr sinks }
+        }
+        if {$driver eq "" || $sinks >= $tree_fanout || ![from_clock_port $net]} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no clk_dec leaf with room for [$flop getName]" }
+    return $best
+}
 
 # Rank the clusters by their distance from the register file's request logic
 set sum_x 0
@@ -162,10 +199,10 @@ set level_second [spare sg13g2_sdfrbpq_1]
 set level_middle [new_net eco_request_level_stage1]
 set level [new_net eco_request_level]
 rewire $level_first D $request_net
-rewire $level_first CLK $clock_net
+rewire $level_first CLK [clock_leaf_for $level_first]
 rewire $level_first Q $level_middle
 rewire $level_second D $level_middle
-rewire $level_second CLK $clock_net
+rewire $level_second CLK [clock_leaf_for $level_second]
 rewire $level_second Q $level
 
 # Mark the request in hand: taken <= level & taken | idle & request
@@ -184,7 +221,7 @@ rewire $taken_gate Y $taken_low
 rewire $taken_inverter A $taken_low
 rewire $taken_inverter Y $taken_next
 rewire $taken_flop D $taken_next
-rewire $taken_flop CLK $clock_net
+rewire $taken_flop CLK [clock_leaf_for $taken_flop]
 rewire $taken_flop Q $taken
 
 # Find a request that was taken before a reset: again = taken & idle
@@ -282,6 +319,17 @@ rewire $write_gate A1 [pin_net $write_reg D]
 rewire $write_gate S $address_set
 rewire $write_gate X $write_next
 rewire $write_reg D $write_next
+
+# Hold every changed net to the library's fanout limit
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr sinks }
+    }
+    if {$sinks > $tree_fanout} { error "eco: net $name drives $sinks pins, over the fanout limit of $tree_fanout" }
+}
 
 # Route the changed nets again
 set destroyed 0
