@@ -67,12 +67,12 @@ set done_reg [find_cell {u_regs.done_reg$}]
 set reset_net [pin_net $state0 RESET_B]
 puts "eco: decoder reset [$reset_net getName]"
 
-# Find the ungated clk_dec leaf with room for one more sink nearest to a flip-flop
-# A leaf net of the tree builder's clk_dec trunk is driven by a buffer chain from the port alone. Its sinks stay
-# within the library's fanout limit of eight.
-proc from_clock_port {net} {
+# Find the clock leaf with room for one more sink nearest to a flip-flop, below a root net: the clk_dec port's
+# net or a clock gate's output. A leaf is a net driven by a buffer chain from the root alone, whose sinks are all
+# register clock pins, and it stays within the library's fanout limit of eight.
+proc below_root {net root} {
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_dec"}] }
+        if {$net eq $root} { return 1 }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -82,18 +82,25 @@ proc from_clock_port {net} {
     }
     return 0
 }
-proc clock_leaf_for {flop} {
+proc clock_leaf_for {flop root} {
     global block tree_fanout
     lassign [$flop getLocation] x y
     set best ""
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_*_clk_dec [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK" || $net eq $root} continue
         set sinks 0
         set driver ""
+        set leaf 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr sinks }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr sinks
+                if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0 }
+            }
         }
-        if {$driver eq "" || $sinks >= $tree_fanout || ![from_clock_port $net]} continue
+        if {$driver eq "" || !$leaf || $sinks >= $tree_fanout} continue
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || ![below_root $net $root]} continue
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -101,9 +108,11 @@ proc clock_leaf_for {flop} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco: no clk_dec leaf with room for [$flop getName]" }
+    if {$best eq ""} { error "eco: no clock leaf with room for [$flop getName] below [$root getName]" }
+    puts [format "eco: clock leaf %s for %s, %.0f um away" [$best getName] [$flop getName] [expr {$best_distance / 1000.0}]]
     return $best
 }
+set clock_root [[$block findBTerm clk_dec] getNet]
 
 # Rank the clusters by their distance from the register file's request logic
 set sum_x 0
@@ -199,10 +208,10 @@ set level_second [spare sg13g2_sdfrbpq_1]
 set level_middle [new_net eco_request_level_stage1]
 set level [new_net eco_request_level]
 rewire $level_first D $request_net
-rewire $level_first CLK [clock_leaf_for $level_first]
+rewire $level_first CLK [clock_leaf_for $level_first $clock_root]
 rewire $level_first Q $level_middle
 rewire $level_second D $level_middle
-rewire $level_second CLK [clock_leaf_for $level_second]
+rewire $level_second CLK [clock_leaf_for $level_second $clock_root]
 rewire $level_second Q $level
 
 # Mark the request in hand: taken <= level & taken | idle & request
@@ -221,7 +230,7 @@ rewire $taken_gate Y $taken_low
 rewire $taken_inverter A $taken_low
 rewire $taken_inverter Y $taken_next
 rewire $taken_flop D $taken_next
-rewire $taken_flop CLK [clock_leaf_for $taken_flop]
+rewire $taken_flop CLK [clock_leaf_for $taken_flop $clock_root]
 rewire $taken_flop Q $taken
 
 # Find a request that was taken before a reset: again = taken & idle
@@ -295,7 +304,8 @@ rewire $load_inverter A $load_low
 rewire $load_inverter Y $load_next
 rewire $reply_gate_cell GATE $load_next
 
-# Record that TBL_ADDR was written since the reset, on the address register's own gated clock: set <= set | idle
+# Record that TBL_ADDR was written since the reset, on a leaf of the address register's own gated clock:
+# set <= set | idle
 set set_flop [spare sg13g2_sdfrbpq_1]
 set address_set [new_net eco_tbl_addr_set]
 set set_gate [spare sg13g2_nor2_1]
@@ -308,7 +318,7 @@ rewire $set_gate Y $set_low
 rewire $set_inverter A $set_low
 rewire $set_inverter Y $set_next
 rewire $set_flop D $set_next
-rewire $set_flop CLK [pin_net $address_gate GCLK]
+rewire $set_flop CLK [clock_leaf_for $set_flop [pin_net $address_gate GCLK]]
 rewire $set_flop RESET_B $reset_net
 rewire $set_flop Q $address_set
 
