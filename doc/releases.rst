@@ -9,6 +9,108 @@ signed it off. The list of releases, how you build one and the release
 procedure are in *Salal-QEC* (Releases). The newest release comes first on
 this page.
 
+Release 1.3, in progress
+------------------------
+
+Release 1.3 puts spare cells into the base layers and then makes a functional
+change of the register file in metal only, on those spares. It is not yet
+released: its base is signed off, and the metal-only change has been built
+and checked, but the release candidate's sign-off has not run.
+
+The base layout
+~~~~~~~~~~~~~~~
+
+The base is commit 1e69895 (1e698955cd9c60f78d254b37911f0609c0e23156), recorded
+by run 42 in commit c97a062 and signed off by run 43. It keeps release 1.2's
+RTL and adds:
+
+* 39 clusters of spare cells, placed on a hexagonal lattice where the
+  registers are, every register within 150 um of one (*Salal-QEC
+  specification*, section *Spare cells*). They hold 741 cells and 10,684 um2,
+  0.58% of the core, and leak 0.12 uW at the typical corner.
+* Equal groups of ``sg13g2_buf_8`` buffers at the matcher tap, because the
+  spares' shift of the placement left the loop's fast hold at 0.472 ns, under
+  its bar.
+* Timing models for scan shift at both corners beside those for mode func.
+
+.. list-table:: Release 1.2 (run 40) and the base of release 1.3 (run 42)
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.2
+     - Base
+   * - Matcher loop, slow setup / fast hold
+     - +0.438 / +0.482 ns
+     - +0.706 / +0.502 ns
+     - +0.546 / +0.511 ns
+   * - Setup slack, func, slow corner
+     - +0.201 ns
+     - +0.266 ns
+     - +0.313 ns
+   * - Hold slack, fast corner
+     - +0.089 ns
+     - +0.104 ns
+     - +0.0899 ns
+   * - Hold cells after the clock tree
+     - 209
+     - 50
+     - 33
+   * - Cost-register arrival spread, slow corner
+     - 0.66 ns
+     - 0.231 ns
+     - 0.226 ns
+   * - ``clk_dec`` insertion, slow corner (sign-off)
+     - 1.941 ns
+     - 1.922 ns
+     - 1.821 ns
+   * - Port-register skew, slow corner
+     - 0.147 ns
+     - 0.135 ns
+     - 0.164 ns, missed
+   * - Clock slew at the register pins, typical corner
+     - 150 ps
+     - 116.9 ps
+     - 107.5 ps
+   * - Power at the workload, typical corner
+     - 7.20 mW
+     - 6.535 mW
+     - 6.755 mW
+   * - Cell area
+     -
+     - 612,567 um2
+     - 620,839 um2
+
+The port-register skew is the one figure that the base does not keep: a free
+flip-flop of the weight fetch hangs ten levels down the tree builder's
+balancing chain, 0.164 ns after the mean of the port registers (sign-off's
+own limit is 0.5 ns). The record of run 42 gives the variants of the matcher
+tap that were measured against it.
+
+The functional change
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``TBL_DATA`` write pending when ``rst_dec_n`` took effect could land twice,
+at its entry and at pair-cost entry 0, because ``TBL_ADDR`` was reset. Now a
+register request that the ``clk_dec`` side took before a decoder reset is
+answered with 0 after it and not carried out again, and ``TBL_DATA`` stores
+nothing until ``TBL_ADDR`` is written after a reset (*Salal-QEC interface*,
+section *Resets*, gives the outcome of every case). The register file gains
+four registers. The testbench checks the new outcomes and fails on release
+1.2's RTL, ``make equivalence-release`` shows that the RTL equals release
+1.2's with the change's registers held idle and differs with them free, and
+the reference model has the register port's table accesses.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` rebuilds the base from its commit and rewires 19 spare
+cells of clusters 14 and 05, with no cell added, removed, moved or resized.
+Run 44 gives its figures: 41 nets new or with new pins and none other
+rerouted, the slack of every mode and corner and of the matcher loop
+unchanged, the patched netlist proved equal to the new RTL, and sign-off's
+frozen check passing on the base's routed DEF.
+
 Release 1.2
 -----------
 

@@ -1,0 +1,88 @@
+Run 44: metal-only change on the base, built and checked
+========================================================
+
+From a clean clone of commit c445d22, in an empty build folder, ``make final`` rebuilt the base layout of
+commit 1e69895 under ``build/base`` (its routed DEF byte for byte run 42's, md5 0cd40fa0) and ran the
+metal-only change of ``flow/metal_eco.tcl``. Then ``make eco-cones eco-report test-eco-report
+equivalence-final spare-check scan-sim check-floorplan`` and a partial sign-off,
+``signoff run signoff/salal.toml --only frozen,equiv,structure,placement,crossings,slack,clocks,electrical,
+constrained,exceptions,antenna,routing,sdc,corners,parasitics``. This is not a release run: the testbench,
+coverage, mutants, gate-level simulation, power, IR, DRC and LVS were not run on the patched layout here.
+
+The patch
+---------
+
+The new RTL's registers, synthesized, and the registers their cones reach (``make eco-cones``)::
+
+    cones: new register u_regs.request_taken, from u_regs.request_taken u_regs.state[0] u_regs.state[1] u_regs.u_request_level.stage2 u_regs.u_request_sync.stage2
+    cones: new register u_regs.tbl_addr_set, from rst_dec_n scan_mode u_dec_reset.stage2 u_regs.state[0] u_regs.state[1] u_regs.tbl_addr_set
+    cones: new register u_regs.u_request_level.stage1, from u_cfg_port.request_reg
+    cones: new register u_regs.u_request_level.stage2, from u_regs.u_request_level.stage1
+    cones: 4 new registers reach 58 registers; 33 other cones differ in structure only
+
+The 58 are the register file's state, done flag, control and status bits, ``TBL_ADDR``, table request, 32 reply
+bits and three clock gates, and five ingress registers behind ``CTRL``'s enable and flush, all through the access
+condition, and the table write flag through ``tbl_addr_set``. The patch therefore joins the base at the
+synchronized request (replaced at its loads by ``request_act``), at the inputs of ``state[1]`` and ``done_reg``
+and the reply clock gate's enable (ORed with ``reply_again``), and at the table write flag's input (ANDed with
+``tbl_addr_set``). The header of ``flow/metal_eco.tcl`` gives each term.
+
+It used 19 spare cells, nine of cluster 05 and ten of cluster 14, both about 125 um from the register file:
+two AND-OR, two AND-OR-invert, five inverters, two multiplexers, four NOR2 and four flip-flops. The flip-flops
+took the nearest clock leaves with room: ``clknet_leaf_128_clk_dec`` (two), ``clknet_leaf_134_clk_dec`` and a
+leaf behind the ``TBL_ADDR`` clock gate.
+
+Results
+-------
+
+::
+
+    eco: 101301 cells in the base, 0 changed or removed, 0 added
+    eco: nets 19 new, 0 gone, 22 with new pins, 0 rerouted with the same pins
+    eco: 0 router markers, 0 antenna violations
+    PASS  frozen       6 of 6 items passed, 144 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=41
+    Verdict: EQUIVALENT (exit 0)      (make equivalence-final, the patched netlist against the new RTL)
+    PASS  equiv        6 of 6 items passed, 90 s
+    SPARES PASS: every register within 150 um of a complete cluster
+    SCAN PASS: 8 chains shift with their stitched lengths
+    SIGNOFF PARTIAL salal (not signed off): 15 passed
+
+.. list-table:: Slack before and after the change (flow's extraction; sign-off's in the last rows)
+   :header-rows: 1
+
+   * - Scene or path
+     - Setup before / after
+     - Hold before / after
+   * - func, slow corner
+     - +0.256 / +0.256 ns
+     - +0.247 / +0.247 ns
+   * - func, fast corner
+     - +2.679 / +2.679 ns
+     - +0.094 / +0.094 ns
+   * - shift, slow corner
+     - +0.996 / +0.996 ns
+     - +0.247 / +0.247 ns
+   * - shift, fast corner
+     - +4.629 / +4.629 ns
+     - +0.094 / +0.094 ns
+   * - matcher loop, slow corner
+     - +0.546 / +0.546 ns
+     - +1.383 / +1.383 ns
+   * - matcher loop, fast corner
+     - +4.452 / +4.452 ns
+     - +0.511 / +0.511 ns
+   * - sign-off, worst of func and shift
+     - +0.3125 / +0.3125 ns
+     - +0.0899 / +0.0899 ns
+
+No worst slack moved: the new paths are short and lie away from the block's worst ones. Sign-off's clock check
+gives the base's clock slew (107.45 ps) and port skew (0.164 ns) again.
+
+Two attempts on the way, on this base, failed sign-off's checks and were mended in the stage: hanging the three
+new ``clk_dec`` flip-flops on the request synchronizer's leaf gave it nine clock pins (limit eight), and the
+``TBL_ADDR`` flag on the clock gate's own output saw 197 ps of clock slew (limit 150). Before them, a first
+form of the change that forced bit 3 of the request address missed setup by 0.94 ns, since that bit enters the
+register file's slow decoding, and a second that gated the request with the decoder reset missed by 1.49 ns,
+since the reset net arrives 3 ns into the cycle. The RTL was rewritten so that the new logic joins the old
+where the synchronized request does.

@@ -24,7 +24,10 @@ Run 30 changed the macro plan inside it, so that both pair masks of each end
 face one open area.
 
 The table gives release 1.2. Figures come from run 40 unless the row names
-another source, and run 41 rebuilt the same routed database, byte for byte.
+another source, and run 41 rebuilt the same routed database, byte for byte. The
+newest commits hold release 1.3's RTL and its metal-only change on the base
+layout of runs 42 and 43, which are built and checked but not yet signed off
+as a release (see *Closed and open* and *Release history*).
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
@@ -81,6 +84,12 @@ its figures beside those of the releases before it.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
+| Release 1.3 | open: the base and the metal-only change are built and checked, the release candidate's sign-off has not run | see the rows below | runs 42 to 44 |
+| Spare cells in the base layers | closed but one figure: 39 clusters of 14 cells and their ties on a lattice that follows the registers, every register within 150 um of one; base commit 1e69895 recorded in c97a062 and signed off | 741 cells, 10,684 um2 (0.58% of the core), 0.12 uW; `SIGNOFF PASS` | runs 42 and 43 |
+| Port-register skew of the base | open: a free weight-fetch flip-flop ten levels down the tree builder's balancing chain | 0.164 ns against the bar of 0.147 (release 1.2: 0.135; sign-off's limit 0.5) | run 42 |
+| Decoder reset meeting a register request | closed in the RTL: a request taken before the reset is answered with 0 and not carried out again, and `TBL_DATA` stores nothing until `TBL_ADDR` is written; the testbench fails on release 1.2's RTL | all 12 testbench runs pass; `make equivalence-release` confines the difference to the change's registers | commits 1888459 to a494e4d |
+| Metal-only change of the register file | closed on the base, pending in the release's sign-off: 19 spares rewired, no cell of the base touched, the patched netlist proved equal to the new RTL | 41 nets new or with new pins, slack of every scene and of the loop unchanged | run 44 |
+| Timing models for scan shift | closed: one model per mode and corner, each read back under a top | 506 arcs a model | run 42 |
 | Release 1.2 clock structure | closed, release commit 4af50c3: `clk_dec` built to the clock plan of the specification (gates at their registers, hand-built leaves for compact banks and the matcher, the matcher's gates on one balanced tap, the SRAMs on an early branch of their own), chains stitched bank by bank | loop +0.706 / +0.502 ns, setup +0.266 ns, 50 hold cells, 6.54 mW, `SIGNOFF PASS` | runs 38 to 41 |
 | Matcher loop slack | closed: the cost rows are clocked within 0.23 ns at the slow corner (release 1.1: 1.05 ns), with no skew on purpose | slow setup +0.706 ns (1.0: +0.438), fast hold +0.502 ns (1.0: +0.482) | `make loop-slack` and `make clock-tree` in run 40; run 39 |
 | Hold cells | closed: the SRAMs are clocked about 1.1 ns ahead of the registers, and shift paths cross between subtrees only between banks | 50 after the clock tree (1.0: 209, 1.1: 360) | run 40; runs 38 and 39 for the causes |
@@ -115,7 +124,9 @@ its figures beside those of the releases before it.
 | `make handoff-readback` | Reads every hand-off view back in the program that takes it, as *Integration notes* (Hand-off views) lists |
 | `make handoff-pin-access` | Routes a top with the block from the hand-off LEF, one net from the top's edge to each signal pin, and fails on any router marker or open net |
 | `make scan-sim`, `make xprop-sim`, `make reset-check-sim`, `make interface-check-sim`, `make loop-slack`, `make cell-count`, `make check-floorplan` | The project's own checks one at a time |
-| `make equivalence-release`, `make test-equivalence-release` | Equivalence of the RTL with release 1.0's RTL at the outputs and SRAM pins, with each clock gate taken as the enable of its registers, and the same check shown failing on a gate that misses a load |
+| `make equivalence-release`, `make test-equivalence-release` | Equivalence of the RTL with release 1.2's: equal with the change's own registers held at their idle values, different with them free; and the check shown failing on a change elsewhere and on RTL without the change |
+| `make final`, `make base` | The final database is the metal-only change of `flow/metal_eco.tcl` on the base layout, which `make base` rebuilds from its commit under `build/base`; `METAL_ECO_BASE_COMMIT=` gives the full flow from the RTL instead |
+| `make spare-check`, `make eco-cones`, `make eco-report`, `make equivalence-final` | Every register within 150 um of a complete spare cluster (`SPARE_CHECK_ARGS=--unused` for unused ones); the registers that the new RTL's registers reach; spares used, nets rerouted, base cells untouched and slack before and after the change; the final netlist proved equal to the RTL. `test-spare-check` and `test-eco-report` show the checks failing |
 | `make integration-figures` | The figures of the integration notes from the routed database, into `build/integration/figures.rpt` |
 | `make clock-tree`, `make clock-tree-cts`, `make tree-picture` | The clock tree report of the final database or of the clock tree stage: each gate against its registers, arrivals by unit and cost row at both corners, the loop's worst paths with the point where their clock paths part, and the hold cells by kind; and a picture of the tree over the outline |
 | `make congestion`, `make worst-paths`, `make clock-gates` | The global route's crowded gcell edges as a map and by unit; the ten worst setup and hold paths of the final database by unit and cause, to every endpoint and to the clock gates' enables; the registers behind the clock gates and the tree's buffers ahead of and behind them |
