@@ -155,16 +155,17 @@ sim_run = $(SIM_TOOL) sim -nospecify --top $(1) -f $(2)
 SIM_THREADS = 4
 sim_threads_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --top $(1) -f $(2)
 
-# Testbench runs in the simulator, one after another: make bench [BENCH_TESTS="local match"]
+# Testbench runs in the simulator, one after another: make bench [BENCH_TESTS="local match"] [BENCH_RTL_LIST=FILE]
 BENCH_TESTS ?= workload local match flush reference burst escalate backpressure regs reset_dec reset_cfg random
 BENCH_DIR ?= build/bench_sim
+BENCH_RTL_LIST ?= rtl/files.f
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@{ echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
-	   echo tb/models/sg13g2_slgcp_1.v; echo -f rtl/files.f; echo tb/salal_tb.sv; } > $(BENCH_DIR)/files.f
+	   echo tb/models/sg13g2_slgcp_1.v; echo -f $(BENCH_RTL_LIST); echo tb/salal_tb.sv; } > $(BENCH_DIR)/files.f
 	@failed=0; for test in $(BENCH_TESTS); do \
 	    $(SIM_TOOL) sim -D FUNCTIONAL -f $(BENCH_DIR)/files.f --top salal_tb +test=$$test +period_ns=7.14 > $(BENCH_DIR)/$$test.log 2>&1; \
 	    last=$$(tail -n 1 $(BENCH_DIR)/$$test.log); echo "bench: $$test: $$last"; \
