@@ -356,3 +356,8 @@ spare-check: $(FLOW_DIR)/final.odb
 # Show that the check fails on a layout that keeps one cluster
 test-spare-check: $(FLOW_DIR)/final.odb
 	@sh tests/cases/spare_cluster_removed/run.sh $(FLOW_DIR)/final.def
+
+# Show that the testbench fails on release 1.2's RTL, where a decoder reset lets a table write land twice
+.PHONY: test-bench-release
+test-bench-release:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/bench_release_1_2/run.sh

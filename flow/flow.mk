@@ -309,7 +309,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 # Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
 SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check eco-cones eco-report test-eco-report equivalence-final loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
-                   test-picture integration-figures equivalence-release test-equivalence-release
+                   test-picture integration-figures equivalence-release test-equivalence-release test-bench-release
 SIGNOFF_OUT ?= build/signoff/salal
 # Extra options of the sign-off run, such as --record after a change that moves the main figures
 SIGNOFF_ARGS ?=
