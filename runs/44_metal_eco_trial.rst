@@ -86,3 +86,35 @@ form of the change that forced bit 3 of the request address missed setup by 0.94
 register file's slow decoding, and a second that gated the request with the decoder reset missed by 1.49 ns,
 since the reset net arrives 3 ns into the cycle. The RTL was rewritten so that the new logic joins the old
 where the synchronized request does.
+
+The testbench and the cases against release 1.2
+-----------------------------------------------
+
+``git diff --stat 4af50c3 -- tb tests/cases model`` at commit 8593a1e::
+
+    model/salal_model.py                               |  50 ++++
+    model/test_model.py                                |  51 ++++
+    tb/salal_tb.sv                                     | 283 ++++++++++++++++++++-
+    tests/cases/bench_release_1_2/run.sh               |  27 ++
+    tests/cases/eco_moved_cell/run.sh                  |  30 +++
+    tests/cases/handoff_broken_views/run.sh            |  37 ++-
+    tests/cases/release_change_outside/run.sh          |  41 +++
+    .../marker_fifo_gate.patch                         |  43 ----
+    .../marker_fifo_gate_no_count_up.patch             |  43 ----
+    tests/cases/release_gate_missing_load/run.sh       |  48 ----
+    tests/cases/spare_cluster_removed/run.sh           |  30 +++
+
+No directed case of the testbench changed. The testbench keeps every check of release 1.2. It narrows one: a
+table write cut by a decoder reset must leave pair-cost entry 0 unchanged, where old or new data passed before.
+The rule that a write's ``cfg_rdata`` is 0 does not apply to a ``TBL_DATA`` write while ``TBL_ADDR`` is
+unselected, a case that only the new checks reach, where the caller checks the exact reply instead. The other
+changes add checks: the sweeps of the reset over a ``TBL_DATA`` and a ``TBL_ADDR`` write, unselected accesses
+after a decoder reset and after power-up, and a write raised during the reset. ``make test-bench-release``
+runs ``regs`` and ``reset_dec`` on release 1.2's RTL, and both fail::
+
+    BENCH FAIL [3343300] regs: pair-cost entry 0 reads 604b77ff, as returned to the TBL_DATA write after the power-up reset
+    BENCH FAIL [91443300] reset_dec: pair entry 0 keeps its old data (00000169, old a5c30e01)
+    test: PASS, the testbench refuses release 1.2's unselected write and its write that lands twice
+
+The release gate case that compared with release 1.0 went with that comparison; the release check's own failure
+case now changes ``cfg_rdata`` in the register port.
