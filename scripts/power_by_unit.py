@@ -38,6 +38,7 @@ UNITS = [
 ]
 ROOT_TREE = "clock tree (shared)"
 PHYSICAL = "fill and antenna"
+SPARES = "spare cells"
 TOP = "top level"
 CATEGORIES = ["flip-flops", "clock tree", "logic", "SRAM"]
 
@@ -57,6 +58,8 @@ def fail(message):
 
 
 def unit_by_name(name):
+    if re.match(r"spare_\d+_", name):
+        return SPARES
     for prefix, unit in UNITS:
         if name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "/"):
             return unit
