@@ -73,7 +73,7 @@ expect round_space 'interface_check: round_space is 1'
 
 echo "test: register reply loaded at the start of a table access"
 start reply_hold
-edit reply_hold salal_regs.v "155s/(access \& ~table_go)/(access \& 1'b1)/"
+edit reply_hold salal_regs.v "/wire reply_load =/s/(access \& ~table_go)/(access \& 1'b1)/"
 expect reply_hold 'interface_check: register reply data changed .*table access started'
 
 if [ $missed -eq 0 ]; then
