@@ -20,8 +20,12 @@ and checked, but the release candidate's sign-off has not run.
 The base layout
 ~~~~~~~~~~~~~~~
 
-The base is commit 1e69895 (1e698955cd9c60f78d254b37911f0609c0e23156), recorded
-by run 42 in commit c97a062 and signed off by run 43. It keeps release 1.2's
+The base is commit c97a062 (with the design files of commit 1e69895,
+1e698955cd9c60f78d254b37911f0609c0e23156), recorded by run 42 and **signed
+off** by run 43, a plain ``make signoff`` from a fresh clone of c97a062 that
+gave ``SIGNOFF PASS`` with every project script passing and a routed DEF byte
+for byte run 42's. Idle power is 4.081 mW (bar 4.50) and slow-corner leakage
+0.0381 mW. It keeps release 1.2's
 RTL and adds:
 
 * 39 clusters of spare cells, placed on a hexagonal lattice where the

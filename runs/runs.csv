@@ -41,4 +41,5 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 40,release_1_2_candidate,signoff,0.253,0.000,0.104,0.266,0.104,1,0,612567,50
 41,release_1_2_plain_signoff,signoff,0.253,0.000,0.104,0.266,0.104,1,0,612567,50
 42,release_1_3_base_candidate,signoff,0.256,0.000,0.094,0.313,0.090,1,0,620839,33
+43,release_1_3_base_plain_signoff,signoff,0.256,0.000,0.094,0.313,0.090,1,0,620839,33
 44,metal_eco_trial,final,0.256,0.000,0.094,0.313,0.090,1,0,620839,33

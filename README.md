@@ -54,6 +54,7 @@ as a release (see *Closed and open* and *Release history*).
 
 | Release | Commit | Signed off by |
 | --- | --- | --- |
+| 1.3 base (not a release) | c97a062 | run 43 |
 | 1.2 | 4af50c3 | run 41 |
 | 1.1 | c303670 | run 37 |
 | 1.0 | e788f2b | run 33 |
