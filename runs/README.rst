@@ -509,6 +509,17 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 620,839
      - 33
+   * - 45
+     - trials on run 42's port skew: tree buffers of buf_4 and up, and a routed hold margin of 0.08 ns
+     - final
+     - +0.251
+     - 0.000
+     - +0.093
+     - +0.302 / +0.0885
+     -
+     -
+     -
+     - 147
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which

@@ -87,7 +87,7 @@ its figures beside those of the releases before it.
 | --- | --- | --- | --- |
 | Release 1.3 | open: the base and the metal-only change are built and checked, the release candidate's sign-off has not run | see the rows below | runs 42 to 44 |
 | Spare cells in the base layers | closed but one figure: 39 clusters of 14 cells and their ties on a lattice that follows the registers, every register within 150 um of one; base commit 1e69895 recorded in c97a062 and signed off | 741 cells, 10,684 um2 (0.58% of the core), 0.12 uW; `SIGNOFF PASS` | runs 42 and 43 |
-| Port-register skew of the base | open: a free weight-fetch flip-flop ten levels down the tree builder's balancing chain | 0.164 ns against the bar of 0.147 (release 1.2: 0.135; sign-off's limit 0.5) | run 42 |
+| Port-register skew of the base | open: a scan chain's last flip-flop ten levels down the tree builder's balancing chain of weak buffers; tree buffers of `sg13g2_buf_4` and up brought it to 0.122 ns in a trial but left fast hold 0.0859 ns, under its bar | 0.164 ns against the bar of 0.147 (release 1.2: 0.135; sign-off's limit 0.5) | runs 42 and 45 |
 | Decoder reset meeting a register request | closed in the RTL: a request taken before the reset is answered with 0 and not carried out again, and `TBL_DATA` stores nothing until `TBL_ADDR` is written; the testbench fails on release 1.2's RTL | all 12 testbench runs pass; `make equivalence-release` confines the difference to the change's registers | commits 1888459 to a494e4d |
 | Metal-only change of the register file | closed on the base, pending in the release's sign-off: 19 spares rewired, no cell of the base touched, the patched netlist proved equal to the new RTL | 41 nets new or with new pins, slack of every scene and of the loop unchanged | run 44 |
 | Timing models for scan shift | closed: one model per mode and corner, each read back under a top | 506 arcs a model | run 42 |
