@@ -118,3 +118,10 @@ runs ``regs`` and ``reset_dec`` on release 1.2's RTL, and both fail::
 
 The release gate case that compared with release 1.0 went with that comparison; the release check's own failure
 case now changes ``cfg_rdata`` in the register port.
+
+A second partial sign-off on the same database,
+``signoff run signoff/salal.toml --only rtl,gatesim,power,ir,lvs,macros,grid,size``, passed ``rtl`` (6 of 6),
+``gatesim`` (24 of 24), ``power`` (4 of 4: 6.778 mW at the workload against the base's 6.755 mW, bar 7.20), ``ir``
+(0.065%), ``macros``, ``grid`` and ``size``. Its ``lvs`` stopped at once,
+since this trial never streamed ``build/flow/final.gds``: LVS and DRC of the patched layout are left to the
+release's sign-off runs.
