@@ -12,6 +12,8 @@
 #                     reply clock gate's enable
 #   tbl_addr_set      spare flip-flop on the TBL_ADDR clock with the decoder reset: set | idle, and ANDed into the
 #                     table write flag's input
+# A second, clock-only change brings forward the decoder clock's branch that the tree builder delayed behind a chain
+# buffer, so that the registers on port paths keep within the release's skew (below).
 
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -329,6 +331,26 @@ rewire $write_gate A1 [pin_net $write_reg D]
 rewire $write_gate S $address_set
 rewire $write_gate X $write_next
 rewire $write_reg D $write_next
+
+# Bring the late branch of the decoder clock forward
+# The tree builder delays one branch of five leaves, which clocks the decoder reset synchronizer and five other
+# registers on port paths, through a chain buffer of its own. Those registers then arrive about 0.14 ns after the
+# mean of the port registers at the slow corner. The branch buffer takes its input from the chain buffer's input
+# instead: the chain buffer keeps its input and drives nothing, and no cell moves.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+set late_leaf [pin_net [find_cell {u_dec_reset.stage1$}] CLK]
+set branch_buffer [driver_of [pin_net [driver_of $late_leaf] A]]
+set chain_net [pin_net $branch_buffer A]
+set chain_buffer [driver_of $chain_net]
+if {![string match sg13g2_buf_* [[$chain_buffer getMaster] getName]] || [llength [$chain_net getITerms]] != 2} {
+    error "eco: [$chain_buffer getName] is no chain buffer with one load"
+}
+rewire $branch_buffer A [pin_net $chain_buffer A]
 
 # Hold every changed net to the library's fanout limit
 foreach name [dict keys $touched] {
