@@ -26,6 +26,8 @@ step model make --no-print-directory model-test
 step cases-current bash -c "make --no-print-directory cases >/dev/null && git diff --exit-code --stat tests/cases"
 step bench make --no-print-directory bench
 step bench-fails-on-release-1.2 make --no-print-directory test-bench-release
+step equivalence-release make --no-print-directory equivalence-release
+step equivalence-release-fails make --no-print-directory test-equivalence-release
 step function signoff run signoff/salal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xprop make --no-print-directory xprop-sim
 step reset-check make --no-print-directory reset-check-sim

@@ -118,7 +118,7 @@ its figures beside those of the releases before it.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command. Model tests, a check that the committed cases match their generator, lock, design, testbench, coverage and mutants in the sign-off command, the four-state reset simulation, the reset and interface assertions, the flow through stitched global placement with its floorplan and cell-count checks, equivalence of that netlist with the RTL, the early sign-off checks, and the scan shift test, each project check also shown failing on a broken input |
+| `make ci` | The test command. Model tests, a check that the committed cases match their generator, lock, design, testbench, coverage and mutants in the sign-off command, the testbench's failure and the RTL's equivalence against release 1.2, the four-state reset simulation, the reset and interface assertions, the flow through stitched global placement with its floorplan and cell-count checks, equivalence of that netlist with the RTL, the early sign-off checks, and the scan shift test, each project check also shown failing on a broken input |
 | `make synth`, `make place`, `make final`, `make gds` | Synthesis and the layout stages, each rerun when its inputs' content changes |
 | `make signoff` | Every stage from a clean checkout to GDS and the hand-off views, the project's own checks with their read-back and failure demonstrations, then the sign-off command. `HANDOFF_RUN` and `INTEGRATION_RUN` name the run in the views and the integration figures |
 | `make handoff` | GDS, LEF, Liberty, SDC for each mode (func and scan shift) and corner, netlist and SPEF under `build/handoff/` |
