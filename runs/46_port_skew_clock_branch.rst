@@ -67,6 +67,10 @@ then ``make final eco-report test-eco-report spare-check`` and
     PASS  clocks       16 of 16 items passed, 238 s
     port_skew/func/slow_1p08V_125C/clk_dec 0.088008 ns (at most 0.5), u_compactor.out_seq[5]$_DFFE_PP0P_/CLK at 1.909, mean 1.821
 
+A second partial run on the same layout, ``--only structure,routing,placement,constrained,parasitics,corners,
+frozen,equiv,sdc,exceptions``, passed all ten checks: the chain buffer's net, left with a driver only, is neither
+an open nor a floating input to them. Power, IR drop, DRC, LVS and antennas were not run here.
+
 The worst port register at the slow corner is now ``out_seq[5]`` of the compactor, 0.088 ns late. Before the
 change, the eight registers' nearest hold margins at the fast corner were 0.19 ns (the synchronizer's second
 stage, whose launch moves with it) and 0.20 ns (a scan path to ``ready_reg``), and their nearest setup margin at
