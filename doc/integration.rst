@@ -938,6 +938,14 @@ around the register file are now more than 150 um from an unused cluster, the
 farthest 227 um (``make spare-check SPARE_CHECK_ARGS=--unused``). A second
 change there would reach farther, or use the two clusters' remaining cells.
 
+The same change also rewires the ``clk_dec`` tree, in metal only: the branch
+buffer ``clkbuf_8_6__f_clk_dec``, which clocks the decoder reset synchronizer
+and five other port registers, takes its input from ahead of the chain buffer
+``clkbuf_7_5_0_clk_dec`` that the tree builder had put in front of it. That
+buffer stays in place with its input on the tree and no load. The port
+registers' skew at the slow corner falls from 0.164 ns on the base to 0.088 ns
+(run 46).
+
 After a metal-only change, the chip team must take the new GDS, netlist,
 SPEF and timing models, and rerun at the top:
 
