@@ -46,3 +46,4 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 45,port_skew_trials,final,0.251,0.000,0.093,0.302,0.0885,,,,147
 46,port_skew_clock_branch,final,0.256,0.000,0.094,0.313,0.090,1,0,620839,33
 47,release_1_3_candidate,signoff,0.256,0.000,0.094,0.313,0.090,1,0,620839,33
+48,release_1_3_plain_signoff,signoff,0.256,0.000,0.094,0.313,0.090,1,0,620839,33
