@@ -9,17 +9,21 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures marked "run 40" were measured on the routed
-database of run 40, which holds the layout of release 1.2, and those marked
-"sign-off, run 40" are the figures that the sign-off command reports on that
-database. A comparison with release 1.1 cites run 36, its recorded
-candidate.
+seven minutes. The figures marked "run 47" were measured on the routed
+database of run 47, the recorded candidate of release 1.3, and those marked
+"sign-off, run 47" are the figures that the sign-off command reports on that
+database. A comparison with an earlier release cites that release's recorded
+candidate: run 40 for release 1.2, run 36 for release 1.1 and run 32 for
+release 1.0.
 
-Release 1.2 keeps the RTL, outline, pins, macros and testbench of release 1.1,
-which added clock gating to release 1.0. Only the layout changes: ``clk_dec``
-is built to a clock plan, the scan chains are stitched bank by bank, and the
-routed ECO repairs setup to 0.25 ns. The clock, timing and power figures
-change with it.
+Release 1.3 keeps the RTL of release 1.2 but for one change of the register
+file, which adds four registers and is made in metal only, on spare cells. The
+outline, pins, macros and supply straps are those of release 1.2. The base
+layers add 39 clusters of spare cells and equal groups of ``sg13g2_buf_8``
+buffers at the matcher's clock tap, the hand-off adds timing models for scan
+shift, and the metal-only change also rewires one branch of the ``clk_dec``
+tree (see *Spare cells and metal-only changes*). The clock, timing and power
+figures change with it.
 
 Placement
 ---------
@@ -28,7 +32,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 40
+.. list-table:: Pins, run 47
    :header-rows: 1
 
    * - Edge
@@ -142,11 +146,11 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off, run 40 (0.057%, or 0.69 mV, on the worse
+The static drop figure of sign-off, run 47 (0.065%, or 0.775 mV, on the worse
 rail), assumes that each net is fed where the chip's TopMetal2 straps cross its
 TopMetal1 straps, at two heights.
 
-.. list-table:: Assumed feed points, run 40
+.. list-table:: Assumed feed points, run 47
    :header-rows: 1
 
    * - Net
@@ -179,15 +183,15 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
      - Current per feed point
      - Source
    * - Workload
-     - 6.535 mW
-     - 5.45 mA
-     - 0.072 mA
-     - sign-off, run 40
+     - 6.780 mW
+     - 5.65 mA
+     - 0.074 mA
+     - sign-off, run 47
    * - Idle, clocks running
-     - 3.866 mW
-     - 3.22 mA
-     - 0.042 mA
-     - sign-off's power check over the idle window, run 40 (see *Power*)
+     - 4.106 mW
+     - 3.42 mA
+     - 0.045 mA
+     - sign-off's power check over the idle window, run 47 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -201,11 +205,14 @@ its pin. The tables give the arrival of the rising edge at the clock pins,
 counted from the edge at the block's clock pin, midway between the early and
 late arrival (without the 5% OCV derate). The port registers are the
 flip-flops that capture from an input port or launch to an output port of the
-functional interface. ``clk_dec`` has 314 of them in run 40, as in release
-1.1, against 445 in run 32 (release 1.0), because the load enables of many
-banks drive clock gate enables instead of flip-flop data inputs.
+functional interface. ``clk_dec`` has 314 of them in run 47, as in releases
+1.1 and 1.2 (runs 36 and 40), against 445 in run 32 (release 1.0), because the
+load enables of many banks drive clock gate enables instead of flip-flop data
+inputs. The flip-flop counts include the four spare flip-flops that the
+metal-only change clocks from ``clk_dec`` leaves, and leave out the unused
+spares, whose clock pins are tied off.
 
-.. list-table:: Clock insertion delay in ns, run 40
+.. list-table:: Clock insertion delay in ns, run 47
    :header-rows: 1
 
    * - Clock
@@ -219,100 +226,100 @@ banks drive clock gate enables instead of flip-flop data inputs.
    * - ``clk_dec``
      - slow
      - flip-flops
-     - 4,555
-     - 1.618
-     - 1.929
-     - 2.182
-     - 0.564
+     - 4,559
+     - 1.559
+     - 1.829
+     - 2.141
+     - 0.581
    * - ``clk_dec``
      - slow
      - port registers
      - 314
-     - 1.835
-     - 1.918
-     - 2.051
-     - 0.216
+     - 1.783
+     - 1.852
+     - 1.920
+     - 0.137
    * - ``clk_dec``
      - slow
      - SRAMs
      - 8
-     - 0.816
-     - 0.846
-     - 0.876
-     - 0.060
+     - 0.812
+     - 0.844
+     - 0.870
+     - 0.058
    * - ``clk_dec``
      - fast
      - flip-flops
-     - 4,555
-     - 0.624
-     - 0.769
-     - 0.902
-     - 0.278
+     - 4,559
+     - 0.592
+     - 0.735
+     - 0.837
+     - 0.245
    * - ``clk_dec``
      - fast
      - port registers
      - 314
-     - 0.731
-     - 0.751
-     - 0.799
-     - 0.069
+     - 0.701
+     - 0.740
+     - 0.770
+     - 0.068
    * - ``clk_dec``
      - fast
      - SRAMs
      - 8
      - 0.333
      - 0.355
-     - 0.386
-     - 0.053
+     - 0.385
+     - 0.051
    * - ``clk_cfg``
      - slow
      - flip-flops
      - 84
-     - 1.416
-     - 1.431
-     - 1.481
-     - 0.065
+     - 1.374
+     - 1.408
+     - 1.440
+     - 0.066
    * - ``clk_cfg``
      - slow
      - port registers
      - 77
-     - 1.416
-     - 1.428
-     - 1.459
-     - 0.043
+     - 1.374
+     - 1.406
+     - 1.440
+     - 0.066
    * - ``clk_cfg``
      - fast
      - flip-flops
      - 84
-     - 0.615
-     - 0.632
-     - 0.656
-     - 0.041
+     - 0.625
+     - 0.639
+     - 0.663
+     - 0.039
    * - ``clk_cfg``
      - fast
      - port registers
      - 77
-     - 0.622
-     - 0.632
-     - 0.656
-     - 0.034
+     - 0.627
+     - 0.640
+     - 0.663
+     - 0.036
 
-The SRAMs are clocked about 1.1 ns ahead of the flip-flops by design (0.82 to
-0.88 ns against a mean of 1.93 ns at the slow corner), because their input
+The SRAMs are clocked about 1.0 ns ahead of the flip-flops by design (0.81 to
+0.87 ns against a mean of 1.83 ns at the slow corner), because their input
 hold times are long (see *Salal-QEC specification*, section *Clock plan*).
 
 To balance ``clk_dec`` with the readout bank and the Pauli-frame unit, make
 the clock reach their interface registers at the mean arrival of the block's
-port registers, 1.92 ns after the edge at ``clk_dec`` at the slow corner and
-0.75 ns at the fast corner (run 40). The port registers then spread by
-0.216 ns and 0.069 ns around that point. The pin columns of *Port timing*
+port registers, 1.85 ns after the edge at ``clk_dec`` at the slow corner and
+0.74 ns at the fast corner (run 47). The port registers then spread by
+0.137 ns and 0.068 ns around that point. The pin columns of *Port timing*
 include this insertion delay.
 
-Over all ``clk_dec`` flip-flops the spread at the slow corner is 0.564 ns
-(run 40), against 1.106 ns in release 1.1 (run 36) and 0.712 ns in release 1.0
-(run 32). The clock plan moves every gate to the centre of its registers and
-drives the matcher's 33 gates from one balanced level of buffers, which keeps
-the gated subtrees together.
+Over all ``clk_dec`` flip-flops the spread at the slow corner is 0.581 ns
+(run 47), against 0.564 ns in release 1.2 (run 40), 1.106 ns in release 1.1
+(run 36) and 0.712 ns in release 1.0 (run 32). The clock plan moves every gate
+to the centre of its registers and drives the matcher's 33 gates from one
+balanced level of buffers, which keeps the gated subtrees together.
 
 Port timing
 -----------
@@ -326,7 +333,7 @@ timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
 ``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
 worse corner of each, which is slow for setup and fast for hold.
 
-.. list-table:: Port budgets and worst slack in ns, run 40
+.. list-table:: Port budgets and worst slack in ns, run 47
    :header-rows: 1
 
    * - Interface
@@ -339,61 +346,61 @@ worse corner of each, which is slow for setup and fast for hold.
      - ``syn_valid``, ``syn_bits``, ``syn_round``
      - ``clk_dec``
      - 2.6
-     - +1.232
-     - +0.107
+     - +1.052
+     - +0.116
    * - Syndrome link
      - ``syn_ready``
      - ``clk_dec``
      - 2.6
-     - +3.185
-     - +0.305
+     - +3.009
+     - +0.345
    * - Correction link
      - ``cor_ready``
      - ``clk_dec``
      - 2.9
-     - +0.843
-     - +0.155
+     - +0.446
+     - +0.150
    * - Correction link
      - ``cor_valid``, ``cor_data``, ``esc_flag``
      - ``clk_dec``
      - 2.9
-     - +2.386
-     - +0.183
+     - +1.945
+     - +0.213
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - 10.0
-     - +6.384
-     - +0.211
+     - +6.088
+     - +0.217
    * - Register port
      - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - 10.0
-     - +6.023
-     - +0.577
+     - +6.010
+     - +0.617
    * - Scan, mode shift
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_dec``
      - 16.0 (40%)
-     - +21.381
-     - +0.168
+     - +21.151
+     - +0.156
    * - Scan, mode shift
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 16.0 (40%)
-     - +21.367
-     - +0.440
+     - +21.547
+     - +0.380
 
 The next two tables give the block's own timing at each port group, with its
 parasitics and the 5% OCV derate but without clock uncertainty, so that you
 can add your own. The pin columns count from the clock edge at the block's
 clock pin, as the Liberty models do. The mean columns count from the mean clock
-arrival at the block's flip-flops (1.929 ns slow and 0.769 ns fast for
-``clk_dec``, 1.431 ns and 0.632 ns for ``clk_cfg``, run 40). A negative hold
+arrival at the block's flip-flops (1.829 ns slow and 0.735 ns fast for
+``clk_dec``, 1.408 ns and 0.639 ns for ``clk_cfg``, run 47). A negative hold
 time means that the input may change before the edge, and a negative setup
 time that it may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 40
+.. list-table:: Input setup and hold in ns, run 47
    :header-rows: 1
 
    * - Inputs
@@ -404,66 +411,66 @@ time that it may settle after the edge.
      - Hold, mean
    * - ``syn_valid``, ``syn_bits``, ``syn_round``
      - slow
-     - 1.096
-     - 1.454
-     - 3.025
-     - -0.475
+     - 1.346
+     - 1.335
+     - 3.175
+     - -0.495
    * - 
      - fast
-     - 0.427
-     - 0.569
-     - 1.196
-     - -0.200
+     - 0.504
+     - 0.540
+     - 1.239
+     - -0.195
    * - ``cor_ready``
      - slow
-     - 1.184
-     - 1.345
-     - 3.114
-     - -0.585
+     - 1.652
+     - 1.228
+     - 3.481
+     - -0.601
    * - 
      - fast
-     - 0.444
-     - 0.521
-     - 1.213
-     - -0.248
+     - 0.572
+     - 0.506
+     - 1.307
+     - -0.229
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - slow
-     - 1.529
-     - 0.679
-     - 2.959
-     - -0.752
+     - 1.815
+     - 0.669
+     - 3.222
+     - -0.738
    * - 
      - fast
-     - 0.521
-     - 0.340
-     - 1.153
+     - 0.600
+     - 0.348
+     - 1.239
      - -0.291
    * - ``scan_in[6:0]`` (shift)
      - slow
-     - -0.263
-     - 1.162
-     - 1.666
-     - -0.767
+     - 0.013
+     - 1.129
+     - 1.842
+     - -0.700
    * - 
      - fast
-     - -0.151
-     - 0.512
-     - 0.618
-     - -0.257
+     - -0.078
+     - 0.492
+     - 0.657
+     - -0.243
    * - ``scan_in[7]`` (shift)
      - slow
-     - 0.535
-     - 0.012
-     - 1.966
-     - -1.419
+     - 0.368
+     - 0.134
+     - 1.776
+     - -1.274
    * - 
      - fast
-     - 0.094
-     - 0.115
-     - 0.726
-     - -0.517
+     - 0.014
+     - 0.180
+     - 0.653
+     - -0.459
 
-.. list-table:: Clock to output in ns, run 40
+.. list-table:: Clock to output in ns, run 47
    :header-rows: 1
 
    * - Outputs
@@ -474,64 +481,64 @@ time that it may settle after the edge.
      - Min, mean
    * - ``syn_ready``
      - slow
-     - 3.168
-     - 2.793
-     - 1.239
-     - 0.863
+     - 3.273
+     - 2.871
+     - 1.444
+     - 1.042
    * - 
      - fast
-     - 1.222
-     - 1.081
-     - 0.453
-     - 0.311
+     - 1.254
+     - 1.101
+     - 0.519
+     - 0.366
    * - ``cor_valid``, ``cor_data``, ``esc_flag``
      - slow
-     - 3.666
-     - 2.412
-     - 1.737
-     - 0.483
+     - 4.037
+     - 2.401
+     - 2.208
+     - 0.572
    * - 
      - fast
-     - 1.401
-     - 0.958
-     - 0.632
-     - 0.189
+     - 1.524
+     - 0.969
+     - 0.789
+     - 0.234
    * - ``cfg_ack``, ``cfg_rdata``
      - slow
-     - 4.864
-     - 3.026
-     - 3.434
-     - 1.595
+     - 4.887
+     - 3.122
+     - 3.479
+     - 1.714
    * - 
      - fast
-     - 1.826
-     - 1.228
-     - 1.194
-     - 0.597
+     - 1.877
+     - 1.282
+     - 1.238
+     - 0.643
    * - ``scan_out[6:0]`` (shift)
      - slow
-     - 4.446
-     - 2.500
-     - 2.516
-     - 0.571
+     - 4.570
+     - 2.751
+     - 2.741
+     - 0.922
    * - 
      - fast
-     - 1.659
-     - 0.993
-     - 0.890
-     - 0.224
+     - 1.680
+     - 1.065
+     - 0.946
+     - 0.330
    * - ``scan_out[7]`` (shift)
      - slow
-     - 3.103
-     - 2.708
-     - 1.673
-     - 1.277
+     - 3.086
+     - 2.682
+     - 1.679
+     - 1.274
    * - 
      - fast
-     - 1.252
-     - 1.104
-     - 0.621
-     - 0.472
+     - 1.245
+     - 1.092
+     - 0.606
+     - 0.453
 
 Use the slow-corner Liberty model for setup and the fast-corner model for
 hold. The reset pins are asynchronous and pass a two-stage synchronizer on
@@ -608,28 +615,28 @@ Power
      - Source
    * - Workload, the testbench's stream of 12 residual defects per round
      - typical (1.2 V, 25 C)
-     - 6.535 mW
-     - sign-off, run 40
+     - 6.780 mW
+     - sign-off, run 47
    * - Idle, both clocks running, no beats, after configuration
      - typical (1.2 V, 25 C)
-     - 3.866 mW
-     - sign-off's power check over the idle window, run 40
+     - 4.106 mW
+     - sign-off's power check over the idle window, run 47
    * - Leakage alone
      - typical (1.2 V, 25 C)
-     - 0.0082 mW
-     - sign-off, run 40
+     - 0.0083 mW
+     - sign-off, run 47
    * - Leakage alone
      - slow (1.08 V, 125 C)
-     - 0.0380 mW
-     - run 40
+     - 0.0381 mW
+     - run 47
    * - Idle as measured by the method below
      - typical (1.2 V, 25 C)
-     - 3.875 mW
-     - run 40
+     - 4.113 mW
+     - run 47
    * - Workload as measured by the method below
      - typical (1.2 V, 25 C)
-     - 11.058 mW
-     - run 40
+     - 11.300 mW
+     - run 47
 
 The idle window is the stretch of the testbench's workload run from 135100 to
 137100 ns (280 ``clk_dec`` cycles). Both clocks run there, the block is
@@ -638,44 +645,43 @@ Sign-off's own power check counts the activity over that window, and
 ``make idle-power`` repeats it on the routed database in ``build/flow``. The
 slow-corner leakage comes from ``make leakage-slow``, which sums the leakage of
 every instance of the final netlist in the slow Liberty models. The SRAMs take
-0.0042 mW of it (run 40).
+0.0042 mW of it (run 47).
 
-.. list-table:: Power by group in mW, sign-off, run 40
+.. list-table:: Power by group in mW, sign-off, run 47
    :header-rows: 1
 
    * - Group
      - Workload
      - Idle
    * - Flip-flops
-     - 1.948
-     - 0.915
+     - 1.962
+     - 0.932
    * - Clock tree and clock gates
-     - 3.326
-     - 2.946
+     - 3.554
+     - 3.170
    * - Logic
-     - 0.414
+     - 0.416
      - 0.004
    * - SRAMs
      - 0.848
      - 0.001
    * - Total
-     - 6.535
-     - 3.866
+     - 6.780
+     - 4.106
 
 The groups are sign-off's own split (sequential, clock, combinational and
-macro power). Of the clock tree's 3.326 mW at the workload, 0.818 mW is drawn
+macro power). Of the clock tree's 3.554 mW at the workload, 1.044 mW is drawn
 by the shared tree above the gates, and the rest by the gates and the
-subtrees behind them (``make power-by-unit``).
+subtrees behind them (``make power-by-unit``, run 47).
 
-Most of the flip-flop power is drawn at the clock pins, 1.658 mW at the
-workload and 0.893 mW in idle (run 40). The block has 181 clock gates, and
-4,408 of the 4,555 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg``
-flip-flops sit behind them. Each gate closes while its bank does not load. In
-idle the clock power that is left goes to the tree ahead of the gates, the
-gates themselves and the flip-flops without a gate (147 on ``clk_dec`` and 11
-on ``clk_cfg``).
-The eight SRAM clock pins keep toggling as well, but count no power (see the
-limits below).
+Most of the flip-flop power is drawn at the clock pins, 1.674 mW at the
+workload and 0.911 mW in idle (run 47). The block has 181 clock gates, and
+4,409 of the 4,559 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg``
+flip-flops sit behind them (run 47). Each gate closes while its bank does not
+load. In idle the clock power that is left goes to the tree ahead of the
+gates, the gates themselves and the flip-flops without a gate (150 on
+``clk_dec`` and 11 on ``clk_cfg``). The eight SRAM clock pins keep toggling as
+well, but count no power (see the limits below).
 
 As a cross-check, ``make integration-figures`` measures power by a method of
 its own, from a gate-level simulation of the final netlist, untimed, with the
@@ -686,12 +692,12 @@ and ``syn_ready`` are 1, and then records every net and pin in a VCD over 1,000
 ``cor_ready`` high and no register access. The timer reads that activity,
 which annotates every pin, and reports power at the typical corner with the
 parasitics extracted from the routed database. The idle figures of the two
-agree (3.875 mW against 3.866 mW). The same method on the testbench's workload,
-recorded from the first beat to the end of the run, reads 11.058 mW where
-sign-off reads 6.535 mW. Sign-off uses its own extraction and its own workload
+agree (4.113 mW against 4.106 mW). The same method on the testbench's workload,
+recorded from the first beat to the end of the run, reads 11.300 mW where
+sign-off reads 6.780 mW. Sign-off uses its own extraction and its own workload
 window.
 
-.. list-table:: Idle power by group in mW, the method above, run 40
+.. list-table:: Idle power by group in mW, the method above, run 47
    :header-rows: 1
 
    * - Group
@@ -700,15 +706,15 @@ window.
      - Leakage
      - Total
    * - Flip-flops
-     - 0.911
+     - 0.928
      - 0.000
      - 0.003
-     - 0.914
+     - 0.931
    * - Clock tree and clock gates
-     - 1.496
-     - 1.459
+     - 1.672
+     - 1.505
      - 0.001
-     - 2.956
+     - 3.177
    * - Logic
      - 0.000
      - 0.000
@@ -739,7 +745,7 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 40
+.. list-table:: Chains, run 47
    :header-rows: 1
 
    * - Chain
@@ -759,8 +765,10 @@ has flip-flops.
      - ``clk_cfg``
      - 84
 
-The chains hold 4,639 flip-flops. The lengths follow the placement, so take
-them from the database that you receive. To shift, set ``scan_mode`` and
+The chains hold 4,639 flip-flops, every one but the spares. The spare
+flip-flops are on no chain, neither the four that the metal-only change uses,
+which *Clocks* counts, nor the unused ones. The lengths follow the placement,
+so take them from the database that you receive. To shift, set ``scan_mode`` and
 ``scan_en`` to 1, hold both reset pins high and run both clocks at 25 MHz
 (40 ns) in any phase. A full load of the longest chain takes 651 cycles,
 26.04 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
@@ -844,9 +852,9 @@ constraints.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 2.0 ns slow, run 40), so each corner
-has its own file. Use the slow files with the slow model and SPEF, and the fast
-files with the fast ones.
+differs between the corners (``clk_dec`` about 1.9 ns slow, run 47), so each
+corner has its own file. Use the slow files with the slow model and SPEF, and
+the fast files with the fast ones.
 
 Each model describes one mode at one corner, as the table below gives. Every
 model holds the cell ``salal`` in a library named after its file, so load only
@@ -886,10 +894,10 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.83 to 2.03 ns slow, 0.73 to 0.81 ns fast, run 40). A neighbour
-clocked at the block's clock pin instead loses that arrival: the scan outputs
-then miss setup by 0.18 ns at the slow corner, and the syndrome inputs miss
-hold by 0.64 ns at the fast corner (run 40).
+gives (``clk_dec``: 1.74 to 1.92 ns slow, 0.70 to 0.77 ns fast, run 47). A
+neighbour clocked at the block's clock pin instead loses that arrival: the scan
+outputs then miss setup by 0.29 ns at the slow corner, and the syndrome inputs
+miss hold by 0.61 ns at the fast corner (run 47).
 
 ``make handoff-pin-access`` reads the LEF as your router would. It places the
 block in a top with a margin of 48 um to the east and west and 52.92 um to
@@ -918,8 +926,7 @@ within 150 um (*Salal-QEC specification*, section *Spare cells*, gives the mix,
 the ties and the lattice). The GDS and the DEF show them, and the netlist
 carries them with their inputs tied and their outputs open.
 
-A later change uses them as release 1.3 does (the record of its run gives the
-figures):
+A later change uses them as release 1.3 does:
 
 #. Synthesize the new RTL and list the registers that the new or changed
    registers reach (``make eco-cones``), to find the points where the new logic
@@ -932,19 +939,48 @@ figures):
    (``make eco-report``), and prove the patched netlist equal to the new RTL
    (``make equivalence-final``).
 
-Release 1.3 used 19 spares of clusters 14 and 05, about 125 um from the
-register file, which leaves 37 clusters unused. 290 registers of the east end
-around the register file are now more than 150 um from an unused cluster, the
-farthest 227 um (``make spare-check SPARE_CHECK_ARGS=--unused``). A second
+Release 1.3 uses 19 spares of clusters 05 and 14, about 125 um from the
+register file: two AND-OR, two AND-OR-invert, five inverters, two MUX2, four
+NOR2 and four scan flip-flops, whose clocks come from ``clk_dec`` leaves. The
+other 37 clusters are unused. 290 registers of the east end around the
+register file are now more than 150 um from an unused cluster, the farthest
+227 um (run 47, ``make spare-check SPARE_CHECK_ARGS=--unused``). A second
 change there would reach farther, or use the two clusters' remaining cells.
 
 The same change also rewires the ``clk_dec`` tree, in metal only: the branch
 buffer ``clkbuf_8_6__f_clk_dec``, which clocks the decoder reset synchronizer
-and five other port registers, takes its input from ahead of the chain buffer
+and six other port registers, takes its input from ahead of the chain buffer
 ``clkbuf_7_5_0_clk_dec`` that the tree builder had put in front of it. That
-buffer stays in place with its input on the tree and no load. The port
-registers' skew at the slow corner falls from 0.164 ns on the base to 0.088 ns
-(run 46).
+buffer stays in place with its input on the tree and no load.
+
+.. list-table:: Metal-only change of release 1.3 against its base
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Spare cells used
+     - 19, of clusters 05 and 14
+     - ``make eco-report``, run 47
+   * - Clusters left unused
+     - 37 of 39
+     - ``make spare-check``, run 47
+   * - Nets
+     - 19 new, 24 with new pins, none removed
+     - ``make eco-report``, run 47
+   * - Nets rerouted
+     - 43
+     - sign-off, run 47
+   * - Cells added, removed, resized or moved
+     - 0
+     - sign-off, run 47
+   * - Frozen check against the base (ports, placement, base layers, pins, pin
+       order, outline)
+     - 6 of 6 items passed, 0 changes
+     - sign-off, run 47
+   * - Port-register skew, ``clk_dec``, slow corner
+     - 0.164 ns on the base, 0.088 ns after the change
+     - sign-off, run 42 (base) and run 47
 
 After a metal-only change, the chip team must take the new GDS, netlist,
 SPEF and timing models, and rerun at the top:

@@ -3,19 +3,27 @@ Release history
 
 A release of ``salal`` is a commit that gave ``SIGNOFF PASS`` from a fresh
 clone with an empty build folder. Release 1.1 added clock gating to release
-1.0, and release 1.2 changed only the layout. ``runs/releases.csv`` gives each
+1.0, release 1.2 changed only the layout, and release 1.3 added spare cells
+and one change of the register file made in metal only. ``runs/releases.csv`` gives each
 release's full commit hash, the run that recorded its figures and the run that
 signed it off. The list of releases, how you build one and the release
 procedure are in *Salal-QEC* (Releases). The newest release comes first on
 this page.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
-Release 1.3 puts spare cells into the base layers and then makes a functional
-change of the register file in metal only, on those spares. It is not yet
-released: its base is signed off, and the metal-only change has been built
-and checked, but the release candidate's sign-off has not run.
+Release 1.3 is commit 3124100 (3124100ca6bfff2a88c1c3c44fee767bcba90a03). It puts spare cells into
+the base layers and then makes one functional change of the register file in
+metal only, on those spares. The block is **signed off**: a plain
+``make signoff`` from a fresh clone of 3124100 with an empty build folder (run
+48, *Run 48: plain sign-off of release 1.3*) gave ``SIGNOFF PASS``, with every
+project check passing, all 16 recorded figures within their bounds and a routed
+DEF byte for byte run 47's. Run 47
+(*Run 47: release 1.3, recorded*) had recorded its figures with
+``--record`` from a clean checkout of commit ad9ab0c, whose design files are
+those of commit a088381. Commit 3124100 adds that record, with every design
+file unchanged.
 
 The base layout
 ~~~~~~~~~~~~~~~
@@ -25,8 +33,8 @@ The base is commit c97a062 (with the design files of commit 1e69895,
 off** by run 43, a plain ``make signoff`` from a fresh clone of c97a062 that
 gave ``SIGNOFF PASS`` with every project script passing and a routed DEF byte
 for byte run 42's. Idle power is 4.081 mW (bar 4.50) and slow-corner leakage
-0.0381 mW. It keeps release 1.2's
-RTL and adds:
+0.0381 mW. The flow of release 1.3 rebuilds this base from its commit before
+it makes the metal-only change. It keeps release 1.2's RTL and adds:
 
 * 39 clusters of spare cells, placed on a hexagonal lattice where the
   registers are, every register within 150 um of one (*Salal-QEC
@@ -37,59 +45,13 @@ RTL and adds:
   its bar.
 * Timing models for scan shift at both corners beside those for mode func.
 
-.. list-table:: Release 1.2 (run 40) and the base of release 1.3 (run 42)
-   :header-rows: 1
-
-   * - Figure
-     - Bar
-     - Release 1.2
-     - Base
-   * - Matcher loop, slow setup / fast hold
-     - +0.438 / +0.482 ns
-     - +0.706 / +0.502 ns
-     - +0.546 / +0.511 ns
-   * - Setup slack, func, slow corner
-     - +0.201 ns
-     - +0.266 ns
-     - +0.313 ns
-   * - Hold slack, fast corner
-     - +0.089 ns
-     - +0.104 ns
-     - +0.0899 ns
-   * - Hold cells after the clock tree
-     - 209
-     - 50
-     - 33
-   * - Cost-register arrival spread, slow corner
-     - 0.66 ns
-     - 0.231 ns
-     - 0.226 ns
-   * - ``clk_dec`` insertion, slow corner (sign-off)
-     - 1.941 ns
-     - 1.922 ns
-     - 1.821 ns
-   * - Port-register skew, slow corner
-     - 0.147 ns
-     - 0.135 ns
-     - 0.164 ns, missed
-   * - Clock slew at the register pins, typical corner
-     - 150 ps
-     - 116.9 ps
-     - 107.5 ps
-   * - Power at the workload, typical corner
-     - 7.20 mW
-     - 6.535 mW
-     - 6.755 mW
-   * - Cell area
-     -
-     - 612,567 um2
-     - 620,839 um2
-
-The port-register skew is the one figure that the base does not keep: a free
-flip-flop of the weight fetch hangs ten levels down the tree builder's
-balancing chain, 0.164 ns after the mean of the port registers (sign-off's
-own limit is 0.5 ns). The record of run 42 gives the variants of the matcher
-tap that were measured against it.
+The base misses one figure of release 1.2 on its own: a free flip-flop of the
+weight fetch and seven other port registers hang on one branch of the
+``clk_dec`` tree that the tree builder feeds through a chain buffer for
+balance, and they arrive 0.164 ns after the mean of the port registers at the
+slow corner (bar 0.147 ns, sign-off's own limit 0.5 ns). The record of run 42
+gives the variants of the matcher tap that were measured against it, and the
+record of run 45 two more trees. The metal-only change closes it (below).
 
 The functional change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -101,19 +63,93 @@ answered with 0 after it and not carried out again, and ``TBL_DATA`` stores
 nothing until ``TBL_ADDR`` is written after a reset (*Salal-QEC interface*,
 section *Resets*, gives the outcome of every case). The register file gains
 four registers. The testbench checks the new outcomes and fails on release
-1.2's RTL, ``make equivalence-release`` shows that the RTL equals release
-1.2's with the change's registers held idle and differs with them free, and
-the reference model has the register port's table accesses.
+1.2's RTL (tests ``regs`` and ``reset_dec``), ``make equivalence-release``
+shows that the RTL equals release 1.2's with the change's registers held idle
+and differs with them free, and the reference model has the register port's
+table accesses. The record of run 47 lists the testbench's and the cases'
+difference from release 1.2.
 
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/metal_eco.tcl`` rebuilds the base from its commit and rewires 19 spare
-cells of clusters 14 and 05, with no cell added, removed, moved or resized.
-Run 44 gives its figures: 41 nets new or with new pins and none other
-rerouted, the slack of every mode and corner and of the matcher loop
-unchanged, the patched netlist proved equal to the new RTL, and sign-off's
-frozen check passing on the base's routed DEF.
+``flow/metal_eco.tcl`` starts from the base's routed database and finds by
+query what it changes. It rewires 19 spare cells of clusters 05 and 14 (two
+``a21o``, two ``a22oi``, five inverters, two ``mux2``, four ``nor2`` and
+four scan flip-flops, whose clocks come from the nearest ``clk_dec`` leaves)
+to the logic that synthesis of the new RTL gives for the changed registers'
+cones. It also connects the input of the branch buffer
+``clkbuf_8_6__f_clk_dec`` to the input net of the chain buffer that fed it, so
+that the eight late port registers arrive with the others (run 46). No cell is
+added, removed, moved or resized, fill and antenna cells included, and
+sign-off's frozen check finds no change of the base layers, pins, pin order,
+outline, placement or ports against the base's routed DEF.
+
+.. list-table:: The base (run 42) and release 1.3 (run 47)
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.2
+     - Base
+     - Release 1.3
+   * - Matcher loop, slow setup / fast hold
+     - +0.438 / +0.482 ns
+     - +0.706 / +0.502 ns
+     - +0.546 / +0.511 ns
+     - +0.546 / +0.511 ns
+   * - Setup slack, func, slow corner (sign-off)
+     - +0.201 ns
+     - +0.266 ns
+     - +0.313 ns
+     - +0.313 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.089 ns
+     - +0.104 ns
+     - +0.0899 ns
+     - +0.0899 ns
+   * - Hold cells after the clock tree
+     - 209
+     - 50
+     - 33
+     - 33
+   * - Port-register skew, slow corner (sign-off)
+     - 0.147 ns
+     - 0.135 ns
+     - 0.164 ns, missed
+     - 0.088 ns
+   * - Clock slew at the register pins, typical corner
+     - 150 ps
+     - 116.9 ps
+     - 107.5 ps
+     - 107.5 ps
+   * - Power at the workload, typical corner
+     - 7.20 mW
+     - 6.535 mW
+     - 6.755 mW
+     - 6.780 mW
+   * - Power in idle, typical corner
+     - 4.50 mW
+     - 3.866 mW
+     - 4.081 mW
+     - 4.106 mW
+   * - Static IR drop, worse rail
+     - 3%
+     - 0.057%
+     - 0.065%
+     - 0.065%
+   * - Cell area
+     -
+     - 612,567 um2
+     - 620,839 um2
+     - 620,839 um2
+
+The change makes 19 nets and gives 24 more new pins, and routes nothing else
+again (sign-off counts 43 nets rerouted). The project's report of the change
+times every mode and corner before and after it and finds each worst setup and
+hold slack, and the matcher loop's, unchanged to the picosecond. The patched
+netlist is proved equal to the new RTL, as every netlist of the flow is. The
+used spares and the unused ones draw 0.027 mW of the 6.780 mW at the
+workload.
 
 Release 1.2
 -----------
@@ -123,9 +159,9 @@ rebuilds the clock tree of ``clk_dec`` to a plan and gives the matcher loop back
 its margin, with the RTL, function, outline, pin plan, macro plan, power grid
 and testbench of release 1.1. The block is **signed off**: a plain
 ``make signoff`` from a fresh clone of 4af50c3 with an empty build folder (run
-41, ``runs/41_release_1_2_plain_signoff.rst``) gave ``SIGNOFF PASS``, with every
+41, *Run 41: plain sign-off of the release 1.2 commit*) gave ``SIGNOFF PASS``, with every
 project check passing and all 16 recorded figures within their bounds. Run 40
-(``runs/40_release_1_2_candidate.rst``) had recorded those figures with
+(*Run 40: release 1.2 candidate, recorded*) had recorded those figures with
 ``--record`` from a clean checkout of commit 1b3fa55. Commit 4af50c3 adds that
 record, the documents and a fix to the power split by unit, which sign-off's
 run does not call, with every design file unchanged.
@@ -138,7 +174,7 @@ run does not call, with every design file unchanged.
    in black, each gate as a square, each unit's subtree in its colour
 
 What changed from release 1.1, and why (runs 38 and 39,
-``runs/38_release_1_1_clock_tree.rst`` and ``runs/39_clock_plan.rst``):
+*Run 38: release 1.1's clock tree, measured* and *Run 39: a clock plan for the gated block*):
 
 - Release 1.1's tree set the loop's slack by chance. The tree builder took
   each gate as one sink where the placer had left it, so the cost rows were
@@ -247,9 +283,9 @@ Release 1.1 is commit c303670 (c30367028cc681343f12df5b180737e4b51c2bbf). It
 lowers the block's clock power without changing its function, outline,
 frequency, pin plan, macro plan or testbench. The block is **signed off**: a
 plain ``make signoff`` from a fresh clone of c303670 with an empty build folder
-(run 37, ``runs/37_release_1_1_plain_signoff.rst``) gave ``SIGNOFF PASS``, with
+(run 37, *Run 37: plain sign-off of the release 1.1 commit*) gave ``SIGNOFF PASS``, with
 every project check passing and all 16 recorded figures within their bounds.
-Run 36 (``runs/36_release_1_1_candidate.rst``) had recorded those figures with
+Run 36 (*Run 36: release 1.1 candidate, recorded*) had recorded those figures with
 ``--record`` from a clean checkout of commit 9841e69. Commit c303670 adds that
 record and the documents to 9841e69, with every design file unchanged, and
 drops a doubled word from the header line of the hand-off constraints. The
@@ -260,7 +296,7 @@ What changed from release 1.0, and why:
 - Release 1.0 drew 31.37 mW at the workload and 31.46 mW idle, 95% of it in
   the flip-flops' clock pins and the clock tree, because only 972 of the
   4,555 ``clk_dec`` flip-flops sat behind a clock gate (run 34,
-  ``runs/34_clock_power_measurement.rst``). The RTL now gates each register
+  *Run 34: where the clock power of release 1.0 goes*). The RTL now gates each register
   bank that the measurement selected, through the existing clock-gate wrapper,
   with the bank's own load condition as the gate's enable (commit e2d41ca). It
   has 181 gates (132 new), and 4,408 of the 4,555 ``clk_dec`` flip-flops and 73
@@ -347,7 +383,7 @@ Release 1.0
 Release 1.0 is commit e788f2b (e788f2b753130971b8cfce8c2615590779f249a0),
 and it stays buildable and named. A plain ``make signoff`` from a fresh clone
 of that commit with an empty build folder (run 33,
-``runs/33_release_1_0_plain_signoff.rst``) gave ``SIGNOFF PASS``, with every
+*Run 33: plain sign-off of the release 1.0 commit*) gave ``SIGNOFF PASS``, with every
 project check passing and all 16 recorded figures within their bounds. The
 design files of e788f2b are those of commit 0385e94, on which run 32 recorded
 the main figures with ``--record``, and e788f2b adds that record. Commit

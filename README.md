@@ -8,52 +8,52 @@ engine, matches the remaining defects exactly over five open slots, and emits
 in IHP SG13G2 at 140 MHz, with about 30,000 standard cells and eight SRAM
 macros. It is hardened once and placed twice on the chip.
 
-![Layout of salal, run 40: SRAMs labelled by role, standard cells coloured by unit, the matcher region framed](doc/salal_layout.png)
+![Layout of salal, run 47: SRAMs labelled by role, standard cells coloured by unit, the matcher region framed](doc/salal_layout.png)
 
 ## Targets and results
 
-The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed three times
+The RTL was frozen at commit c3f3bd1 (`SLOTS` = 5) and changed four times
 after: for the reset and register-port faults that a second review of the
 plan found (design review rows R13 and R14), to write every register with
-exclusive loads so that the equivalence reference holds no unknown value, and
-for the clock gates of release 1.1, on the measurement of run 34. Release 1.2
-changed only the layout. The frozen
-outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
-646.38 um (1.866 mm2), the outline that the 50% starting utilization gave.
-Run 30 changed the macro plan inside it, so that both pair masks of each end
-face one open area.
+exclusive loads so that the equivalence reference holds no unknown value, for
+the clock gates of release 1.1, on the measurement of run 34, and for release
+1.3's register-port requests across a decoder reset. Release 1.2 changed only
+the layout. Release 1.3 adds spare cells to the base layers and makes its RTL
+change in metal only, on those spares. The frozen outline is a core of
+2,877.12 by 638.82 um inside a die of 2,886.72 by 646.38 um (1.866 mm2), the
+outline that the 50% starting utilization gave. Run 30 changed the macro plan
+inside it, so that both pair masks of each end face one open area.
 
-The table gives release 1.2. Figures come from run 40 unless the row names
-another source, and run 41 rebuilt the same routed database, byte for byte. The
-newest commits hold release 1.3's RTL and its metal-only change on the base
-layout of runs 42 and 43, which are built and checked but not yet signed off
-as a release (see *Closed and open* and *Release history*).
+The table gives release 1.3. Figures come from run 47, its recorded
+candidate, unless the row names another source, and run 48 rebuilt the same
+routed database, byte for byte, from a fresh clone of the release commit.
 
 | Target of the requirements | Measured | Source |
 | --- | --- | --- |
-| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.266 ns in func, +1.893 ns in shift | run 40 |
-| Hold at the fast corner too, 50 ps uncertainty | +0.104 ns fast, +0.298 ns slow | run 40 |
-| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 40 |
-| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.135 ns | run 40 |
-| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 40 |
-| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), stitched bank by bank, all shift their stitched length | `make scan-sim` in run 40 |
-| Clock gating | 181 gates, with 4,408 of 4,555 `clk_dec` and 73 of 84 `clk_cfg` flip-flops behind them | `make clock-gates` in run 40 |
-| Outline 4.5 to 1, long axis east to west, die area at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um (1,865,918 um2) | run 40 |
-| Starting utilization 50%, fixed at RTL freeze | outline from 50% of the frozen RTL; the netlist fills 48.2% of it, 56.3% routed | run 40 |
-| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 40 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 40 |
-| Static IR drop 3% per rail | 0.057% (0.69 mV) on the worse rail | run 40 |
-| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 40 (testbench workload) |
-| About 31,000 cells and eight SRAM macros | 29,921 synthesized standard cells, 8 macros | run 40 |
-| Matcher loop slack at both corners | slow: setup +0.706 ns, hold +1.346 ns; fast: setup +4.494 ns, hold +0.502 ns | `make loop-slack` in run 40 |
-| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 40 |
-| Power (typical corner, workload) | 6.54 mW | run 40 |
-| Power in idle (typical corner) | 3.87 mW | `make idle-power` in run 40 |
+| `clk_dec` 140 MHz (7.14 ns), setup at the slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.313 ns in func, +1.042 ns in shift | run 47 |
+| Hold at the fast corner too, 50 ps uncertainty | +0.0899 ns fast, +0.236 ns slow | run 47 |
+| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes; crossings bounded by 7.14 ns | run 47 |
+| Syndrome port budget 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met; port-register skew 0.088 ns | run 47 |
+| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | run 47 |
+| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), stitched bank by bank, all shift their stitched length; the four spare flip-flops that the metal-only change uses are on no chain | `make scan-sim` in run 47 |
+| Clock gating | 181 gates, with 4,409 of 4,559 `clk_dec` and 73 of 84 `clk_cfg` flip-flops behind them | `make clock-gates` in run 47 |
+| Outline 4.5 to 1, long axis east to west, die area at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um (1,865,918 um2) | run 47 |
+| Starting utilization 50%, fixed at RTL freeze | outline from 50% of the frozen RTL; the netlist fills 48.2% of it, 56.8% routed | run 47 |
+| Pin edges: syndrome north, corrections and escalation south, register port and scan west, none east | held | `make check-floorplan` in run 47 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | run 47 |
+| Static IR drop 3% per rail | 0.065% (0.78 mV) on the worse rail | run 47 |
+| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | run 47 (testbench workload) |
+| About 31,000 cells and eight SRAM macros | 29,949 synthesized standard cells, 8 macros; the layout holds release 1.2's cells and 741 spare cells | run 47 |
+| Matcher loop slack at both corners | slow: setup +0.546 ns, hold +1.383 ns; fast: setup +4.452 ns, hold +0.511 ns | `make loop-slack` in run 47 |
+| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | run 47 |
+| Power (typical corner, workload) | 6.78 mW | run 47 |
+| Power in idle (typical corner) | 4.11 mW | `make idle-power` in run 47 |
 
 ## Releases
 
 | Release | Commit | Signed off by |
 | --- | --- | --- |
+| 1.3 | 3124100 | run 48 |
 | 1.3 base (not a release) | c97a062 | run 43 |
 | 1.2 | 4af50c3 | run 41 |
 | 1.1 | c303670 | run 37 |
@@ -85,32 +85,33 @@ its figures beside those of the releases before it.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
-| Release 1.3 | open: the base and the metal-only change are built and checked, the release candidate's sign-off has not run | see the rows below | runs 42 to 44 |
-| Spare cells in the base layers | closed but one figure: 39 clusters of 14 cells and their ties on a lattice that follows the registers, every register within 150 um of one; base commit 1e69895 recorded in c97a062 and signed off | 741 cells, 10,684 um2 (0.58% of the core), 0.12 uW; `SIGNOFF PASS` | runs 42 and 43 |
-| Port-register skew of the base | open: a scan chain's last flip-flop ten levels down the tree builder's balancing chain of weak buffers; tree buffers of `sg13g2_buf_4` and up brought it to 0.122 ns in a trial but left fast hold 0.0859 ns, under its bar | 0.164 ns against the bar of 0.147 (release 1.2: 0.135; sign-off's limit 0.5) | runs 42 and 45 |
-| Decoder reset meeting a register request | closed in the RTL: a request taken before the reset is answered with 0 and not carried out again, and `TBL_DATA` stores nothing until `TBL_ADDR` is written; the testbench fails on release 1.2's RTL | all 12 testbench runs pass; `make equivalence-release` confines the difference to the change's registers | commits 1888459 to a494e4d |
-| Metal-only change of the register file | closed on the base, pending in the release's sign-off: 19 spares rewired, no cell of the base touched, the patched netlist proved equal to the new RTL | 41 nets new or with new pins, slack of every scene and of the loop unchanged | run 44 |
+| Release 1.3 | closed, release commit 3124100: the spare-cell base of commit 1e69895 rebuilt and the register file's change made on it in metal only, hand-off views rebuilt and read back | loop +0.546 / +0.511 ns, setup +0.313 ns, hold +0.0899 ns, 33 hold cells, port skew 0.088 ns, 6.78 mW, `SIGNOFF PASS` | runs 47 and 48 |
+| Spare cells in the base layers | closed: 39 clusters of 14 cells and their ties on a lattice that follows the registers, every register within 150 um of one; base commit 1e69895 recorded in c97a062 and signed off | 741 cells, 10,684 um2 (0.58% of the core), 0.12 uW; `SIGNOFF PASS` | runs 42 and 43 |
+| Port-register skew | closed in release 1.3: the base hung eight port registers on a branch that the tree builder delayed through a chain buffer for balance, and the metal-only change feeds that branch from the chain buffer's input | 0.088 ns against the bar of 0.147 (release 1.2: 0.135, the base alone: 0.164; sign-off's limit 0.5) | runs 46 and 47; runs 42 and 45 for the base |
+| Decoder reset meeting a register request | closed: a request taken before the reset is answered with 0 and not carried out again, and `TBL_DATA` stores nothing until `TBL_ADDR` is written; the testbench fails on release 1.2's RTL | all 12 testbench runs pass; `make equivalence-release` confines the difference to the change's registers | commits 1888459 to a494e4d; run 47 |
+| Metal-only change of the register file | closed: 19 spares of clusters 05 and 14 rewired and one clock branch fed from its chain buffer's input, no cell of the base added, removed, moved or resized, the patched netlist proved equal to the new RTL, sign-off's frozen check passing on the base's routed database | 19 nets new and 24 with new pins (43 rerouted in sign-off's count), slack of every scene and of the loop unchanged | runs 44, 46 and 47 |
 | Timing models for scan shift | closed: one model per mode and corner, each read back under a top | 506 arcs a model | run 42 |
 | Release 1.2 clock structure | closed, release commit 4af50c3: `clk_dec` built to the clock plan of the specification (gates at their registers, hand-built leaves for compact banks and the matcher, the matcher's gates on one balanced tap, the SRAMs on an early branch of their own), chains stitched bank by bank | loop +0.706 / +0.502 ns, setup +0.266 ns, 50 hold cells, 6.54 mW, `SIGNOFF PASS` | runs 38 to 41 |
 | Matcher loop slack | closed: the cost rows are clocked within 0.23 ns at the slow corner (release 1.1: 1.05 ns), with no skew on purpose | slow setup +0.706 ns (1.0: +0.438), fast hold +0.502 ns (1.0: +0.482) | `make loop-slack` and `make clock-tree` in run 40; run 39 |
-| Hold cells | closed: the SRAMs are clocked about 1.1 ns ahead of the registers, and shift paths cross between subtrees only between banks | 50 after the clock tree (1.0: 209, 1.1: 360) | run 40; runs 38 and 39 for the causes |
-| Block setup slack | closed: the routed ECO repairs setup to 0.25 ns | +0.266 ns (1.0: +0.201, 1.1: +0.105) | run 40 |
+| Hold cells | closed: the SRAMs are clocked about 1.1 ns ahead of the registers, and shift paths cross between subtrees only between banks | 33 after the clock tree (1.0: 209, 1.1: 360, 1.2: 50) | run 47; runs 38 and 39 for the causes |
+| Block setup slack | closed: the routed ECO repairs setup to 0.25 ns | +0.313 ns (1.0: +0.201, 1.1: +0.105, 1.2: +0.266) | run 47 |
 | Release names | closed: releases are named by commit in `runs/releases.csv`, and the release procedure uses no tag | three releases listed | commit c7addab |
 | Release 1.1 clock power | closed: 181 clock gates on the banks' own load conditions, equivalent to release 1.0's RTL; release commit c303670 | 7.00 mW at the workload (at most 18.0), 4.29 mW idle (at most 8.0), `SIGNOFF PASS` | runs 36 and 37; run 34 for the measurement |
 | Idle power | closed: taken from sign-off's own power check over an idle window of the locked workload run, no longer by the project's scaled method | 3.87 mW (release 1.1: 4.29 mW, release 1.0: 31.46 mW in the same window) | `make idle-power` in run 40; runs 34 and 36 |
-| Leakage at the slow corner | closed: measured beside the typical figure | 0.0380 mW at 125 C, 0.0082 mW typical | `make leakage-slow` in run 40 |
+| Leakage at the slow corner | closed: measured beside the typical figure | 0.0381 mW at 125 C, 0.0083 mW typical | `make leakage-slow` in run 47 |
 | Pair-cost SRAM enable | open: the memory still reads for defects whose reads a forced take then drops, since which reads will be dropped is not known when they are issued | 2,678 of 3,467 reads unused, about 0.15 mW | run 34; `doc/specification.rst` |
-| Edge pins in the hand-off LEF | closed: the obstructions are cleared around each pin on its own layer, and a top routes to every pin from the LEF | 254 of 254 pins reached, 0 router markers | `make handoff-pin-access` in run 40, commit 040b558 |
+| Edge pins in the hand-off LEF | closed: the obstructions are cleared around each pin on its own layer, and a top routes to every pin from the LEF | 254 of 254 pins reached, 0 router markers | `make handoff-pin-access` in run 47, commit 040b558 |
 | Starting utilization of the frozen outline | closed: the check holds the netlist to at most 0.50 of the outline sized at RTL freeze, in place of 0.50 within 0.01 | 0.482 | `make check-floorplan` in run 40, commit 9841e69 |
 | Global route crowding | closed: pair masks 1 and 2 moved over the south macros, so that no unit straddles a macro | 1 track over the adjusted capacity at the end of global routing (release 1.1: 5), none over the real capacity | run 40; run 30, commit 0f74311; runs 22 to 29 for the cause and the trials |
 | Unknown values in the equivalence reference | closed: twelve x constants traced, none reached a register or output; the RTL now leaves none, and equivalence compares every value as defined | 0 x findings | commit 80a2c32 |
 | Release 1.0 signs off from its own checkout | closed: the release is commit e788f2b, which carries run 32's record; the release procedure above is written down | `SIGNOFF PASS`, 16 of 16 recorded figures within bounds | run 33 |
 | Die area goal of the locked limits | closed | 1,865,918 um2 against at most 1,865,920 um2 | run 40 |
-| Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps and cleared edge pins, Liberty with the die area written one corner to a session, each read back | the top with the models within 0.09 ns of the block at each port group | run 40 |
-| Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 40; `doc/verification.rst` |
+| Hand-off views usable off this machine | closed: self-contained SDC per mode and corner, LEF with open supply straps and cleared edge pins, Liberty for modes func and shift with the die area, written one corner to a session, each read back | the top with the models within 0.091 ns of the block at each port group | run 47 |
+| Surviving mutants | open in sign-off's count, caught by the project's interface check | 27 of 30 and 17 of 20 caught by sign-off; all six survivors fail the interface check | run 47; `doc/verification.rst` |
 | Metal density | unchecked: the configuration leaves sign-off's density deck off | none | configuration in `signoff/salal.toml` |
 | Glitch power | left out: sign-off's activity comes from a run without cell delays | none | run 40 |
 | Views read by other tools | unchecked: the LEF, Liberty and GDS were read only by the open timer, the open router and KLayout | none | run 40 |
+| Spares for a second change near the register file | open: release 1.3 used clusters 05 and 14, the two nearest the register file | 290 registers of the east end more than 150 um from an unused cluster, the farthest 227 um | `make spare-check SPARE_CHECK_ARGS=--unused` in run 47 |
 | Marker FIFO size | open: three 64-way read multiplexers, unchanged | about 4,000 cells | synthesis in run 32 |
 | Via stacks of the core grid in detailed routing | unchecked: measured at global route only | about 3% of run 18's crowding | run 22 |
 
