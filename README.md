@@ -95,7 +95,7 @@ its figures beside those of the releases before it.
 | Matcher loop slack | closed: the cost rows are clocked within 0.23 ns at the slow corner (release 1.1: 1.05 ns), with no skew on purpose | slow setup +0.706 ns (1.0: +0.438), fast hold +0.502 ns (1.0: +0.482) | `make loop-slack` and `make clock-tree` in run 40; run 39 |
 | Hold cells | closed: the SRAMs are clocked about 1.1 ns ahead of the registers, and shift paths cross between subtrees only between banks | 33 after the clock tree (1.0: 209, 1.1: 360, 1.2: 50) | run 47; runs 38 and 39 for the causes |
 | Block setup slack | closed: the routed ECO repairs setup to 0.25 ns | +0.313 ns (1.0: +0.201, 1.1: +0.105, 1.2: +0.266) | run 47 |
-| Release names | closed: releases are named by commit in `runs/releases.csv`, and the release procedure uses no tag | three releases listed | commit c7addab |
+| Release names | closed: releases are named by commit in `runs/releases.csv`, and the release procedure uses no tag | four releases and the base of release 1.3 listed | commit c7addab; `runs/releases.csv` |
 | Release 1.1 clock power | closed: 181 clock gates on the banks' own load conditions, equivalent to release 1.0's RTL; release commit c303670 | 7.00 mW at the workload (at most 18.0), 4.29 mW idle (at most 8.0), `SIGNOFF PASS` | runs 36 and 37; run 34 for the measurement |
 | Idle power | closed: taken from sign-off's own power check over an idle window of the locked workload run, no longer by the project's scaled method | 3.87 mW (release 1.1: 4.29 mW, release 1.0: 31.46 mW in the same window) | `make idle-power` in run 40; runs 34 and 36 |
 | Leakage at the slow corner | closed: measured beside the typical figure | 0.0381 mW at 125 C, 0.0083 mW typical | `make leakage-slow` in run 47 |
