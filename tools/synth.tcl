@@ -70,8 +70,8 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 puts "synth: keeping [llength $gates] instantiated clock gates"
 if {[llength $gates]} { set_dont_touch $gates }
 
-# Constrain for the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Constrain for the functional mode of the grade that the layout closes
+read_sdc -read_dir /opt/signoff $::env(FLOW_FUNC_SDC)
 
 # Map for the clock, with the stages that guide the equivalence check
 file mkdir $out_dir/stages
