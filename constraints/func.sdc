@@ -1,4 +1,5 @@
-# Salal functional mode
+# Salal functional mode, 140 MHz grade
 
 set sdc_mode func
+set dec_func_period 7.14
 source [file join [file dirname [info script]] salal.sdc]

@@ -1,11 +1,12 @@
 # Salal timing constraints
-# Sourced by func.sdc and shift.sdc, which set sdc_mode first.
+# Sourced by the mode files of each grade, which set sdc_mode and dec_func_period first.
 
 source /opt/signoff/sdc.tcl
 
 # Set the periods of the mode
+# The decoder period of mode func follows the speed grade; every grade shifts scan at 25 MHz.
 if {$sdc_mode eq "func"} {
-    set dec_period 7.14
+    set dec_period $dec_func_period
     set cfg_period 20.0
 } else {
     set dec_period 40.0
@@ -90,12 +91,12 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Clock domain crossings
 # The two clocks are asynchronous: every crossing passes a two-stage synchronizer or carries data held under
-# a synchronized handshake, so only its wire and logic delay is bounded, to one decoder period.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks clk_cfg]
+# a synchronized handshake, so only its wire and logic delay is bounded, to one decoder period of the grade.
+set_max_delay $dec_func_period -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks clk_cfg]
 # The receiving synchronizer or handshake makes hold between the asynchronous clocks meaningless.
 set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks clk_cfg]
 # Same bound from the register port back into the decoder.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
+set_max_delay $dec_func_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
 # Same reason as above, in the other direction.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
 
@@ -107,6 +108,6 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
 # maximum delay. The pins stay asynchronous.
 set_input_delay 0.0 -clock clk_dec [get_ports rst_dec_n]
 set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_dec_n rst_cfg_n}]
+set_max_delay $dec_func_period -ignore_clock_latency -from [get_ports {rst_dec_n rst_cfg_n}]
 # Hold at the first synchronizer stage is meaningless for a pin that is asynchronous to its clock.
 set_false_path -hold -from [get_ports {rst_dec_n rst_cfg_n}]

@@ -1,12 +1,17 @@
 # Salal layout flow, included by the top Makefile after tools/tools.mk
-# Each stage reruns when the content of its inputs changes: a stage depends on a hash file that is rewritten only
-# when the hash of its inputs changes.
+# Each stage reruns when the content of its inputs or the grade's constraints change: a stage depends on a hash file
+# that is rewritten only when the hash of its inputs changes.
 
 FLOW_DIR ?= build/flow
 SIGNOFF_CONFIG ?= signoff/salal.toml
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-SDC_FILES := constraints/salal.sdc constraints/func.sdc constraints/shift.sdc
+SDC_FILES := constraints/salal.sdc constraints/func.sdc constraints/shift.sdc constraints/func_150mhz.sdc constraints/shift_150mhz.sdc
+
+# Speed grade that the layout closes: the 150 MHz grade, whose layout meets the 140 MHz grade as well
+FLOW_FUNC_SDC ?= constraints/func_150mhz.sdc
+FLOW_SHIFT_SDC ?= constraints/shift_150mhz.sdc
+export FLOW_FUNC_SDC FLOW_SHIFT_SDC
 FLOW_COMMON := flow/settings.tcl flow/rc.tcl $(SDC_FILES) tools/tools.mk
 FLOOR_COMMON := $(FLOW_COMMON) flow/floorplan_settings.tcl
 PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl
@@ -17,7 +22,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/salal.v
 # Release 1.3 is the change of flow/metal_eco.tcl on the base layout of commit 1e69895, the first with spare
 # cells, which the flow rebuilds from that commit in a tree of its own. With METAL_ECO_BASE_COMMIT empty, the final
 # database comes from the RTL through every stage.
-METAL_ECO_BASE_COMMIT ?= 1e698955cd9c60f78d254b37911f0609c0e23156
+METAL_ECO_BASE_COMMIT ?=
 METAL_ECO_DIR ?= build/base
 METAL_ECO_BASE := $(METAL_ECO_DIR)/src/build/flow
 export METAL_ECO_BASE
@@ -28,7 +33,7 @@ export METAL_ECO_BASE
 # Rewrite $(1) with the hash of the files $(2), only where it changed
 define hash_stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
+	@{ echo "$(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)"; cat $(2); } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 

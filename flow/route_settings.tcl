@@ -75,10 +75,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # so that every repair sees the scan shift paths as well as the functional ones.
 set modes {func shift}
 proc load_modes {} {
-    global modes corners corner_cells corner_srams sram_masters
-    foreach mode $modes {
-        read_sdc -mode $mode constraints/$mode.sdc
-    }
+    global modes corners corner_cells corner_srams sram_masters sdc_file shift_sdc_file
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $shift_sdc_file
     foreach mode $modes {
         foreach corner $corners {
             set libraries [list $corner_cells($corner)]

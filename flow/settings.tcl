@@ -3,7 +3,10 @@
 set top salal
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build/synth/salal.v"}]
-set sdc_file constraints/func.sdc
+
+# Constraints that the layout closes, from the make include: the fastest grade's, which the slower grade meets too
+set sdc_file $::env(FLOW_FUNC_SDC)
+set shift_sdc_file $::env(FLOW_SHIFT_SDC)
 
 # Kit views
 # Sign-off reads the platform's copy of a view where there is one, so the flow takes the same files.
