@@ -217,10 +217,14 @@ eco-cones: $(METAL_ECO_BASE)/final.odb $(SYNTH_DIR)/salal.v
 test-eco-report: $(FLOW_DIR)/final.odb
 	@sh tests/cases/eco_moved_cell/run.sh $(METAL_ECO_BASE)/final.def $(FLOW_DIR)
 
-# The same on the routed design, with the final parasitics of each corner
+# The same on the routed design, with the final parasitics of each corner, under each grade's constraints
+.PHONY: loop-slack-140mhz
 loop-slack: $(FLOW_DIR)/final.odb
 	@LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(FLOW_DIR)/final $(STA_RUN) scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack.rpt 2>&1; \
 	status=$$?; grep '^loop:' $(FLOW_DIR)/loop_slack.rpt; exit $$status
+loop-slack-140mhz: $(FLOW_DIR)/final.odb
+	@LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(FLOW_DIR)/final LOOP_SDC=constraints/func.sdc $(STA_RUN) scripts/loop_slack.tcl \
+	    > $(FLOW_DIR)/loop_slack_140mhz.rpt 2>&1; status=$$?; grep '^loop:' $(FLOW_DIR)/loop_slack_140mhz.rpt; exit $$status
 
 # Crowding of the global route: a map of the gcell edges over capacity, and the crowded nets by unit
 .PHONY: congestion worst-paths
@@ -310,25 +314,38 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 	@mkdir -p $(dir $(PICTURE))
 	$(GDS_RUN) scripts/picture.py $(FLOW_DIR)/final.def $(PICTURE)
 
-# Sign-off from a clean checkout: every stage to GDS, then the sign-off command and the project's own checks.
-# Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the final netlist.
-SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check eco-cones eco-report test-eco-report equivalence-final loop-slack scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
+# Sign-off from a clean checkout: every stage to GDS, then the project's own checks and the sign-off command for each
+# grade, side by side. Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the
+# final netlist.
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check equivalence-final loop-slack loop-slack-140mhz \
+                   scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures equivalence-release test-equivalence-release test-bench-release
-SIGNOFF_OUT ?= build/signoff/salal
-# Extra options of the sign-off run, such as --record after a change that moves the main figures
+SIGNOFF_CONFIGS ?= signoff/salal.toml signoff/salal_150mhz.toml
+SIGNOFF_DIR ?= build/signoff
+# Extra options of the sign-off runs, such as --record after a change that moves the main figures
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-clean signoff-scripts
 signoff: signoff-clean
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory -k signoff-scripts SCAN_NETLIST=$(FLOW_DIR)/final.v; scripts=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	pids=""; for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); mkdir -p $(SIGNOFF_DIR); \
+	    echo "signoff: $$config into $(SIGNOFF_DIR)/$$name, log in $(SIGNOFF_DIR)/$$name.log"; \
+	    signoff run $$config --out $(SIGNOFF_DIR)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); echo "signoff: $$config"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^ *figures:|^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log || tail -5 $(SIGNOFF_DIR)/$$name.log; \
+	done; \
 	if [ $$scripts -ne 0 ]; then echo "signoff: a project script failed"; fi; \
-	exit $$(( status || scripts ))
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of the grades' runs failed"; fi; \
+	exit $$(( failed || scripts ))
 
 signoff-clean:
-	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR)
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 

@@ -7,6 +7,7 @@ source flow/settings.tcl
 set def_file [expr {[info exists ::env(LOOP_DEF)] ? $::env(LOOP_DEF) : "$build/6_place_detail.def"}]
 set pattern [expr {[info exists ::env(LOOP_CELLS)] ? $::env(LOOP_CELLS) : "*u_match*cost*"}]
 set spef_stem [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : ""}]
+set loop_sdc [expr {[info exists ::env(LOOP_SDC)] ? $::env(LOOP_SDC) : $sdc_file}]
 
 # Read both corners, the views and the placed design
 define_corners {*}$corners
@@ -26,13 +27,13 @@ read_def $def_file
 # Time routed wires from their parasitics with the built tree, or placed ones from estimates with ideal clocks
 if {$spef_stem ne ""} {
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+    read_sdc $loop_sdc
     foreach corner $corners {
         read_spef -corner $corner $spef_stem.$corner.spef
     }
-    puts "loop: $def_file with $spef_stem.slow.spef and $spef_stem.fast.spef, registers matching $pattern"
+    puts "loop: $def_file with $spef_stem.slow.spef and $spef_stem.fast.spef under $loop_sdc, registers matching $pattern"
 } else {
-    read_sdc $sdc_file
+    read_sdc $loop_sdc
     source flow/rc.tcl
     estimate_parasitics -placement
     puts "loop: $def_file, estimated wires, registers matching $pattern"
