@@ -6,9 +6,9 @@ clone with an empty build folder. Release 1.1 added clock gating to release
 1.0, release 1.2 changed only the layout, and release 1.3 added spare cells
 and one change of the register file made in metal only. ``runs/releases.csv`` gives each
 release's full commit hash, the run that recorded its figures and the run that
-signed it off. The list of releases, how you build one and the release
-procedure are in *Salal-QEC* (Releases). The newest release comes first on
-this page.
+signed it off. The list of releases is in *Salal-QEC* (Releases), and how you
+build a release and the release procedure are in *Building a release* at the
+end of this page. The newest release comes first on this page.
 
 Release 1.3
 -----------
@@ -390,3 +390,47 @@ the main figures with ``--record``, and e788f2b adds that record. Commit
 0385e94 by itself does not sign off, because its ``runs/signoff.csv`` still
 holds run 18's figures. Release 1.0's figures are given beside those of the
 later releases in the tables of *Release 1.1* and *Release 1.2*.
+
+RTL and outline since the freeze
+--------------------------------
+
+The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5. It has changed four
+times since then:
+
+* for the reset and register-port faults that a second review of the plan
+  found (*Design review*, rows R13 and R14),
+* to write every register with exclusive loads, so that the equivalence
+  reference holds no unknown value,
+* for the clock gates of release 1.1, on the measurement of run 34,
+* for the register-port requests that meet a decoder reset, in release 1.3.
+
+Release 1.2 changed only the layout. Release 1.3 adds spare cells to the base
+layers and makes its RTL change in metal only, on those spares. The frozen
+outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
+646.38 um (1.866 mm2), which the starting utilization of 50% gave. Run 30
+changed the macro plan inside it, so that both pair masks of each end face
+one open area.
+
+Building a release
+------------------
+
+A release is named by its commit. ``runs/releases.csv`` lists every release
+with its full commit hash, the run that recorded its figures, the run that
+signed it off and the commit whose design files it carries. A clone holds no
+tags, so you build a release from a fresh clone with ``git checkout COMMIT``
+followed by ``make signoff``.
+
+A candidate is released in four steps:
+
+1. Run ``make signoff SIGNOFF_ARGS=--record`` on the candidate from a clean
+   checkout. It writes the main figures into ``runs/signoff.csv``.
+2. Commit ``runs/signoff.csv`` and the run's record. This commit is the one
+   that will be named, and it changes no design file.
+3. Run a plain ``make signoff`` (no ``--record``) from a fresh clone of that
+   commit with an empty build folder. Only ``SIGNOFF PASS`` with every project
+   script passing releases the commit.
+4. Commit the record of that run, a row for the release in
+   ``runs/releases.csv``, its line in the release list of *Salal-QEC* and its
+   section at the top of this page, which names the commit by its hash. That
+   commit changes only ``runs/`` and the documents, so the named commit stays
+   the one that was checked.

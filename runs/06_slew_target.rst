@@ -10,7 +10,9 @@ At global route the target made ``repair_design`` buffer a tenth of the nets::
     [INFO RSZ-0034] Found 2212 slew violations.
     [INFO RSZ-0038] Inserted 3927 buffers in 3585 nets.
     [ERROR GRT-0232] Routing congestion too high.
-    11% of the die asks for more than detailed routing can fill, up to 206% near (2779.2, 432.0) um
+
+The router also reported a demand beyond what detailed routing can fill on 11% of the die, with a peak of 206%
+near (2779.2, 432.0) um.
 
 The 3,927 buffers landed mostly in front of the east SRAMs, and the incremental route failed. On the routed
 database of run 05, the number of pins over such a target is 108 at 1.5 ns, 1,213 at 1.0 ns, 3,550 at

@@ -2,8 +2,8 @@ Run 07: ECO with a higher price on slack
 ========================================
 
 The ECO of run 05 gave up with the note that further steps gained less than they cost, with free rows
-worth 88% of the cell area. This run passes ``-area_per_period 20`` to the ECO's repairs through the tool layer
-(``PNR_ECO_OPT_CONFIG``), keeps the 0.3 ns aim and allows four rounds.
+worth 88% of the cell area. This run sets the area that the ECO's repairs may spend for each unit of slack to 20
+through the tool layer (``PNR_ECO_OPT_CONFIG``), keeps the 0.3 ns aim and allows four rounds.
 
 The first round took the flow's slow corner from -0.338 ns to +0.189 ns by resizing 43 cells, then stalled
 at the read path of ``u_pmask1`` (``read_data[24]``), whose time is set by the macro's access and the tree.

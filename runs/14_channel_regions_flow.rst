@@ -12,10 +12,10 @@ This run made each channel between stacked pair masks an exclusive region for th
 macro (``u_pmask0`` or ``u_pmask3``) and the pair store's registers for that macro, created in
 ``flow/place_global.tcl`` just before global placement. Regions made in the floorplan lose the flip-flops,
 because scan insertion replaces them, and a scratch trial that did so left 95% of the channel's cells outside
-it. Placement reached +0.430 ns and the tree +0.495 ns, with 262 hold cells, but global routing stopped::
+it. Placement reached +0.430 ns and the tree +0.495 ns, with 262 hold cells, but global routing stopped. The router
+warned first that 682 nets have to leave the region through its edge from (2102.4, 489.6) to (2887.2, 583.2) um,
+where it found only 337 tracks at these settings, and then ended with::
 
-    [WARNING GRT-1285] 682 nets must cross the edge of the area from (2102.4, 489.6) to (2887.2, 583.2) um,
-    but at these settings the router counts 337 tracks across it, so the route can't finish.
     [ERROR GRT-0116] Global routing finished with congestion.
 
 Each channel is closed on three sides: by the two macros, whose obstructions stop the vertical layers, and by the

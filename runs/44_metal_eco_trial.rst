@@ -42,11 +42,12 @@ Results
     eco: 0 router markers, 0 antenna violations
     PASS  frozen       6 of 6 items passed, 144 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=41
-    Verdict: EQUIVALENT (exit 0)      (make equivalence-final, the patched netlist against the new RTL)
     PASS  equiv        6 of 6 items passed, 90 s
     SPARES PASS: every register within 150 um of a complete cluster
     SCAN PASS: 8 chains shift with their stitched lengths
     SIGNOFF PARTIAL salal (not signed off): 15 passed
+
+``make equivalence-final`` proved the patched netlist equal to the new RTL, with exit status 0.
 
 .. list-table:: Slack before and after the change (flow's extraction; sign-off's in the last rows)
    :header-rows: 1

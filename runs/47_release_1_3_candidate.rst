@@ -51,7 +51,6 @@ Every project script passed. From the log::
     eco: loop slow hold +1.383 +1.383
     eco: loop slow setup +0.546 +0.546
     ECO REPORT PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (build/flow/final.v against the RTL)
     loop: slow setup slack 0.546 ns, from ...g_row[10].u_row.cost_reg[0]/Q to ...g_row[11].u_row.cost_reg[6]/D
     loop: fast hold slack 0.511 ns, from ...g_row[4].u_row.cost_reg[0]/Q to ...g_row[20].u_row.cost_reg[0]/D
     gates: clk_dec 179 gates, 4409 registers behind them, 150 free, 8 SRAM clock pins, 205 buffers ahead of gates, 1172 behind
@@ -61,8 +60,9 @@ Every project script passed. From the log::
     test: PASS, the testbench refuses release 1.2's unselected write and its write that lands twice
     HANDOFF READBACK PASS
 
-The two ``BENCH FAIL`` lines are the release testbench run on release 1.2's RTL (commit 4af50c3), as its
-failure case expects. The project's ECO report times the database with the flow's own parasitics and
+The equivalence check of the final netlist (``build/flow/final.v``) against the RTL found the two equivalent and
+exited with status 0. The two ``BENCH FAIL`` lines are the release testbench run on release 1.2's RTL (commit
+4af50c3), as its failure case expects. The project's ECO report times the database with the flow's own parasitics and
 constraints, which is why its func setup (+0.256 ns) differs from sign-off's (+0.313 ns); both are unchanged by
 the change. The spare check, the ECO report, the release equivalence, the spare-cell, moved-cell and
 release-testbench failure cases and the hand-off read-back all ran in this run.
