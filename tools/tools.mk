@@ -75,14 +75,14 @@ equivalence: $(FLOW_DIR)/5_scan_stitch.odb
 equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/salal.v
 	$(call equivalence_run,$(FLOW_DIR)/eqcheck_final,$(FLOW_DIR)/final.v)
 
-# Equivalence of the current RTL with the last release's, release 1.2. The checker takes only a netlist as the
-# candidate, so the current RTL is synthesized and proved against its own reference. Release 1.3 changes the
+# Equivalence of the current RTL with the last release's, release 1.3. The checker takes only a netlist as the
+# candidate, so the current RTL is synthesized and proved against its own reference. Release 1.4 changes the
 # register file alone: with the change's own registers held at the values that leave the old behaviour
-# (RELEASE_CHANGE_HOLD), the netlist must equal release 1.2's RTL, and with them free it must differ from it.
+# (RELEASE_CHANGE_HOLD), the netlist must equal release 1.3's RTL, and with them free it must differ from it.
 # Every difference therefore comes from those registers and the logic that they drive.
-RELEASE_COMMIT = 4af50c3
-RELEASE_NAME = release 1.2
-RELEASE_CHANGE_HOLD = u_regs.request_taken=0 u_regs.tbl_addr_set=1
+RELEASE_COMMIT = 3124100
+RELEASE_NAME = release 1.3
+RELEASE_CHANGE_HOLD = u_regs.settle_count[0]=1 u_regs.settle_count[1]=1 u_regs.settle_count[2]=1 u_regs.settle_count[3]=1
 RELEASE_RTL_DIR ?= rtl
 RELEASE_EQ_DIR ?= build/equivalence_release
 RELEASE_THREADS = 4
@@ -154,6 +154,10 @@ sim_run = $(SIM_TOOL) sim -nospecify --top $(1) -f $(2)
 # The same on a pinned number of threads, for the longer activity runs: $(call sim_threads_run,TOP,FILE_LIST)
 SIM_THREADS = 4
 sim_threads_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --top $(1) -f $(2)
+
+# The same with the build held to those threads too, for checks that build a fresh list on every run:
+# $(call sim_capped_run,TOP,FILE_LIST). Without --build-threads the build takes every core.
+sim_capped_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -f $(2)
 
 # Testbench runs in the simulator, one after another: make bench [BENCH_TESTS="local match"] [BENCH_RTL_LIST=FILE]
 BENCH_TESTS ?= workload local match flush reference burst escalate backpressure regs reset_dec reset_cfg random
