@@ -357,6 +357,46 @@ spare-check: $(FLOW_DIR)/final.odb
 test-spare-check: $(FLOW_DIR)/final.odb
 	@sh tests/cases/spare_cluster_removed/run.sh $(FLOW_DIR)/final.def
 
+# Register port crossing: random clock phases, synchronizers that settle one edge late at random, and decoder resets
+# placed around the requests' edges, at both clk_dec grades. A late-settling model replaces salal_sync.v in this
+# check's file list only.
+CROSSING_RTL ?= rtl
+CROSSING_WORK ?= $(CHECKS_DIR)/crossing
+CROSSING_SEEDS ?= 1 2 3 4
+CROSSING_PERIODS ?= 7.14 6.666
+CROSSING_REQUESTS ?= 5000
+
+.PHONY: crossing-check test-crossing-check
+
+crossing-check:
+	@mkdir -p $(CROSSING_WORK)
+	@grep -q '^rtl/salal_sync\.v$$' $(CROSSING_RTL)/files.f || { echo "crossing-check: no rtl/salal_sync.v in $(CROSSING_RTL)/files.f"; exit 1; }
+	@{ echo +define+FUNCTIONAL; echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo tb/models/sg13g2_slgcp_1.v; \
+	   sed -n 's|^-f rtl/||p' $(CROSSING_RTL)/files.f | while read list; do cat $(CROSSING_RTL)/$$list; done; \
+	   grep -v -e '^-f' -e '^rtl/salal_sync\.v$$' $(CROSSING_RTL)/files.f; \
+	   echo tests/crossing/salal_sync_late.v; echo tests/crossing/crossing_tb.sv; } | sed 's|^rtl/|$(CROSSING_RTL)/|' > $(CROSSING_WORK)/files.f
+	@failed=0; for seed in $(CROSSING_SEEDS); do for period in $(CROSSING_PERIODS); do \
+	    log=$(CROSSING_WORK)/seed$${seed}_$${period}ns.log; \
+	    echo "crossing-check: seed $$seed, clk_dec $$period ns, log in $$log"; \
+	    start=$$(date +%s); \
+	    { timeout 300 $(call sim_capped_run,crossing_tb,$(CROSSING_WORK)/files.f) +seed=$$seed +period_ns=$$period \
+	        +requests=$(CROSSING_REQUESTS) 2>&1; echo $$? > $$log.status; } | tee $$log | \
+	        grep --line-buffered -E '^crossing: ([0-9]+ of|FAIL)'; \
+	    status=$$(cat $$log.status); \
+	    sed -n '/^crossing: [0-9]* requests, /,$$p' $$log | grep '^crossing: '; \
+	    verdict=$$(grep -E '^CROSSING (PASS|FAIL)$$' $$log | tail -n 1); \
+	    echo "crossing-check: seed $$seed, clk_dec $$period ns: exit $$status, $${verdict:-no verdict}, $$(($$(date +%s) - start)) s"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "CROSSING PASS" ] || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "CROSSING CHECK PASS"; else echo "CROSSING CHECK FAIL"; exit 1; fi
+
+# Show that the check fails on a register file whose request_taken has lost its hold term, and on release 1.3's RTL
+test-crossing-check:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/crossing_taken_no_hold/run.sh
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/crossing_release_1_3/run.sh
+
 # Show that the testbench fails on release 1.2's RTL, where a decoder reset lets a table write land twice
 .PHONY: test-bench-release
 test-bench-release:

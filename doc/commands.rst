@@ -74,11 +74,11 @@ Project checks
    * - Command
      - What it does
    * - ``make scan-sim``, ``make xprop-sim``, ``make reset-check-sim``,
-       ``make interface-check-sim``, ``make loop-slack``,
-       ``make cell-count``, ``make check-floorplan``
+       ``make interface-check-sim``, ``make crossing-check``,
+       ``make loop-slack``, ``make cell-count``, ``make check-floorplan``
      - The project's own checks, one at a time.
    * - ``make equivalence-release``, ``make test-equivalence-release``
-     - Equivalence of the RTL with release 1.2's. The two must be equal with
+     - Equivalence of the RTL with release 1.3's. The two must be equal with
        the change's own registers held at their idle values, and must differ
        with those registers free. The test target shows the check failing on
        a change elsewhere and on RTL without the change.

@@ -359,7 +359,10 @@ their resets are low.
    record that the request was taken, and a second synchronizer of the
    request level that clears it when the request falls, have no reset. A
    request that was taken before the reset is therefore not carried out again
-   after it: the ``clk_dec`` side replies 0 to it at once. The table gives the outcome of a request that is
+   after it. The ``clk_dec`` side replies 0 to it once the domain has been out
+   of reset for 15 ``clk_dec`` cycles, so that the reply cannot reach the port
+   after the request has fallen and acknowledge the host's next request
+   instead. The table gives the outcome of a request that is
    still unacknowledged when the domain enters reset, or that is raised while
    the domain is in reset. Such a request is acknowledged after the domain
    leaves reset, or, if the ``clk_dec`` side finished it just before the

@@ -41,6 +41,12 @@ synchronizer of the request level, both without a reset, and a flag that
 ``TBL_ADDR`` has been written since the reset. The change is made in the
 layout with spare cells and metal only (see *Spare cells*).
 
+After release 1.3 the register file waits 15 ``clk_dec`` cycles after a
+decoder reset before it replies to a request that it took before the reset,
+because the crossing check found that reply acknowledging the port's next
+request (see *Register port crossing*). The wait adds a four-bit settle count
+behind a clock gate of its own.
+
 Data flow
 ---------
 
@@ -194,7 +200,7 @@ Clock gates are a wrapper around sg13g2_slgcp_1, with the scan enable on
 ``scan_en``. Every register bank that loads in only some cycles has its own
 gate, enabled by the bank's load condition, so that a register clocks only in
 the cycles in which it takes a new value. The registers behind a gate
-therefore have no hold multiplexer. There are 179 gates on ``clk_dec`` and two
+therefore have no hold multiplexer. There are 180 gates on ``clk_dec`` and two
 on ``clk_cfg``: one for each entry of the marker FIFO, each sequencer slot,
 each cost row and engine row, and each bank of the other units. Only state
 machines, handshakes, pipeline stages that move in most cycles, banks of
@@ -282,6 +288,224 @@ levels by its own rule. The leaf nets take the default rule.
 The cost rows are not given skew on purpose. The loop runs from every row to
 every other row, so an earlier launch on one path is a later capture on
 another, and the plan keeps the rows together instead.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port on ``clk_cfg`` and the register file on ``clk_dec`` pass a
+request level (``request_reg`` of the port) and a reply level (``done_reg`` of
+the register file) in a four-phase handshake. The port samples the reply level
+through ``u_done_sync``. The register file samples the request level through
+two synchronizers: ``u_request_sync``, which the decoder reset clears and
+which starts the access, and ``u_request_level``, which has no reset. The
+request's fields and the reply data are held still under the two levels.
+
+In its idle state the register file acts on ``request_sync`` and on
+``request_taken``, a flag without reset that it sets when it takes a request
+and that it holds while ``request_level`` is high.
+
+.. list-table:: Register file in the idle state
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - ``request_sync``
+     - ``request_taken``
+     - Settle count
+     - At the next edge
+   * - 0
+     - 0 or 1
+     - any
+     - nothing is taken
+   * - 1
+     - 0
+     - any
+     - carries out the access and sets ``request_taken``
+   * - 1
+     - 1
+     - full
+     - replies 0 without an access
+   * - 1
+     - 1
+     - not full
+     - waits
+
+The reply level falls in the done state at the first edge at which
+``request_sync`` is low. A decoder reset clears the state, the reply level,
+``request_sync`` and the settle count, and keeps ``request_taken`` while
+``request_level`` is high. The settle count is full 15 ``clk_dec`` cycles
+after the reset is released.
+
+The argument rests on four timing facts:
+
+* A synchronizer follows an edge of its input after two or three edges of its
+  own clock, three when the first stage settles late. ``request_sync`` and
+  ``request_level`` therefore differ for at most one ``clk_dec`` cycle at each
+  edge of the request, in either order.
+* The port drops the request at the second ``clk_cfg`` edge after it has
+  sampled the reply level high, so the request falls less than 40 ns after
+  the last time that the reply level was high.
+* The port raises its next request two ``clk_cfg`` edges after it dropped the
+  last one at the earliest. The request is therefore low for at least 40 ns,
+  5.6 ``clk_dec`` cycles at 140 MHz and 6 at 150 MHz, and both request
+  synchronizers show the low level before the next request arrives.
+* A reset pin held low for the three cycles that *Salal-QEC interface*
+  (section *Resets*) asks for keeps the domain in reset for at least two
+  cycles, and for three unless the pin's fall settles late.
+
+The table follows the request through each case. Each sequence gives the
+values in consecutive ``clk_dec`` cycles, from the cycle in which the
+synchronizers first differ or, for a reset, from the first cycle after the
+release, and an ellipsis stands for the wait of the settle count. The state is
+i (idle) or d (done), and a table access passes through its table state
+before d.
+
+.. list-table:: Cases of the request crossing
+   :header-rows: 1
+   :widths: 20 8 8 8 9 8 19 20
+
+   * - Case
+     - ``request_sync``
+     - ``request_level``
+     - ``request_taken``
+     - State
+     - ``done_reg``
+     - The port sees
+     - Outcome
+   * - 1. Request rises, ``request_sync`` first
+     - 1 1 1
+     - 0 1 1
+     - 0 1 1
+     - i d d
+     - 0 1 1
+     - one reply with the access's data
+     - Harmless. The access sets ``request_taken`` from ``request_sync``
+       alone, and the hold term needs ``request_level`` only from the next
+       cycle on.
+   * - 2. Request rises, ``request_level`` first
+     - 0 1 1
+     - 1 1 1
+     - 0 0 1
+     - i i d
+     - 0 0 1
+     - one reply with the access's data
+     - Harmless. Nothing acts on ``request_level`` alone.
+   * - 3. Request falls, ``request_sync`` first
+     - 0 0 0
+     - 1 0 0
+     - 1 1 0
+     - d i i
+     - 1 0 0
+     - the reply falls
+     - Harmless. ``request_taken`` clears one cycle later, and the next
+       request comes at least 40 ns after this one fell.
+   * - 4. Request falls, ``request_level`` first
+     - 1 0 0
+     - 0 0 0
+     - 1 0 0
+     - d d i
+     - 1 1 0
+     - the reply falls
+     - Harmless. The done state lasts until ``request_sync`` falls, so no idle
+       cycle sees ``request_sync`` high with ``request_taken`` low.
+   * - 5. Reset takes effect just after the access of case 1
+     - 0 0 1 … 1 1
+     - 1 1 1 … 1 1
+     - 1 1 1 … 1 1
+     - i i i … i d
+     - 0 0 0 … 0 1
+     - the reply cut short by the reset (case 8 if it samples it), then one
+       reply of 0
+     - Harmless. The access is carried out once. After the release the
+       register file waits for the settle count and then replies 0. A reset
+       one edge earlier clears ``request_sync`` first, so nothing is taken and
+       the access is carried out after the release.
+   * - 6. Reset takes effect in the cycle of case 2
+     - 0 0 1 1
+     - 1 1 1 1
+     - 0 0 0 1
+     - i i i d
+     - 0 0 0 1
+     - one reply with the access's data
+     - Harmless. Nothing was taken, so the access is carried out once
+       ``request_sync`` is high after the release.
+   * - 7. Reset takes effect in the cycle of case 3 or 4
+     - 0 0 0
+     - 0 0 0
+     - 0 0 0
+     - i i i
+     - 0 0 0
+     - the reply falls with the reset
+     - Harmless. ``request_taken`` clears as ``request_level`` falls, and the
+       request stays low, so ``request_sync`` stays low after the release.
+   * - 8. The port has sampled the reply before the reset, and the reset is
+       released as the request falls
+     - 0 0 1 1 0 0
+     - 1 1 1 0 0 0
+     - 1 1 1 1 1 0
+     - i i i i i i
+     - 0 0 0 0 0 0
+     - nothing after the reply that it took
+     - Harmless with the settle count. The fresh ``request_sync`` can show
+       the old request for a cycle after ``request_level`` shows the fall. The
+       register file only waits, and ``request_taken`` clears once both are
+       low. Release 1.3 replied 0 here (state ``i i i d d i``, ``done_reg``
+       ``0 0 0 1 1 0``), see below.
+   * - 9. The port samples the reply before the reset and captures its data
+       after the reset
+     - as case 8
+     - as case 8
+     - as case 8
+     - as case 8
+     - as case 8
+     - the access's data
+     - Harmless with the settle count, because the reply data are loaded
+       again only with a reply of 0. Release 1.3 loaded them five cycles after
+       a two-cycle reset, see below.
+   * - 10. Reset takes effect after the access, before the port sampled the
+       reply
+     - 0 0 1 … 1 1
+     - 1 1 1 … 1 1
+     - 1 1 1 … 1 1
+     - i i i … i d
+     - 0 0 0 … 0 1
+     - one reply of 0, after the settle count
+     - Harmless. The request stays high, so ``request_sync`` is high when the
+       count is full and the port is still waiting.
+   * - 11. Request raised during the reset
+     - 0 0 1 1
+     - 1 1 1 1
+     - 0 0 0 1
+     - i i i d
+     - 0 0 0 1
+     - one reply with the access's data
+     - Harmless. ``request_taken`` is low, so the access is carried out at the
+       first edge at which ``request_sync`` is high.
+
+Release 1.3 replied 0 to a taken request as soon as ``request_sync`` rose
+after the reset. In case 8 its reply level rose again after the request had
+fallen, when the port had already left its wait state. The port returns to idle
+at the next ``clk_cfg`` edge, 20 ns after the fall, if the host has dropped
+``cfg_req``, and its first synchronizer stage samples the late reply at that
+edge. A host that raises its next request at once is launched at the following
+edge, because the second stage is still low, and the port then takes the late
+reply as the acknowledge of that request with its data of 0. In case 9 the
+reply of 0 loaded the reply data five cycles after a two-cycle reset (36 ns at
+140 MHz), while the port could still capture the earlier reply up to 40 ns
+after the reset.
+
+The settle count closes both cases. The reset drops the reply level, so the
+port can have sampled it high only before the reset, and its request falls
+less than 40 ns after the reset. ``request_sync`` shows that fall after at
+most three more ``clk_dec`` edges, so from 40 ns plus four cycles after the
+reset (69 ns at 140 MHz, 67 ns at 150 MHz) no idle cycle sees the old request.
+The reset lasts at least two cycles and the count fills 15 cycles after the
+release, so the first reply of 0 and its data load come 18 cycles after the
+reset at the earliest (128.5 ns at 140 MHz, 120 ns at 150 MHz). The margin
+covers a reset of a single cycle and a ``clk_dec`` of up to 320 MHz.
+
+The crossing check in *Salal-QEC verification* (section *Crossing check*)
+runs these cases with random clock phases, synchronizers that settle late at
+random and decoder resets placed around each edge of the request.
 
 Resets
 ------

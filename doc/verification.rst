@@ -306,6 +306,80 @@ then sets bit 6 of entry 46's count to 0 in a seventh copy and passes only if
 the big-round run fails on it, which the twelve runs do not. The seven copies
 take about 100 seconds.
 
+Crossing check
+--------------
+
+``make crossing-check`` runs ``tests/crossing/crossing_tb.sv`` on the whole
+block with the decoder idle, and checks the register port's crossing through
+decoder resets (*Salal-QEC specification*, section *Register port crossing*).
+In this check's file list only, ``tests/crossing/salal_sync_late.v`` takes the
+place of ``rtl/salal_sync.v``. Its first stage takes a changed input one edge
+late in half of the changes, in each of the three synchronizers of the
+handshake independently, so that each follows an edge after two or three
+edges of its clock. Like the reset check, the check reads internal signals.
+
+Each run draws the phases of the two clocks so that their edges never meet,
+loads 32 entries of each cost table and then makes 5,000 random register
+accesses. The host raises 60% of its requests at the first ``clk_cfg`` edge
+after it sees ``cfg_ack`` low, the earliest that the interface allows. Around
+40% of the requests, the decoder reset pin falls 0 to 11 ``clk_dec`` cycles
+after one of six edges of the request (``request`` rising or falling,
+``request_sync`` rising, ``request_level`` falling, ``done_reg`` rising,
+``cfg_ack`` falling), at a random phase, and is held low for 2.1 to 11.9
+cycles. A pin held just over two cycles is seen on two edges, as a pulse of
+the minimum three cycles can be when its fall settles late. The check runs
+seeds 1 to 4 with ``clk_dec`` at 7.14 ns and at 6.666 ns, and the eight runs
+take about 30 seconds.
+
+Its rules are:
+
+* every access is carried out at most once, with the fields that the port
+  launched
+* every reply that the port takes rose after its own request was launched,
+  and carries the data of that request's access, or 0 for a request taken
+  before a decoder reset
+* the reply level rises only while the port waits for it
+* a request that is answered as taken before a reset was carried out
+* every write that reaches a cost table is the one selected ``TBL_DATA`` write
+  that is due, with its data, at the entry that ``TBL_ADDR`` selected
+* the reply data change only while both stages of the port's reply
+  synchronizer hold 0, and the request's fields only while all four stages of
+  the two request synchronizers hold 0
+* every request is acknowledged within 2,000 ``clk_cfg`` cycles
+
+The expected data come from a model of the registers and tables, which
+follows the accesses that the register file carries out and clears what the
+decoder reset clears. Each run prints its progress every 1,000 requests, the
+counts of the cases that it reached, and its failures by rule, and ends with
+``CROSSING PASS`` or ``CROSSING FAIL``. The first failure of a run is printed
+with the last 48 edges of both clocks. The target ends with ``CROSSING CHECK
+PASS`` only if all eight runs pass.
+
+.. list-table:: Crossing check on release 1.3 and on the current RTL
+   :header-rows: 1
+
+   * - RTL
+     - Replies taken for another request
+     - Late reply levels
+     - Reply data changed under a set synchronizer
+     - Result
+   * - Release 1.3 (commit 3124100)
+     - 1 to 5 in each run
+     - 39 to 68 in each run
+     - 4 to 12 in each run
+     - fails all eight runs
+   * - Current, with the settle count
+     - 0
+     - 0
+     - 0
+     - passes all eight runs
+
+``make test-crossing-check`` runs the check on two bad inputs. A copy of the
+RTL whose ``request_taken`` has lost its hold term must fail in one run on an
+access carried out twice, and release 1.3's RTL, taken from commit 3124100
+with ``git archive``, must fail in the eight runs on a reply taken for
+another request. Both take about 30 seconds together.
+
 Readings of the specification
 -----------------------------
 

@@ -73,6 +73,7 @@ module salal_regs #(
   reg         record_seen;
   reg         request_taken;
   reg         tbl_addr_set;
+  reg  [3:0]  settle_count;
 
   wire request_sync;
   wire request_level;
@@ -99,10 +100,32 @@ module salal_regs #(
     request_taken <= (request_level & request_taken) | ((state == ACCESS_IDLE) & request_sync);
   end
 
-  // Reply 0 at once to a request that was taken before a decoder reset, and carry out only the others
+  // Count 15 cycles from the release of a decoder reset
+  wire settled = &settle_count;
+  wire settle_clk;
+
+  salal_clock_gate u_gate_settle (
+    .clk       (clk),
+    .enable    (~settled),
+    .scan_en   (scan_en),
+    .gated_clk (settle_clk)
+  );
+
+  always @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd0;
+    end else begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  // Reply 0 to a request that was taken before a decoder reset, and carry out only the others
+  // The reply waits for the full count. clk_cfg may have sampled the reply that the reset dropped, and then drops
+  // the request within 40 ns. A reply raised earlier from the old request level would reach clk_cfg as the reply
+  // to its next request, and its data load could change the reply data while clk_cfg captures them.
   wire request_again = request_taken & (state == ACCESS_IDLE);
   wire request_act   = request_sync & ~request_again;
-  wire reply_again   = request_sync & request_again;
+  wire reply_again   = request_sync & request_again & settled;
 
   // decode the access
   wire access    = (state == ACCESS_IDLE) & request_act;

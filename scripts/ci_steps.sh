@@ -32,6 +32,7 @@ step function signoff run signoff/salal.toml --only lock,design,bench,coverage,m
 step xprop make --no-print-directory xprop-sim
 step reset-check make --no-print-directory reset-check-sim
 step interface-check make --no-print-directory interface-check-sim
+step crossing-check make --no-print-directory crossing-check
 step flow make --no-print-directory ci-flow
 step cells make --no-print-directory cell-count
 step cells-check-fails make --no-print-directory test-cell-count
@@ -41,6 +42,7 @@ step scan-check-fails make --no-print-directory test-scan-sim SCAN_NETLIST=build
 step xprop-check-fails make --no-print-directory test-xprop-sim
 step reset-check-fails make --no-print-directory test-reset-check-sim
 step interface-check-fails make --no-print-directory test-interface-check-sim
+step crossing-check-fails make --no-print-directory test-crossing-check
 
 if [ -n "$failures" ]; then
     echo "ci: failed:${failures}"

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Release equivalence on two wrong inputs: the current RTL with a change outside the register file's own change
-# (the register port inverts bit 0 of cfg_rdata), and release 1.2's RTL, which lacks the change. The check
-# must fail on both: the first where the held netlist differs from release 1.2, the second for want of the
+# (the register port inverts bit 0 of cfg_rdata), and release 1.3's RTL, which lacks the change. The check
+# must fail on both: the first where the held netlist differs from release 1.3, the second for want of the
 # change's registers.
 set -u
 work=${CHECKS_DIR:-build/checks}/release_change_outside
@@ -26,16 +26,16 @@ if [ $status -eq 0 ] || ! grep -q '^equivalence-release: held job exit 1 ' $work
     exit 1
 fi
 
-echo "test: run the release equivalence on release 1.2's own RTL"
-git archive 4af50c3 rtl | tar -x -C $work/release || { echo "test: FAIL, no RTL of commit 4af50c3"; exit 1; }
+echo "test: run the release equivalence on release 1.3's own RTL"
+git archive 3124100 rtl | tar -x -C $work/release || { echo "test: FAIL, no RTL of commit 3124100"; exit 1; }
 ${MAKE:-make} --no-print-directory equivalence-release RELEASE_RTL_DIR=$work/release/rtl RELEASE_EQ_DIR=$work/release_eq \
     > $work/release.log 2>&1
 status=$?
 grep -E '^equivalence-release: hold: ' $work/release.log
-if [ $status -ne 0 ] && grep -q '^equivalence-release: hold: 0 registers named u_regs.request_taken' $work/release.log &&
+if [ $status -ne 0 ] && grep -q '^equivalence-release: hold: 0 registers named u_regs.settle_count\[0\]' $work/release.log &&
    ! grep -q '^equivalence-release: [a-z]* job' $work/release.log; then
     echo "test: PASS, the check refuses a change outside its registers and RTL without the change"
     exit 0
 fi
-echo "test: FAIL, the check passed release 1.2's RTL or failed for another reason (exit $status)"
+echo "test: FAIL, the check passed release 1.3's RTL or failed for another reason (exit $status)"
 exit 1
