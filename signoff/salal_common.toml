@@ -216,7 +216,7 @@ sources.VSS = [
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request_reg", "u_regs.done_reg"]
-reason = "the request and reply levels of the four-phase handshake, each through a two-stage synchronizer"
+reason = "the request and reply levels of the four-phase handshake, each through a two-stage synchronizer. The register file follows the request through one synchronizer cleared by the decoder reset and one without reset; they differ for at most one clk_dec cycle, request_taken is set from the first and held by the second, so no access is carried out twice. After a decoder reset the register file replies to a request taken before it only after 15 clk_dec cycles, later than the port's request can still fall, so no late reply acknowledges the port's next request"
 
 [[crossing]]
 scheme = "qualified"
@@ -227,7 +227,7 @@ reason = "request fields, loaded only with a new request and never reset, so the
 scheme = "qualified"
 from = ["u_regs.reply_reg"]
 to = ["u_cfg_port.rdata_reg"]
-reason = "reply data, never reset and loaded only as the reply level rises or while it is low, and taken when the synchronized reply is seen"
+reason = "reply data, never reset and loaded only as the reply level rises or while it is low, and taken when the synchronized reply is seen. After a decoder reset they are loaded again no earlier than 18 clk_dec cycles after the reset, after the port's last capture of an earlier reply"
 
 [[crossing]]
 scheme = "reset"
