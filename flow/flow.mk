@@ -3,7 +3,6 @@
 # that is rewritten only when the hash of its inputs changes.
 
 FLOW_DIR ?= build/flow
-SIGNOFF_CONFIG ?= signoff/salal.toml
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := constraints/salal.sdc constraints/func.sdc constraints/shift.sdc constraints/func_150mhz.sdc constraints/shift_150mhz.sdc
@@ -124,11 +123,11 @@ loop-slack-placed: $(FLOW_DIR)/6_place_detail.odb
 	grep '^loop:' $(FLOW_DIR)/loop_slack_placed.rpt; exit $$status
 
 # CI: synthesis and the flow through global placement and stitching, the floorplan check,
-# equivalence of the stitched netlist with the RTL, and sign-off's early checks on the placed DEF
+# equivalence of the stitched netlist with the RTL, and sign-off's early checks on the placed DEF for each grade
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) --no-print-directory equivalence
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $(FLOW_DIR)/5_scan_stitch.def || exit 1; done
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
