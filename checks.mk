@@ -158,6 +158,17 @@ handoff-pin-access: $(HANDOFF_DIR)/salal.lef
 test-handoff-pin-access: $(HANDOFF_DIR)/salal.lef
 	@sh tests/cases/handoff_covered_pin/run.sh $(HANDOFF_DIR)/salal.lef "$(HANDOFF_PNR_RUN)"
 
+.PHONY: pin-compare test-pin-compare
+
+# Outline and pins of the hand-off LEF against release 1.3's: name, layer and rectangles of every pin
+PIN_REFERENCE ?= tests/handoff/release_1_3_pins.txt
+pin-compare: $(HANDOFF_DIR)/salal.lef
+	@python3 scripts/lef_pins.py --compare $(PIN_REFERENCE) $(HANDOFF_DIR)/salal.lef
+
+# Show that the comparison fails on a LEF with cfg_ack shifted along its edge and esc_flag on another layer
+test-pin-compare: $(HANDOFF_DIR)/salal.lef
+	@sh tests/cases/pin_shifted/run.sh $(HANDOFF_DIR)/salal.lef $(PIN_REFERENCE)
+
 .PHONY: integration-figures test-integration-figures
 
 # Figures of the integration notes from the routed database: port budgets, clock arrival, supply and idle power

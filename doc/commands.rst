@@ -54,8 +54,9 @@ Hand-off views
    * - Command
      - What it does
    * - ``make handoff``
-     - Writes the GDS, the LEF, Liberty and SDC for each mode (func and scan
-       shift) and corner, the netlist and the SPEF under ``build/handoff/``.
+     - Writes the GDS, the LEF, Liberty for each mode (func and scan shift)
+       and corner, SDC for each grade, mode and corner, the netlist and the
+       SPEF under ``build/handoff/``.
    * - ``make handoff-readback``
      - Reads every hand-off view back in the program that takes it, as listed
        in *Integration notes* (Hand-off views).
@@ -63,6 +64,10 @@ Hand-off views
      - Routes a top with the block from the hand-off LEF, one net from the
        top's edge to each signal pin, and fails on any router marker or open
        net.
+   * - ``make pin-compare``, ``make test-pin-compare``
+     - Compares the outline and every pin (name, layer, rectangles) of the
+       hand-off LEF with release 1.3's, and shows the comparison failing on a
+       pin moved along its edge and on a pin moved to another layer.
 
 Project checks
 --------------

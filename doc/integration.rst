@@ -814,7 +814,9 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 database, and ``make handoff-readback`` reads each one back in the program that
-takes it. Set ``HANDOFF_RUN`` to name the run in the headers of the
+takes it. The block is signed off at two speed grades, 140 MHz and 150 MHz,
+from one layout. The constraints are written for each grade, and every other
+view serves both. Set ``HANDOFF_RUN`` to name the run in the headers of the
 constraints.
 
 .. list-table::
@@ -831,23 +833,46 @@ constraints.
      - The layout tool's abstract of the final database, with each layer's
        obstruction cleared around the pins on that layer (see *Keep-out*)
      - ``scripts/check_lef.py`` against the final DEF, the timer, which
-       reads it under the top, and the router in a top of its own
+       reads it under the top, the router in a top of its own, and the
+       comparison of every pin with release 1.3's
    * - ``salal_slow.lib``, ``salal_fast.lib``,
        ``salal_shift_slow.lib``, ``salal_shift_fast.lib``
      - Timing models of the routed block, one mode and corner a session,
-       from the corner's own parasitics and the mode's constraints without
-       driving cells, with the die area as cell area
+       from the corner's own parasitics and the mode's constraints of the
+       150 MHz grade without driving cells, with the die area as cell area
      - ``scripts/check_liberty.py``, and the timer in a top of its own, which
        times each scan port of the shift models against its chain's clock
    * - ``salal.v``, ``salal_slow.spef``, ``salal_fast.spef``
      - Copies of the final netlist and of each corner's parasitics
      - The timer, with the constraints below
-   * - ``salal_func_slow.sdc``, ``salal_func_fast.sdc``,
-       ``salal_shift_slow.sdc``, ``salal_shift_fast.sdc``
-     - Written by the timer from the routed database with the project's
+   * - ``salal_func_slow.sdc`` to ``salal_shift_fast.sdc`` (140 MHz),
+       ``salal_150mhz_func_slow.sdc`` to ``salal_150mhz_shift_fast.sdc``
+       (150 MHz)
+     - Written by the timer from the routed database with the grade's
        constraints, each port delay given as a number
      - The timer on the netlist and parasitics above must give every worst
-       slack of the project's constraints on the routed database
+       slack of the grade's constraints on the routed database
+
+The 140 MHz grade keeps the file names of release 1.3, and the 150 MHz grade
+adds its name. The grades differ in the ``clk_dec`` period of mode func and in
+the bound on the clock domain crossings and the reset pins, which is one such
+period in both modes. Use the files of the grade that your chip runs at.
+
+.. list-table:: Constraints by grade
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_dec`` in mode func
+     - Slow corner
+     - Fast corner
+   * - 140 MHz
+     - 7.14 ns
+     - ``salal_func_slow.sdc``, ``salal_shift_slow.sdc``
+     - ``salal_func_fast.sdc``, ``salal_shift_fast.sdc``
+   * - 150 MHz
+     - 6.666 ns
+     - ``salal_150mhz_func_slow.sdc``, ``salal_150mhz_shift_slow.sdc``
+     - ``salal_150mhz_func_fast.sdc``, ``salal_150mhz_shift_fast.sdc``
 
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
@@ -860,6 +885,10 @@ Each model describes one mode at one corner, as the table below gives. Every
 model holds the cell ``salal`` in a library named after its file, so load only
 one model of the block for each corner of a timing session. At the top, set
 the clocks and the scan controls of the mode as the block's constraints do.
+The models were written with the constraints of the 150 MHz grade, which the
+layout closes, and the first line of each model names its constraints file. A
+model's arcs do not depend on the clock period, so the same models serve the
+140 MHz grade.
 
 .. list-table:: Timing models
    :header-rows: 1
@@ -872,7 +901,8 @@ the clocks and the scan controls of the mode as the block's constraints do.
    * - func
      - ``salal_slow.lib``
      - ``salal_fast.lib``
-     - ``clk_dec`` 7.14 ns, ``clk_cfg`` 20 ns
+     - ``clk_dec`` 7.14 ns (140 MHz) or 6.666 ns (150 MHz), ``clk_cfg``
+       20 ns
      - ``scan_mode`` and ``scan_en`` at 0
    * - shift
      - ``salal_shift_slow.lib``
@@ -909,6 +939,17 @@ also routes a LEF that closes the edge pins with no marker, since its wires
 run into a pin under an obstruction that ends on the outline. Such a LEF is
 refused by ``scripts/check_lef.py``, which wants every pin at least its
 layer's minimum spacing away from the obstruction of its layer.
+
+``make handoff-readback`` reads back the constraints of both grades, and times
+the func models in a top at the ``clk_dec`` period of each grade. A missing
+file of either grade fails it.
+
+The outline and the pins of release 1.3 are kept. ``make pin-compare`` compares
+the outline and the name, layer and rectangles of every pin of the LEF with
+those of release 1.3's LEF, which ``tests/handoff/release_1_3_pins.txt``
+lists, and prints each difference. ``make test-pin-compare`` shows it failing
+on a LEF with ``cfg_ack`` shifted along its edge and ``esc_flag`` on another
+layer.
 
 The record of run 31 gives the read-back figures and what the read-back does
 not check, such as readers other than the open timer and KLayout.

@@ -127,6 +127,19 @@ foreach macro $sram_masters {
 }
 read_db $build/final.odb
 
+# Take the decoder period from the mode file that the layout closes
+# The models' arcs do not depend on the period, but salal.sdc reads it, so the model names the file it came from.
+set mode_file [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
+set source [open $mode_file]
+set text [read $source]
+close $source
+if {![regexp -line {^\s*set\s+sdc_mode\s+(\w+)\s*$} $text -> file_mode] || $file_mode ne $mode} {
+    error "flow: $mode_file is not a mode file of mode $mode"
+}
+if {![regexp -line {^\s*set\s+dec_func_period\s+([0-9.]+)\s*$} $text -> period]} {
+    error "flow: $mode_file sets no dec_func_period"
+}
+
 # Drop the input drivers from the constraints of the mode
 # A driving cell would be counted into every arc of the model, and the chip times its own drivers.
 set source [open constraints/salal.sdc]
@@ -136,6 +149,7 @@ file mkdir $handoff/sdc
 set model_sdc $handoff/sdc/model_${mode}_$corner.sdc
 set filtered [open $model_sdc w]
 puts $filtered "set sdc_mode $mode"
+puts $filtered "set dec_func_period $period"
 foreach line [split $text "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
 }
@@ -150,7 +164,7 @@ set library [expr {$mode eq "func" ? "salal_$corner" : "salal_${mode}_$corner"}]
 set lib_file $handoff/$library.lib
 write_timing_model -corner $corner -library_name $library $lib_file
 
-# Give the model the die's area
+# Give the model the die's area and name its constraints
 # The writer counts the cells' area, but the chip gives the block its whole outline.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -159,7 +173,9 @@ set source [open $lib_file]
 set text [read $source]
 close $source
 if {[regsub {\n    area : [0-9.]+;} $text "\n    area : $area;" text] != 1} { error "flow: $lib_file has no cell area" }
+set written_with "mode $mode, $corner corner, constraints $mode_file (dec_func_period $period ns)"
 set target [open $lib_file w]
+puts $target "/* Timing model of salal, $written_with */"
 puts -nonewline $target $text
 close $target
-puts "flow: wrote $lib_file, area $area um2"
+puts "flow: wrote $lib_file, area $area um2, $written_with"

@@ -264,10 +264,18 @@ eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Hand-off views: GDS, abstract LEF, Liberty for each mode and corner, netlist, parasitics and constraints
+# Hand-off views: GDS, abstract LEF, Liberty for each mode and corner, netlist, parasitics, and constraints for
+# each grade, mode and corner
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(mode)_$(corner).sdc))
+HANDOFF_GRADES := 140mhz 150mhz
+export HANDOFF_GRADES
+
+# Name the constraints of a grade, mode and corner: $(call handoff_sdc_name,GRADE,MODE,CORNER)
+# The 140 MHz grade keeps the names of release 1.3, and any other grade adds its name (salal_150mhz_func_slow.sdc).
+handoff_sdc_name = salal$(if $(filter 140mhz,$(1)),,_$(1))_$(2)_$(3).sdc
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+                   $(HANDOFF_DIR)/$(call handoff_sdc_name,$(grade),$(mode),$(corner)))))
 HANDOFF_LIB := $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).lib $(HANDOFF_DIR)/salal_shift_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/salal.gds $(HANDOFF_DIR)/salal.lef $(HANDOFF_DIR)/salal.v $(HANDOFF_LIB) \
                  $(foreach corner,slow fast,$(HANDOFF_DIR)/salal_$(corner).spef) $(HANDOFF_SDC)
@@ -289,20 +297,25 @@ $(HANDOFF_DIR)/salal_%.spef: $(FLOW_DIR)/final.odb
 
 # Each timing view is written in a session of its own, so that no other corner's delays leak into it.
 # The func models keep the names salal_slow.lib and salal_fast.lib, and the shift models add the mode's name.
+# The models serve both grades and are written with the constraints that the layout closes, FLOW_FUNC_SDC and
+# FLOW_SHIFT_SDC, whose file each model names in its first line.
 $(HANDOFF_DIR)/salal.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_lef.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/abstract_lef.log
-$(HANDOFF_DIR)/salal_%.lib: $(FLOW_DIR)/final.odb flow/abstract.tcl
+$(HANDOFF_DIR)/salal_%.lib: $(FLOW_DIR)/final.odb flow/abstract.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(if $(filter shift_%,$*),shift,func) HANDOFF_VIEW=$(lastword $(subst _, ,$*)) \
 		$(HANDOFF_PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract_$*.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/abstract_$*.log
 
-# Constraints with the port delays as numbers, one file for each mode and corner, written from the routed database
+# Constraints with the port delays as numbers, one file for each grade, mode and corner, written from the routed
+# database. The stem gives the grade when it has three words (150mhz_func_slow) and is of the 140 MHz grade else.
+handoff_stem = $(subst _, ,$*)
 $(HANDOFF_DIR)/salal_%.sdc: $(FLOW_DIR)/final.odb scripts/handoff_sdc.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_GRADE=$(firstword $(filter-out $(HANDOFF_MODES) slow fast,$(handoff_stem)) 140mhz) \
+		HANDOFF_MODE=$(filter $(HANDOFF_MODES),$(handoff_stem)) HANDOFF_CORNER=$(lastword $(handoff_stem)) \
 		$(HANDOFF_STA_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 	@grep '^sdc: ' $(HANDOFF_DIR)/sdc_$*.log
 
@@ -316,7 +329,7 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 # Sign-off from a clean checkout: every stage to GDS, then the project's own checks and the sign-off command for each
 # grade, side by side. Other scripts join the run by adding their target names to SIGNOFF_SCRIPTS; they run on the
 # final netlist.
-SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check equivalence-final loop-slack loop-slack-140mhz \
+SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check equivalence-final loop-slack loop-slack-140mhz pin-compare test-pin-compare \
                    scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures equivalence-release test-equivalence-release test-bench-release

@@ -1,13 +1,25 @@
 #!/bin/bash
 # Salal hand-off read-back
 # Usage, from the repository root: handoff_readback.sh HANDOFF_DIR FLOW_DIR "TIMER COMMAND" "KLAYOUT PYTHON"
+# HANDOFF_GRADES lists the speed grades whose constraints are read back (default: 140mhz 150mhz).
 set -u
 handoff=$1
 flow=$2
 timer=$3
 layout_python=$4
+grades=${HANDOFF_GRADES:-140mhz 150mhz}
 failed=0
 failures=""
+
+# Name a grade's constraints file: the 140 MHz grade keeps the names of release 1.3
+sdc_name() {
+    local grade=$1 mode=$2 corner=$3
+    if [ "$grade" = 140mhz ]; then
+        echo "salal_${mode}_${corner}.sdc"
+    else
+        echo "salal_${grade}_${mode}_${corner}.sdc"
+    fi
+}
 
 # Count one step's outcome
 step() {
@@ -40,9 +52,17 @@ timer_step() {
     return $status
 }
 
-# Check that every view is there
+# Check that every view is there, with the constraints of every grade
 views="salal.gds salal.lef salal.v salal_slow.lib salal_fast.lib salal_shift_slow.lib salal_shift_fast.lib
-       salal_slow.spef salal_fast.spef salal_func_slow.sdc salal_func_fast.sdc salal_shift_slow.sdc salal_shift_fast.sdc"
+       salal_slow.spef salal_fast.spef"
+for grade in $grades; do
+    for mode in func shift; do
+        for corner in slow fast; do
+            views="$views $(sdc_name $grade $mode $corner)"
+        done
+    done
+done
+echo "readback: grades $grades"
 present() {
     local missing=0
     for view in $views; do
@@ -127,19 +147,25 @@ PYTHON
 }
 step models model_arcs
 
-# Time the hand-off netlist with its parasitics and constraints against the project's timing of the database
+# Time the hand-off netlist with its parasitics and each grade's constraints against the project's timing of the
+# database
 script=scripts/handoff_sdc.tcl
-for mode in func shift; do
-    for corner in slow fast; do
-        step "sdc-$mode-$corner" timer_step "$handoff/readback_sdc_${mode}_$corner.log" \
-            HANDOFF_DIR="$handoff" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC_CHECK=1
+for grade in $grades; do
+    for mode in func shift; do
+        for corner in slow fast; do
+            step "sdc-$grade-$mode-$corner" timer_step "$handoff/readback_sdc_${grade}_${mode}_$corner.log" \
+                HANDOFF_DIR="$handoff" HANDOFF_GRADE=$grade HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC_CHECK=1
+        done
     done
 done
 
-# Time the block's models in a top of their own, one corner a session
+# Time the block's models in a top of their own at each grade's period, one corner a session
 script=scripts/handoff_timing.tcl
-for corner in slow fast; do
-    step "top-$corner" timer_step "$handoff/readback_timing_$corner.log" HANDOFF_DIR="$handoff" HANDOFF_CORNER=$corner
+for grade in $grades; do
+    for corner in slow fast; do
+        step "top-$grade-$corner" timer_step "$handoff/readback_timing_${grade}_$corner.log" \
+            HANDOFF_DIR="$handoff" HANDOFF_GRADE=$grade HANDOFF_CORNER=$corner
+    done
 done
 
 # Time the scan ports of the shift models in the same top, with both clocks at 40 ns
@@ -147,11 +173,13 @@ script=$handoff/readback_shift_timing.tcl
 cat > "$script" <<'TCL'
 source flow/settings.tcl
 set handoff $::env(HANDOFF_DIR)
+set grade $::env(HANDOFF_GRADE)
 set corner $::env(HANDOFF_CORNER)
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set tag [expr {$grade eq "140mhz" ? "" : "_$grade"}]
 set model $handoff/salal_shift_$corner.lib
-set constraints $handoff/salal_shift_$corner.sdc
-set block_report $handoff/sdc/shift_$corner.project.rpt
+set constraints $handoff/salal${tag}_shift_$corner.sdc
+set block_report $handoff/sdc/${grade}_shift_$corner.project.rpt
 foreach file [list $handoff/salal.lef $model $constraints $block_report] {
     if {![file exists $file]} { error "timing: $file is missing" }
 }
@@ -256,13 +284,16 @@ if {[dict size $worst]} {
 }
 
 if {$failures} {
-    puts "TIMING READBACK FAIL shift $corner: $failures scan checks"
+    puts "TIMING READBACK FAIL shift $grade $corner: $failures scan checks"
     exit 1
 }
-puts "TIMING READBACK PASS shift $corner: every scan port timed against its chain's clock"
+puts "TIMING READBACK PASS shift $grade $corner: every scan port timed against its chain's clock"
 TCL
-for corner in slow fast; do
-    step "top-shift-$corner" timer_step "$handoff/readback_shift_timing_$corner.log" HANDOFF_DIR="$handoff" HANDOFF_CORNER=$corner
+for grade in $grades; do
+    for corner in slow fast; do
+        step "top-shift-$grade-$corner" timer_step "$handoff/readback_shift_timing_${grade}_$corner.log" \
+            HANDOFF_DIR="$handoff" HANDOFF_GRADE=$grade HANDOFF_CORNER=$corner
+    done
 done
 
 # Read the layout in KLayout

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Read-back on broken copies of the hand-off views: a TopMetal2 shape in the GDS, a model without cor_ready's
-# checks, a shift model that checks scan_in[7] against clk_dec, and a missing constraints file
+# checks, a shift model that checks scan_in[7] against clk_dec, and a missing constraints file of each grade
 # Usage: run.sh HANDOFF_DIR FLOW_DIR "TIMER COMMAND" "KLAYOUT PYTHON"
 set -u
 handoff=$1
@@ -27,9 +27,9 @@ expect() {
     fi
 }
 
-echo "test: copy the views of $handoff, all but salal_shift_fast.sdc"
+echo "test: copy the views of $handoff, all but salal_shift_fast.sdc and salal_150mhz_func_fast.sdc"
 for view in "$handoff"/salal* ; do
-    case $view in */salal_shift_fast.sdc) continue ;; esac
+    case $view in */salal_shift_fast.sdc|*/salal_150mhz_func_fast.sdc) continue ;; esac
     ln -s "$(realpath "$view")" $work/handoff/
 done
 ln -s "$(realpath "$handoff/sdc")" $work/handoff/sdc
@@ -71,12 +71,16 @@ print(f"test: {dropped} timing groups taken out")
 PYTHON
 python3 scripts/check_liberty.py $work/handoff/salal_slow.lib "$flow/final.def" > $work/liberty.log 2>&1
 expect $? "^FAIL .*cor_ready has \[\]" $work/liberty.log "a model without cor_ready's checks"
-HANDOFF_DIR=$work/handoff HANDOFF_CORNER=slow $timer scripts/handoff_timing.tcl > $work/timing.log 2>&1
-expect $? '^TIMING READBACK FAIL' $work/timing.log "a top in which cor_ready is not timed"
+for grade in 140mhz 150mhz; do
+    HANDOFF_DIR=$work/handoff HANDOFF_GRADE=$grade HANDOFF_CORNER=slow $timer scripts/handoff_timing.tcl > $work/timing_$grade.log 2>&1
+    expect $? "^TIMING READBACK FAIL $grade slow" $work/timing_$grade.log "a top at grade $grade in which cor_ready is not timed"
+done
 
-echo "test: run the read-back without salal_shift_fast.sdc"
+echo "test: run the read-back without salal_shift_fast.sdc and salal_150mhz_func_fast.sdc"
 bash scripts/handoff_readback.sh $work/handoff "$flow" "$timer" "$layout_python" > $work/readback.log 2>&1
-expect $? 'salal_shift_fast.sdc is missing' $work/readback.log "a missing view"
+status=$?
+expect $status 'salal_shift_fast.sdc is missing' $work/readback.log "a missing view of the 140 MHz grade"
+expect $status 'salal_150mhz_func_fast.sdc is missing' $work/readback.log "a missing view of the 150 MHz grade"
 
 # Every other view is intact here, so the whole read-back runs and only the shift model's checks fail.
 # The constraint reports are copied, because the read-back writes its own beside them.
@@ -108,6 +112,6 @@ status=$?
 expect $status '^models: FAIL salal_shift_slow: scan_in\[7\] has' $work/readback_shift.log "a shift model with scan_in[7] on clk_dec"
 expect $status '^timing: FAIL scan_in\[7\] is timed against clk_dec, not clk_cfg' $work/readback_shift.log \
     "a top in which scan_in[7] is timed against clk_dec"
-expect $status '^HANDOFF READBACK FAIL: liberty-shift-slow models top-shift-slow$' $work/readback_shift.log \
-    "that model in its three checks, and nothing else"
+expect $status '^HANDOFF READBACK FAIL: liberty-shift-slow models top-shift-140mhz-slow top-shift-150mhz-slow$' \
+    $work/readback_shift.log "that model in its checks at both grades, and nothing else"
 exit $failed
