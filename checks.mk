@@ -233,11 +233,14 @@ test-integration-figures:
 	    echo "integration: the figures script failed as it should"; \
 	fi
 
-.PHONY: bank-activity test-bank-activity
+.PHONY: bank-activity bank-activity-150mhz test-bank-activity
 
-# Load fraction of every register bank over the workload run and its closing idle stretch
+# Load fraction of every register bank over the workload run and its closing idle stretch, at the 140 MHz grade
+# unless IDLE_CONFIG and BANK_ACTIVITY_PERIOD_NS name another grade's window and decoder period
 BANK_ACTIVITY_DIR ?= $(CHECKS_DIR)/bank_activity
 IDLE_CONFIG ?= signoff/salal_idle.toml
+IDLE_150MHZ_CONFIG ?= signoff/salal_150mhz_idle.toml
+BANK_ACTIVITY_PERIOD_NS ?= 7.14
 
 bank-activity:
 	@mkdir -p $(BANK_ACTIVITY_DIR)
@@ -249,15 +252,22 @@ bank-activity:
 	   grep -v '^-f' rtl/files.f; \
 	   echo tb/salal_tb.sv; echo $(BANK_ACTIVITY_DIR)/bank_activity.sv; } > $(BANK_ACTIVITY_DIR)/files.f
 	@window=$$(python3 scripts/bank_activity.py window --config $(IDLE_CONFIG)) || { echo "$$window"; exit 1; }; \
-	echo "bank-activity: workload run with $$window, log in $(BANK_ACTIVITY_DIR)/workload.log"; \
-	timeout 600 $(call sim_threads_run,salal_tb,$(BANK_ACTIVITY_DIR)/files.f) +test=workload +period_ns=7.14 $$window \
+	echo "bank-activity: workload run at $(BANK_ACTIVITY_PERIOD_NS) ns with $$window, log in $(BANK_ACTIVITY_DIR)/workload.log"; \
+	timeout 600 $(call sim_threads_run,salal_tb,$(BANK_ACTIVITY_DIR)/files.f) +test=workload +period_ns=$(BANK_ACTIVITY_PERIOD_NS) $$window \
 	    > $(BANK_ACTIVITY_DIR)/workload.log 2>&1 || { tail -5 $(BANK_ACTIVITY_DIR)/workload.log; echo "BANK ACTIVITY FAIL"; exit 1; }
 	@python3 scripts/bank_activity.py report --work $(BANK_ACTIVITY_DIR) --log $(BANK_ACTIVITY_DIR)/workload.log \
-	    --csv $(BANK_ACTIVITY_DIR)/banks.csv --summary $(BANK_ACTIVITY_DIR)/summary.txt
+	    --csv $(BANK_ACTIVITY_DIR)/banks.csv --summary $(BANK_ACTIVITY_DIR)/summary.txt --period-ns $(BANK_ACTIVITY_PERIOD_NS)
 
-# Show that the report fails on a simulator log short of 100 bank counts
+# The same at the 150 MHz grade
+bank-activity-150mhz:
+	@$(MAKE) --no-print-directory bank-activity IDLE_CONFIG=$(IDLE_150MHZ_CONFIG) BANK_ACTIVITY_PERIOD_NS=6.666 \
+	    BANK_ACTIVITY_DIR=$(CHECKS_DIR)/bank_activity_150mhz
+
+# Show that the report fails on a simulator log short of 100 bank counts and on an idle window that a register
+# access overlaps
 test-bank-activity:
 	@sh tests/cases/bank_activity_short_log/run.sh $(BANK_ACTIVITY_DIR)
+	@sh tests/cases/bank_activity_window_outside/run.sh $(BANK_ACTIVITY_DIR)
 
 .PHONY: leakage-slow test-leakage-slow
 
@@ -284,8 +294,10 @@ test-leakage-slow:
 
 .PHONY: power-by-unit test-power-by-unit
 
-# Sign-off power split by unit and by kind of cell (POWER_DIR=build/signoff/NAME/power)
+# Sign-off power split by unit and by kind of cell (POWER_DIR=build/signoff/NAME/power). Flip-flops without
+# sign-off activity on their clock pin are charged at the run's own clk_dec rate, or at POWER_CLOCK_MHZ if given.
 POWER_DIR ?= build/signoff/salal/power
+POWER_CLOCK_MHZ ?=
 POWER_NETLIST ?= $(FLOW_DIR)/final.v
 POWER_UNITS_DIR ?= $(CHECKS_DIR)/power_by_unit
 POWER_OUT ?= $(POWER_UNITS_DIR)/$(notdir $(patsubst %/power,%,$(patsubst %/,%,$(POWER_DIR))))
@@ -294,7 +306,7 @@ TYPICAL_LIBS = $(call view_lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
 
 power-by-unit:
 	@python3 scripts/power_by_unit.py --power-dir $(POWER_DIR) --netlist $(POWER_NETLIST) \
-	    --liberty $(TYPICAL_LIBS) --out $(POWER_OUT)
+	    --liberty $(TYPICAL_LIBS) $(if $(POWER_CLOCK_MHZ),--clock-mhz $(POWER_CLOCK_MHZ)) --out $(POWER_OUT)
 
 # Show that the split fails on a power table cut in its last line and on one short of 1000 cells
 test-power-by-unit:
@@ -316,10 +328,25 @@ test-gate-savings:
 
 .PHONY: idle-power
 
-# Sign-off's power over the idle stretch at the end of the workload run
+# Sign-off's power over the idle stretch at the end of the workload run, for each grade side by side. An entry of
+# IDLE_CONFIGS is CONFIG:OUT. Each log goes beside its folder, because sign-off empties the folder first.
 IDLE_OUT ?= build/signoff/idle
+IDLE_150MHZ_OUT ?= build/signoff/idle_150mhz
+IDLE_CONFIGS ?= $(IDLE_CONFIG):$(IDLE_OUT) $(IDLE_150MHZ_CONFIG):$(IDLE_150MHZ_OUT)
+
 idle-power: $(FLOW_DIR)/final.odb
-	signoff run $(IDLE_CONFIG) --only power --out $(IDLE_OUT)
+	@pids=""; for entry in $(IDLE_CONFIGS); do \
+	    config=$${entry%%:*}; out=$${entry#*:}; mkdir -p $$(dirname $$out); \
+	    echo "idle-power: $$config into $$out, log in $$out.log"; \
+	    signoff run $$config --only power --out $$out > $$out.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for entry in $(IDLE_CONFIGS); do \
+	    config=$${entry%%:*}; out=$${entry#*:}; echo "idle-power: $$config"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^ *figures:|^SIGNOFF ' $$out.log || tail -5 $$out.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "idle-power: $$failed of the grades' runs failed"; fi; \
+	exit $$failed
 
 .PHONY: clock-tree clock-tree-cts tree-picture
 

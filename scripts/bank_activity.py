@@ -293,6 +293,8 @@ def report(arguments):
     counts = {}
     cycles = None
     stretch = ""
+    quiet = None
+    idle_window = None
     for line in log:
         match = re.match(r"bank_activity: bank (\d+) (\d+) (\d+)$", line)
         if match:
@@ -301,6 +303,12 @@ def report(arguments):
         if match:
             cycles = {"clk_dec": (int(match.group(1)), int(match.group(2))),
                       "clk_cfg": (int(match.group(3)), int(match.group(4)))}
+        match = re.match(r"bank_activity: longest span without register access .* from (\S+) to (\S+) ns$", line)
+        if match:
+            quiet = (float(match.group(1)), float(match.group(2)))
+        match = re.match(r"bank_activity: idle window (\S+) to (\S+) ns$", line)
+        if match:
+            idle_window = (float(match.group(1)), float(match.group(2)))
         if line.startswith("bank_activity: last beat") or line.startswith("bank_activity: longest span"):
             stretch += line + "\n"
     if cycles is None or len(counts) != len(banks):
@@ -308,6 +316,20 @@ def report(arguments):
     if cycles["clk_dec"][1] == 0:
         fail("no clk_dec cycle in the idle window")
     print(stretch, end="")
+
+    # A window derived at another decoder period can overlap a register access, so hold it to this run's stretch
+    if quiet is None or idle_window is None:
+        fail(f"no closing stretch or idle window in {arguments.log}")
+    before, after = idle_window[0] - quiet[0], quiet[1] - idle_window[1]
+    if before <= 0 or after <= 0:
+        fail(f"the idle window {idle_window[0]:.1f} to {idle_window[1]:.1f} ns is not inside the closing stretch "
+             f"without register access, {quiet[0]:.1f} to {quiet[1]:.1f} ns")
+    if arguments.period_ns:
+        clear = f"{before / arguments.period_ns:.1f} and {after / arguments.period_ns:.1f} clk_dec cycles"
+    else:
+        clear = f"{before:.1f} and {after:.1f} ns"
+    print(f"bank-activity: idle window {idle_window[0]:.1f} to {idle_window[1]:.1f} ns, {clear} clear of the "
+          f"register accesses on either side")
     print(f"bank-activity: clk_dec {cycles['clk_dec'][0]} cycles after reset, {cycles['clk_dec'][1]} idle; "
           f"clk_cfg {cycles['clk_cfg'][0]} and {cycles['clk_cfg'][1]}")
 
@@ -365,6 +387,7 @@ def main():
     table.add_argument("--log", required=True)
     table.add_argument("--csv", required=True)
     table.add_argument("--summary", required=True)
+    table.add_argument("--period-ns", type=float)
     idle = commands.add_parser("window")
     idle.add_argument("--config", required=True)
     arguments = parser.parse_args()

@@ -231,16 +231,22 @@ def read_power(path):
     return rows
 
 
+# Transitions a second at each flip-flop's clock pin, and at the clk_dec port
 def read_clock_activity(path):
     density = {}
+    port_rate = None
     if not path.exists():
-        return density
+        return density, port_rate
     pattern = re.compile(r'set "::so::activity\((.*)\.(CLK)\)" \{(\S+) (\S+)\}')
+    port = re.compile(r'set "::so::activity\(clk_dec\)" \{(\S+) (\S+)\}')
     for line in open(path):
         match = pattern.match(line)
         if match:
             density[match.group(1).replace("\\", "")] = float(match.group(3))
-    return density
+        match = port.match(line)
+        if match:
+            port_rate = float(match.group(1))
+    return density, port_rate
 
 
 def assign(power, instances, aliases, directions):
@@ -433,7 +439,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty first, then the macros'")
     parser.add_argument("--slew-ns", type=float, default=0.1)
-    parser.add_argument("--clock-mhz", type=float, default=1000.0 / 7.14)
+    parser.add_argument("--clock-mhz", type=float,
+                        help="clk_dec rate for flip-flops without activity; default: the run's own, else 140 MHz")
     parser.add_argument("--remainder-pct", type=float, default=0.5)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -458,9 +465,18 @@ def main():
     if missing:
         fail(f"{len(missing)} netlist instances are missing from instances.tsv, first {missing[0]}")
     clock_pin = clock_pin_energy(arguments.liberty[0], arguments.slew_ns)
-    density = read_clock_activity(power_dir.parent / "activity" / "activity.tcl")
+    density, port_rate = read_clock_activity(power_dir.parent / "activity" / "activity.tcl")
+
+    # Take the clock rate of the grade that the run was made at
+    if arguments.clock_mhz:
+        clock_mhz, clock_source = arguments.clock_mhz, "as given"
+    elif port_rate:
+        clock_mhz, clock_source = port_rate / 2e6, "from the run's clk_dec activity"
+    else:
+        clock_mhz, clock_source = 1000.0 / 7.14, "the 140 MHz grade's, assumed"
+    print(f"power-by-unit: clk_dec at {clock_mhz:.2f} MHz, {clock_source}")
     records, drivers, sinks, find = assign(power, instances, aliases, directions)
-    table, counts = tabulate(records, clock_pin, density, 2e6 * arguments.clock_mhz)
+    table, counts = tabulate(records, clock_pin, density, 2e6 * clock_mhz)
 
     total_mw = sum(record["power"] for record in records.values()) * 1e3
     if abs(total_mw - figures["power_mw"]) > 1e-3 * figures["power_mw"]:
@@ -513,7 +529,8 @@ def main():
         rules[record["rule"] or "none"] += 1
     lines.append("Cells placed by: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
     lines.append(f"Clock pins: Liberty CLK energy at {arguments.slew_ns} ns slew, times each pin's toggle rate"
-                 f" ({'from sign-off activity' if density else 'clock rate assumed'})")
+                 f" ({'from sign-off activity' if density else 'clock rate assumed'}, clk_dec at {clock_mhz:.2f} MHz"
+                 f" {clock_source})")
     (out / "units.txt").write_text("\n".join(lines) + "\n")
     (out / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     with open(out / "units.csv", "w", newline="") as handle:
