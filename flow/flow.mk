@@ -332,7 +332,8 @@ picture: $(FLOW_DIR)/final.odb scripts/picture.py
 SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check equivalence-final loop-slack loop-slack-140mhz pin-compare test-pin-compare \
                    scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
-                   test-picture integration-figures equivalence-release test-equivalence-release test-bench-release
+                   test-picture integration-figures equivalence-release test-equivalence-release test-bench-release \
+                   crossing-check test-crossing-check
 SIGNOFF_CONFIGS ?= signoff/salal.toml signoff/salal_150mhz.toml
 SIGNOFF_DIR ?= build/signoff
 # Extra options of the sign-off runs, such as --record after a change that moves the main figures
