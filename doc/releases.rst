@@ -394,7 +394,7 @@ later releases in the tables of *Release 1.1* and *Release 1.2*.
 RTL and outline since the freeze
 --------------------------------
 
-The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5. It has changed four
+The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5. It has changed five
 times since then:
 
 * for the reset and register-port faults that a second review of the plan
@@ -402,10 +402,13 @@ times since then:
 * to write every register with exclusive loads, so that the equivalence
   reference holds no unknown value,
 * for the clock gates of release 1.1, on the measurement of run 34,
-* for the register-port requests that meet a decoder reset, in release 1.3.
+* for the register-port requests that meet a decoder reset, in release 1.3,
+* for the reply to such a request, which waits 15 ``clk_dec`` cycles after the
+  reset, in release 1.4.
 
 Release 1.2 changed only the layout. Release 1.3 adds spare cells to the base
-layers and makes its RTL change in metal only, on those spares. The frozen
+layers and makes its RTL change in metal only, on those spares. Release 1.4 is
+laid out again from the RTL, in the same outline and with the same pins. The frozen
 outline is a core of 2,877.12 by 638.82 um inside a die of 2,886.72 by
 646.38 um (1.866 mm2), which the starting utilization of 50% gave. Run 30
 changed the macro plan inside it, so that both pair masks of each end face

@@ -6,7 +6,9 @@ takes one round of 112 detector outcomes per beat, cancels isolated defect
 pairs in a local rule engine, matches the remaining defects exactly over a small
 set of open slots, and emits 32-bit correction records in round order. The chip
 carries two instances, one per stabilizer type, and both are this hard block
-in IHP SG13G2 at 140 MHz.
+in IHP SG13G2 at 140 MHz. One layout serves two speed grades: 140 MHz, and
+150 MHz for a chip whose readout and Pauli-frame units run faster (see
+*Speed grades*).
 
 The ports, records and registers are specified in *Salal-QEC interface*. The
 records that a beat stream must produce are defined in *Decoding rules*. This
@@ -23,7 +25,8 @@ The RTL was frozen at commit c3f3bd1 with ``SLOTS`` = 5, 34,198 synthesized
 cells and 4,636 registers. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
 
-The RTL has changed once since the freeze, for design review rows R13 and R14
+The RTL has changed five times since the freeze (*Release history*, section
+*RTL and outline since the freeze*). The first change was for design review rows R13 and R14
 and for the sequencer finding of *Salal-QEC verification*: the reset
 synchronizers sample the pin in assertion too and every register takes the
 synchronized reset on its reset pin, the register request's fields and the
@@ -39,7 +42,8 @@ carried out at most once and no table write lands at an entry that
 registers are added: a record that the request in hand was taken and a
 synchronizer of the request level, both without a reset, and a flag that
 ``TBL_ADDR`` has been written since the reset. The change is made in the
-layout with spare cells and metal only (see *Spare cells*).
+layout with spare cells and metal only (see *Spare cells*). Release 1.4 lays
+the block out again from the RTL, for both speed grades.
 
 After release 1.3 the register file waits 15 ``clk_dec`` cycles after a
 decoder reset before it replies to a request that it took before the reset,
@@ -105,8 +109,8 @@ Memories
 
 Every macro is single-port and sits behind a wrapper that ties the BIST pins
 off and ``A_DLY`` high. The read access takes 5.15 ns of the 7.14 ns period at
-the slow corner, so each read data bus goes straight into a register beside the
-macro, and a read takes two cycles.
+the slow corner (and of 6.666 ns in the 150 MHz grade), so each read data bus
+goes straight into a register beside the macro, and a read takes two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +188,7 @@ Clocks
      - Mode shift
      - Uncertainty (setup, hold)
    * - ``clk_dec``
-     - 7.14 ns
+     - 7.14 ns (6.666 ns in the 150 MHz grade)
      - 40 ns
      - 0.2 ns, 50 ps
    * - ``clk_cfg``
@@ -194,7 +198,38 @@ Clocks
 
 The clocks are asynchronous. Every crossing goes through a two-stage
 synchronizer, or is data held stable under a synchronized request or
-acknowledge, and is bounded by a maximum delay of one ``clk_dec`` period.
+acknowledge, and is bounded by a maximum delay of one ``clk_dec`` period of
+the grade.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is laid out once and signed off at two grades, which differ only in
+the period of ``clk_dec`` in mode func and in the crossings' bound that follows
+it. Everything else is common: the uncertainties, the port budgets as absolute
+delays (2.6, 2.9 and 10 ns), scan shift at 25 MHz, ``clk_cfg``, the outline and
+the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_dec``, mode func
+     - Constraints
+     - Sign-off configuration
+   * - 140 MHz
+     - 7.14 ns
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``signoff/salal.toml``
+   * - 150 MHz
+     - 6.666 ns
+     - ``constraints/func_150mhz.sdc``, ``constraints/shift_150mhz.sdc``
+     - ``signoff/salal_150mhz.toml``
+
+Synthesis and every layout stage work to the 150 MHz grade's constraints, so
+the slower grade is met on the same layout with 0.474 ns more setup slack. Hold
+does not depend on the period. The workload power of each grade is measured on
+the testbench's workload run at that grade's period.
 
 Clock gates are a wrapper around sg13g2_slgcp_1, with the scan enable on
 ``scan_en``. Every register bank that loads in only some cycles has its own
@@ -537,7 +572,7 @@ Modes
    * - func
      - 0
      - 0
-     - ``clk_dec`` 140 MHz, ``clk_cfg`` 50 MHz
+     - ``clk_dec`` 140 or 150 MHz, ``clk_cfg`` 50 MHz
    * - shift
      - 1
      - 1
