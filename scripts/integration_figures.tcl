@@ -257,7 +257,7 @@ if {$part eq "timing"} {
         [lmap macro $sram_masters { view lib ${macro}_typ_1p20V_25C.lib }]]
     set windows [list idle $::env(INTEGRATION_IDLE_VCD) $::env(INTEGRATION_IDLE_SCOPE) \
                       workload $::env(INTEGRATION_WORKLOAD_VCD) $::env(INTEGRATION_WORKLOAD_SCOPE)]
-    foreach file [list $def_file $spef_stem.nominal.spef signoff/salal.toml runs/signoff.csv] { require_file $file }
+    foreach file [list $def_file $spef_stem.nominal.spef signoff/salal_common.toml runs/signoff.csv] { require_file $file }
     foreach {window vcd_file vcd_scope} $windows { require_file $vcd_file }
     regexp {_(\d+)p(\d+)V_} [file tail $typical_cells] -> volts hundredths
     set supply [expr {$volts + $hundredths / 100.0}]
@@ -269,13 +269,13 @@ if {$part eq "timing"} {
     say "database $def_file with $spef_stem.nominal.spef, typical corner ($supply V, 25 C), mode func"
 
     # Read the feed points that the drop figure assumed
-    set source [open signoff/salal.toml]
+    set source [open signoff/salal_common.toml]
     set text [read $source]
     close $source
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach net {VDD VSS} {
-        if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> body]} { error "figures: no sources.$net in signoff/salal.toml" }
+        if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> body]} { error "figures: no sources.$net in signoff/salal_common.toml" }
         set points [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $body]
         set xs {}
         set ys {}
