@@ -21,24 +21,29 @@ Flow and sign-off
        the committed cases match their generator, and the lock, design,
        testbench, coverage and mutant checks of the sign-off command. It shows
        the testbench failing on release 1.2's RTL and proves the RTL's
-       equivalence against release 1.2. It runs the four-state reset
-       simulation, the reset and interface assertions, the flow through the
-       stitched global placement with its floorplan and cell-count checks,
-       the equivalence of that netlist with the RTL, the early sign-off checks
-       and the scan shift test. Each project check is also shown failing on a
+       equivalence against release 1.3. It runs the four-state reset
+       simulation, the reset and interface assertions, the register port
+       crossing check, the flow through the stitched global placement with
+       its floorplan and cell-count checks, the equivalence of that netlist
+       with the RTL, the early sign-off checks of both grades and the scan
+       shift test. Each project check is also shown failing on a
        broken input.
    * - ``make synth``, ``make place``, ``make final``, ``make gds``
      - Synthesis and the layout stages. Each is run again when the content of
        its inputs changes.
    * - ``make final``, ``make base``
-     - The final database is the metal-only change of ``flow/metal_eco.tcl``
-       on the base layout, which ``make base`` rebuilds from its commit under
-       ``build/base``. ``METAL_ECO_BASE_COMMIT=`` (empty) runs the full flow
-       from the RTL instead.
+     - The final database comes from the RTL through every stage, closed at
+       the 150 MHz grade's constraints. With ``METAL_ECO_BASE_COMMIT`` set to a
+       base layout's commit, ``make base`` rebuilds that base under
+       ``build/base`` and the final database is the metal-only change of
+       ``flow/metal_eco.tcl`` on it. Release 1.3's metal-only change is built
+       from its own commit, 3124100.
    * - ``make signoff``
      - Every stage from a clean checkout to the GDS and the hand-off views,
        the project's own checks with their read-back and failure
-       demonstrations, and then the sign-off command. ``HANDOFF_RUN`` and
+       demonstrations, and then the sign-off command for each grade
+       (``signoff/salal.toml`` and ``signoff/salal_150mhz.toml``), side by
+       side, each logging to ``build/signoff/NAME.log``. ``HANDOFF_RUN`` and
        ``INTEGRATION_RUN`` name the run in the views and in the integration
        figures.
    * - ``make cases``
@@ -92,11 +97,15 @@ Project checks
        cluster. ``SPARE_CHECK_ARGS=--unused`` counts only the unused
        clusters. ``make test-spare-check`` shows the check failing.
    * - ``make eco-cones``
-     - Lists the registers that the new RTL's registers reach.
+     - Lists the registers that the new RTL's registers reach, for a
+       metal-only change (``METAL_ECO_BASE_COMMIT`` set).
    * - ``make eco-report``
      - Reports the spares used, the nets rerouted, the base cells left
-       untouched and the slack before and after the change.
+       untouched and the slack before and after a metal-only change.
        ``make test-eco-report`` shows the report failing.
+   * - ``make loop-slack-140mhz``
+     - The matcher loop's slack under the 140 MHz grade's constraints, beside
+       ``make loop-slack`` under the 150 MHz grade's.
    * - ``make equivalence-final``
      - Proves the final netlist equal to the RTL.
 
@@ -130,8 +139,9 @@ Reports
      - Lists the registers behind the clock gates and the tree's buffers
        ahead of and behind them.
    * - ``make idle-power``
-     - Runs sign-off's power check over the idle window of the workload run,
-       into ``build/signoff/idle``.
+     - Runs sign-off's power check over the idle window of the workload run
+       at each grade, side by side, into ``build/signoff/idle`` (140 MHz) and
+       ``build/signoff/idle_150mhz`` (150 MHz).
    * - ``make power-by-unit``
      - Splits sign-off's per-instance power by unit and by kind of cell.
        ``POWER_DIR`` names the power run.
@@ -139,9 +149,11 @@ Reports
      - Reports the leakage at the slow corner by unit.
    * - ``make bank-activity``
      - Gives the load fraction of every register bank in the workload run and
-       in its idle window.
+       in its idle window (``make bank-activity-150mhz`` at the 150 MHz
+       grade's period and window).
    * - ``make gate-savings``
-     - Estimates the saving that a clock gate on each bank would bring.
+     - Estimates the saving that a clock gate on each bank would bring. The
+       spare cells' flip-flops are left out.
 
 Each of ``make power-by-unit``, ``make leakage-slow``, ``make bank-activity``
 and ``make gate-savings`` has a ``test-`` target that shows it failing on a

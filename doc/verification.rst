@@ -433,8 +433,9 @@ modules and 17 of 20 in control logic in run 36, the candidate run of release
 1.1, as it did in run 32 for release 1.0. The two runs leave seven survivors
 between them: five in both, the register file's reply load in run 32 only, and
 bit 6 of a marker FIFO entry's round count in run 36 only, since the RTL of
-release 1.1 changes the draw. Run 47, the candidate run of release 1.3,
-caught 27 of 30 and 17 of 20 again and left the same six survivors as run 36.
+release 1.1 changes the draw. Run 47, the candidate run of release 1.3, and
+run 51, the candidate run of release 1.4 at both grades, caught 27 of 30 and
+17 of 20 again and left the same six survivors as run 36.
 Each of the first six changes a register or a
 memory word of the block, but none can be caught at the ports. Five never change an output in any
 cycle, and the held-round mutant only moves one record by a cycle, which the
