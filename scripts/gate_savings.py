@@ -10,6 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 GATE_CELL = "sg13g2_slgcp_1"
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 
 def fail(message):
@@ -42,9 +43,14 @@ def measure(cells, banks, figures):
     leaf_share = defaultdict(float)
     units = {}
     orphans = []
+    spares = 0
     count = 0
     for name, row in cells.items():
         if row["category"] != "flip-flops":
+            continue
+        # Leave out the spare cells' flip-flops, which have no clock and belong to no RTL bank
+        if SPARE_NAME.match(name):
+            spares += 1
             continue
         count += 1
         bank = bank_of_flop(name, banks)
@@ -63,7 +69,7 @@ def measure(cells, banks, figures):
     for row in cells.values():
         categories[row["category"]] += float(row["power_w"])
     return {"flops": flop_power, "leaf": leaf_share, "units": units, "gate": sum(gates) / len(gates), "gates": len(gates),
-            "orphans": orphans, "flop_count": count, "categories": categories, "power_mw": figures["power_mw"],
+            "orphans": orphans, "spares": spares, "flop_count": count, "categories": categories, "power_mw": figures["power_mw"],
             "leakage_mw": figures.get("leakage_power_mw", 0.0)}
 
 
@@ -88,6 +94,7 @@ def main():
         print(f"gate-savings: reading {folder / 'cells.tsv'}")
         runs[run] = measure(read_cells(folder / "cells.tsv"), banks, json.loads(report.read_text()))
         orphans = runs[run]["orphans"]
+        print(f"gate-savings: {run}: {runs[run]['spares']} spare flip-flops left out")
         print(f"gate-savings: {run}: {len(orphans)} flip-flops of the netlist match no RTL bank"
               + (f", such as {orphans[0]}" if orphans else ""))
         if len(orphans) > 0.01 * runs[run]["flop_count"]:
