@@ -9,21 +9,24 @@ use the same GDS. Its ports, records and registers are specified in
 Every figure on this page names the database that it was measured on.
 ``make integration-figures`` measures them on the routed database in
 ``build/flow`` and writes them to ``build/integration/figures.rpt``, in about
-seven minutes. The figures marked "run 47" were measured on the routed
-database of run 47, the recorded candidate of release 1.3, and those marked
-"sign-off, run 47" are the figures that the sign-off command reports on that
-database. A comparison with an earlier release cites that release's recorded
-candidate: run 40 for release 1.2, run 36 for release 1.1 and run 32 for
-release 1.0.
+seven minutes. The figures marked "run 51" were measured on the routed
+database of run 51, the recorded candidate of release 1.4, and those marked
+"sign-off, run 51" are the figures that the sign-off command reports on that
+database at the grade named. A comparison with an earlier release cites that
+release's recorded candidate: run 47 for release 1.3, run 40 for release 1.2,
+run 36 for release 1.1 and run 32 for release 1.0.
 
-Release 1.3 keeps the RTL of release 1.2 but for one change of the register
-file, which adds four registers and is made in metal only, on spare cells. The
-outline, pins, macros and supply straps are those of release 1.2. The base
-layers add 39 clusters of spare cells and equal groups of ``sg13g2_buf_8``
-buffers at the matcher's clock tap, the hand-off adds timing models for scan
-shift, and the metal-only change also rewires one branch of the ``clk_dec``
-tree (see *Spare cells and metal-only changes*). The clock, timing and power
-figures change with it.
+Release 1.4 is laid out again from the RTL and signed off at two speed
+grades, 140 MHz and 150 MHz, which differ in the period of ``clk_dec``
+(see *Clocks*). Its RTL is that of release 1.3 but for one change of the
+register file: after a decoder reset, the file replies to a request that it
+took before the reset only once the domain has been out of reset for 15
+``clk_dec`` cycles (see *Resets and start-up*). The change adds a four-bit
+settle count behind a clock gate of its own. The outline, pins and supply
+straps are those of release 1.3. The base layers hold 36 clusters of spare
+cells, all unused (see *Spare cells and metal-only changes*), and the
+hand-off carries constraints for each grade. The clock, timing and power
+figures change with the new layout.
 
 Placement
 ---------
@@ -32,7 +35,7 @@ The block is a rectangle of about 4.5 to 1 with its long axis east to west.
 In its own orientation (R0) it abuts the readout discriminator bank on its
 north edge and the Pauli-frame unit on its south edge.
 
-.. list-table:: Pins, run 47
+.. list-table:: Pins, run 51
    :header-rows: 1
 
    * - Edge
@@ -146,11 +149,13 @@ the south-west corner of the die). ``VSS`` straps lie at x = 18.40 + 75.60 n
 um and ``VDD`` straps at x = 56.20 + 75.60 n um, for n = 0 to 37, so the two
 nets alternate every 37.8 um.
 
-The static drop figure of sign-off, run 47 (0.065%, or 0.775 mV, on the worse
-rail), assumes that each net is fed where the chip's TopMetal2 straps cross its
-TopMetal1 straps, at two heights.
+The static drop that sign-off reports assumes that each net is fed where the
+chip's TopMetal2 straps cross its TopMetal1 straps, at two heights. With that
+feed the worse rail is ``VDD`` at both grades, which drops 0.051% (0.611 mV)
+at 140 MHz and 0.055% (0.654 mV) at 150 MHz (sign-off, run 51). Release 1.3
+dropped 0.065%, or 0.775 mV, on the worse rail (sign-off, run 47).
 
-.. list-table:: Assumed feed points, run 47
+.. list-table:: Assumed feed points, run 51
    :header-rows: 1
 
    * - Net
@@ -178,20 +183,35 @@ drop. A grid that feeds fewer straps or only one height has not been checked.
    :header-rows: 1
 
    * - Operating point
+     - Grade
      - Power
      - Current per rail
      - Current per feed point
      - Source
    * - Workload
-     - 6.780 mW
-     - 5.65 mA
-     - 0.074 mA
-     - sign-off, run 47
+     - 140 MHz
+     - 6.582 mW
+     - 5.48 mA
+     - 0.072 mA
+     - sign-off, run 51
+   * - Workload
+     - 150 MHz
+     - 7.089 mW
+     - 5.91 mA
+     - 0.078 mA
+     - sign-off, run 51
    * - Idle, clocks running
-     - 4.106 mW
-     - 3.42 mA
-     - 0.045 mA
-     - sign-off's power check over the idle window, run 47 (see *Power*)
+     - 140 MHz
+     - 3.923 mW
+     - 3.27 mA
+     - 0.043 mA
+     - sign-off's power check over the idle window, run 51 (see *Power*)
+   * - Idle, clocks running
+     - 150 MHz
+     - 4.193 mW
+     - 3.49 mA
+     - 0.046 mA
+     - sign-off's power check over the idle window, run 51 (see *Power*)
 
 Two instances draw twice these currents. The drop inside the chip's own grid
 adds to the block's.
@@ -199,20 +219,49 @@ adds to the block's.
 Clocks
 ------
 
-``clk_dec`` runs at 140 MHz (7.14 ns) and ``clk_cfg`` at 50 MHz (20 ns),
-asynchronous to each other. Each has its own tree inside the block, rooted at
-its pin. The tables give the arrival of the rising edge at the clock pins,
-counted from the edge at the block's clock pin, midway between the early and
-late arrival (without the 5% OCV derate). The port registers are the
-flip-flops that capture from an input port or launch to an output port of the
-functional interface. ``clk_dec`` has 314 of them in run 47, as in releases
-1.1 and 1.2 (runs 36 and 40), against 445 in run 32 (release 1.0), because the
-load enables of many banks drive clock gate enables instead of flip-flop data
-inputs. The flip-flop counts include the four spare flip-flops that the
-metal-only change clocks from ``clk_dec`` leaves, and leave out the unused
-spares, whose clock pins are tied off.
+``clk_dec`` runs at the grade's frequency and ``clk_cfg`` at 50 MHz (20 ns)
+in both grades, asynchronous to each other. The grades differ only in the
+``clk_dec`` period of mode func and in the bound on the clock domain crossings
+and the reset pins, which is one such period. Scan shift runs both clocks at
+25 MHz (40 ns) in either grade.
 
-.. list-table:: Clock insertion delay in ns, run 47
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_dec``, mode func
+     - Block constraints
+     - Sign-off configuration
+     - Hand-off constraints
+   * - 140 MHz
+     - 7.14 ns
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``signoff/salal.toml``
+     - ``salal_func_*.sdc``, ``salal_shift_*.sdc``
+   * - 150 MHz
+     - 6.666 ns
+     - ``constraints/func_150mhz.sdc``, ``constraints/shift_150mhz.sdc``
+     - ``signoff/salal_150mhz.toml``
+     - ``salal_150mhz_func_*.sdc``, ``salal_150mhz_shift_*.sdc``
+
+The layout is closed at the 150 MHz constraints, so the 140 MHz grade is met
+on the same layout with 0.474 ns more setup slack on the ``clk_dec`` paths of
+mode func. Both grades
+use the same netlist, parasitics and Liberty models (see *Hand-off views*),
+and the clock tree figures below hold for both.
+
+Each clock has its own tree inside the block, rooted at its pin. The tables
+give the arrival of the rising edge at the clock pins, counted from the edge
+at the block's clock pin, midway between the early and late arrival (without
+the 5% OCV derate). The port registers are the flip-flops that capture from an
+input port or launch to an output port of the functional interface.
+``clk_dec`` has 314 of them in run 51, as in releases 1.1 to 1.3 (runs 36, 40
+and 47), against 445 in run 32 (release 1.0), because the load enables of many
+banks drive clock gate enables instead of flip-flop data inputs. The
+flip-flop counts leave out the spare flip-flops, whose clock pins are tied
+off.
+
+.. list-table:: Clock insertion delay in ns, run 51
    :header-rows: 1
 
    * - Clock
@@ -226,181 +275,204 @@ spares, whose clock pins are tied off.
    * - ``clk_dec``
      - slow
      - flip-flops
-     - 4,559
-     - 1.559
-     - 1.829
-     - 2.141
-     - 0.581
+     - 4,563
+     - 1.684
+     - 1.873
+     - 2.225
+     - 0.542
    * - ``clk_dec``
      - slow
      - port registers
      - 314
-     - 1.783
-     - 1.852
-     - 1.920
-     - 0.137
+     - 1.786
+     - 1.857
+     - 1.947
+     - 0.161
    * - ``clk_dec``
      - slow
      - SRAMs
      - 8
-     - 0.812
-     - 0.844
-     - 0.870
-     - 0.058
+     - 0.833
+     - 0.869
+     - 0.935
+     - 0.102
    * - ``clk_dec``
      - fast
      - flip-flops
-     - 4,559
-     - 0.592
-     - 0.735
-     - 0.837
-     - 0.245
+     - 4,563
+     - 0.659
+     - 0.759
+     - 0.872
+     - 0.213
    * - ``clk_dec``
      - fast
      - port registers
      - 314
-     - 0.701
-     - 0.740
-     - 0.770
-     - 0.068
+     - 0.723
+     - 0.751
+     - 0.778
+     - 0.055
    * - ``clk_dec``
      - fast
      - SRAMs
      - 8
-     - 0.333
-     - 0.355
-     - 0.385
-     - 0.051
+     - 0.345
+     - 0.372
+     - 0.426
+     - 0.081
    * - ``clk_cfg``
      - slow
      - flip-flops
      - 84
-     - 1.374
-     - 1.408
-     - 1.440
-     - 0.066
+     - 1.462
+     - 1.476
+     - 1.510
+     - 0.048
    * - ``clk_cfg``
      - slow
      - port registers
      - 77
-     - 1.374
-     - 1.406
-     - 1.440
-     - 0.066
+     - 1.462
+     - 1.477
+     - 1.510
+     - 0.048
    * - ``clk_cfg``
      - fast
      - flip-flops
      - 84
-     - 0.625
-     - 0.639
-     - 0.663
-     - 0.039
+     - 0.605
+     - 0.622
+     - 0.636
+     - 0.031
    * - ``clk_cfg``
      - fast
      - port registers
      - 77
-     - 0.627
-     - 0.640
-     - 0.663
-     - 0.036
+     - 0.608
+     - 0.623
+     - 0.636
+     - 0.028
 
-The SRAMs are clocked about 1.0 ns ahead of the flip-flops by design (0.81 to
-0.87 ns against a mean of 1.83 ns at the slow corner), because their input
+The SRAMs are clocked about 1.0 ns ahead of the flip-flops by design (0.83 to
+0.94 ns against a mean of 1.87 ns at the slow corner), because their input
 hold times are long (see *Salal-QEC specification*, section *Clock plan*).
 
 To balance ``clk_dec`` with the readout bank and the Pauli-frame unit, make
 the clock reach their interface registers at the mean arrival of the block's
-port registers, 1.85 ns after the edge at ``clk_dec`` at the slow corner and
-0.74 ns at the fast corner (run 47). The port registers then spread by
-0.137 ns and 0.068 ns around that point. The pin columns of *Port timing*
+port registers, 1.86 ns after the edge at ``clk_dec`` at the slow corner and
+0.75 ns at the fast corner (run 51). The port registers then spread by
+0.161 ns and 0.055 ns around that point. The pin columns of *Port timing*
 include this insertion delay.
 
-Over all ``clk_dec`` flip-flops the spread at the slow corner is 0.581 ns
-(run 47), against 0.564 ns in release 1.2 (run 40), 1.106 ns in release 1.1
-(run 36) and 0.712 ns in release 1.0 (run 32). The clock plan moves every gate
-to the centre of its registers and drives the matcher's 33 gates from one
-balanced level of buffers, which keeps the gated subtrees together.
+Over all ``clk_dec`` flip-flops the spread at the slow corner is 0.542 ns
+(run 51), against 0.581 ns in release 1.3 (run 47), 0.564 ns in release 1.2
+(run 40), 1.106 ns in release 1.1 (run 36) and 0.712 ns in release 1.0
+(run 32). The clock plan moves every gate to the centre of its registers and
+drives the matcher's 33 gates from one balanced level of buffers, which keeps
+the gated subtrees together.
+
+Sign-off reports the same clock figures at both grades, because they share
+the layout (sign-off, run 51). At the slow corner it places the ``clk_dec``
+insertion delay at 1.864 ns, the mean arrival over the 327 flip-flops that it
+takes as port registers. Its port-register skew is the largest distance of
+one of them from that mean, 0.103 ns. The worst clock slew at a register pin
+is 133.0 ps at the typical corner, within the limit of 150 ps. In release 1.3
+the skew was 0.088 ns and the slew 107.5 ps (sign-off, run 47).
 
 Port timing
 -----------
 
-The block meets the budgets below. A budget is the time left outside the
-block, for the neighbour's clock-to-output and wire on an input, and for the
-wire and the neighbour's setup on an output. It counts from the mean clock
-arrival at the block's flip-flops, and the constraints time every input with an
-sg13g2_buf_4 driver and every output with a 10 fF load. Setup and hold are
+The block meets the budgets below at both grades. A budget is the time left
+outside the block, for the neighbour's clock-to-output and wire on an input,
+and for the wire and the neighbour's setup on an output. The budgets are
+absolute delays, the same at both grades. A budget counts from the mean clock
+arrival at the block's flip-flops, and the constraints time every input with
+an sg13g2_buf_4 driver and every output with a 10 fF load. Setup and hold are
 timed at both corners with 5% OCV, setup with 0.2 ns uncertainty on
-``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The table gives the
-worse corner of each, which is slow for setup and fast for hold.
+``clk_dec`` and 0.6 ns on ``clk_cfg``, hold with 50 ps. The slack is that of
+the hand-off read-back, which times the netlist and parasitics with each
+grade's hand-off constraints (see *Hand-off views*), and the table gives the
+worse corner of each, which is slow for setup and fast for hold. Only the
+setup slack of the ``clk_dec`` ports in mode func depends on the grade, and
+it is 0.474 ns smaller at 150 MHz.
 
-.. list-table:: Port budgets and worst slack in ns, run 47
+.. list-table:: Port budgets and worst slack in ns, hand-off read-back, run 51
    :header-rows: 1
 
    * - Interface
      - Ports
      - Clock
      - Budget outside
-     - Setup slack
+     - Setup slack, 140 MHz
+     - Setup slack, 150 MHz
      - Hold slack
    * - Syndrome link
      - ``syn_valid``, ``syn_bits``, ``syn_round``
      - ``clk_dec``
      - 2.6
-     - +1.052
-     - +0.116
+     - +0.936
+     - +0.462
+     - +0.121
    * - Syndrome link
      - ``syn_ready``
      - ``clk_dec``
      - 2.6
-     - +3.009
-     - +0.345
+     - +2.910
+     - +2.436
+     - +0.381
    * - Correction link
      - ``cor_ready``
      - ``clk_dec``
      - 2.9
-     - +0.446
-     - +0.150
+     - +1.254
+     - +0.780
+     - +0.151
    * - Correction link
      - ``cor_valid``, ``cor_data``, ``esc_flag``
      - ``clk_dec``
      - 2.9
-     - +1.945
-     - +0.213
+     - +2.946
+     - +2.472
+     - +0.140
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - 10.0
-     - +6.088
-     - +0.217
+     - +6.715
+     - +6.715
+     - +0.105
    * - Register port
      - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - 10.0
-     - +6.010
-     - +0.617
+     - +7.378
+     - +7.378
+     - +0.161
    * - Scan, mode shift
-     - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk_dec``
+     - ``scan_in``
+     - ``clk_dec`` (chains 0 to 6), ``clk_cfg`` (chain 7)
      - 16.0 (40%)
-     - +21.151
-     - +0.156
+     - +21.647
+     - +21.647
+     - +0.102
    * - Scan, mode shift
-     - ``scan_in[7]``, ``scan_out[7]``
-     - ``clk_cfg``
+     - ``scan_out``
+     - ``clk_dec`` (chains 0 to 6), ``clk_cfg`` (chain 7)
      - 16.0 (40%)
-     - +21.547
-     - +0.380
+     - +21.297
+     - +21.297
+     - +0.213
 
 The next two tables give the block's own timing at each port group, with its
 parasitics and the 5% OCV derate but without clock uncertainty, so that you
-can add your own. The pin columns count from the clock edge at the block's
-clock pin, as the Liberty models do. The mean columns count from the mean clock
-arrival at the block's flip-flops (1.829 ns slow and 0.735 ns fast for
-``clk_dec``, 1.408 ns and 0.639 ns for ``clk_cfg``, run 47). A negative hold
-time means that the input may change before the edge, and a negative setup
-time that it may settle after the edge.
+can add your own. They do not depend on the grade. The pin columns count from
+the clock edge at the block's clock pin, as the Liberty models do. The mean
+columns count from the mean clock arrival at the block's flip-flops
+(1.873 ns slow and 0.759 ns fast for ``clk_dec``, 1.476 ns and 0.622 ns for
+``clk_cfg``, run 51). A negative hold time means that the input may change
+before the edge, and a negative setup time that it may settle after the edge.
 
-.. list-table:: Input setup and hold in ns, run 47
+.. list-table:: Input setup and hold in ns, run 51
    :header-rows: 1
 
    * - Inputs
@@ -411,66 +483,66 @@ time that it may settle after the edge.
      - Hold, mean
    * - ``syn_valid``, ``syn_bits``, ``syn_round``
      - slow
-     - 1.346
-     - 1.335
-     - 3.175
-     - -0.495
+     - 1.437
+     - 1.316
+     - 3.311
+     - -0.558
    * - 
      - fast
-     - 0.504
-     - 0.540
-     - 1.239
-     - -0.195
+     - 0.560
+     - 0.550
+     - 1.318
+     - -0.209
    * - ``cor_ready``
      - slow
-     - 1.652
-     - 1.228
-     - 3.481
-     - -0.601
+     - 0.819
+     - 1.253
+     - 2.693
+     - -0.620
    * - 
      - fast
-     - 0.572
-     - 0.506
-     - 1.307
-     - -0.229
+     - 0.243
+     - 0.520
+     - 1.002
+     - -0.239
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - slow
-     - 1.815
-     - 0.669
-     - 3.222
-     - -0.738
+     - 1.136
+     - 1.057
+     - 2.612
+     - -0.419
    * - 
      - fast
-     - 0.600
-     - 0.348
-     - 1.239
-     - -0.291
+     - 0.381
+     - 0.434
+     - 1.003
+     - -0.188
    * - ``scan_in[6:0]`` (shift)
      - slow
-     - 0.013
-     - 1.129
-     - 1.842
-     - -0.700
+     - 0.186
+     - 1.191
+     - 2.059
+     - -0.682
    * - 
      - fast
-     - -0.078
-     - 0.492
-     - 0.657
-     - -0.243
+     - 0.043
+     - 0.515
+     - 0.802
+     - -0.244
    * - ``scan_in[7]`` (shift)
      - slow
-     - 0.368
-     - 0.134
-     - 1.776
-     - -1.274
+     - -0.663
+     - 0.977
+     - 0.813
+     - -0.499
    * - 
      - fast
-     - 0.014
-     - 0.180
-     - 0.653
-     - -0.459
+     - -0.317
+     - 0.438
+     - 0.305
+     - -0.184
 
-.. list-table:: Clock to output in ns, run 47
+.. list-table:: Clock to output in ns, run 51
    :header-rows: 1
 
    * - Outputs
@@ -481,64 +553,64 @@ time that it may settle after the edge.
      - Min, mean
    * - ``syn_ready``
      - slow
-     - 3.273
-     - 2.871
-     - 1.444
-     - 1.042
+     - 3.397
+     - 2.974
+     - 1.524
+     - 1.101
    * - 
      - fast
-     - 1.254
-     - 1.101
-     - 0.519
-     - 0.366
+     - 1.311
+     - 1.152
+     - 0.552
+     - 0.393
    * - ``cor_valid``, ``cor_data``, ``esc_flag``
      - slow
-     - 4.037
-     - 2.401
-     - 2.208
-     - 0.572
+     - 3.061
+     - 2.251
+     - 1.187
+     - 0.378
    * - 
      - fast
-     - 1.524
-     - 0.969
-     - 0.789
-     - 0.234
+     - 1.193
+     - 0.911
+     - 0.434
+     - 0.152
    * - ``cfg_ack``, ``cfg_rdata``
      - slow
-     - 4.887
-     - 3.122
-     - 3.479
-     - 1.714
+     - 3.571
+     - 1.958
+     - 2.095
+     - 0.482
    * - 
      - fast
-     - 1.877
-     - 1.282
-     - 1.238
-     - 0.643
+     - 1.369
+     - 0.801
+     - 0.747
+     - 0.179
    * - ``scan_out[6:0]`` (shift)
      - slow
-     - 4.570
-     - 2.751
-     - 2.741
-     - 0.922
+     - 4.470
+     - 2.539
+     - 2.597
+     - 0.666
    * - 
      - fast
-     - 1.680
-     - 1.065
-     - 0.946
-     - 0.330
+     - 1.678
+     - 1.010
+     - 0.919
+     - 0.251
    * - ``scan_out[7]`` (shift)
      - slow
-     - 3.086
-     - 2.682
-     - 1.679
-     - 1.274
+     - 2.378
+     - 2.110
+     - 0.902
+     - 0.634
    * - 
      - fast
-     - 1.245
-     - 1.092
-     - 0.606
-     - 0.453
+     - 0.957
+     - 0.852
+     - 0.335
+     - 0.230
 
 Use the slow-corner Liberty model for setup and the fast-corner model for
 hold. The reset pins are asynchronous and pass a two-stage synchronizer on
@@ -566,8 +638,11 @@ first rising edge at which the pin is sampled low edge *k*.
        ``syn_ready`` can rise one edge later.
      - Every decoder state, the registers and counters, ``cor_valid`` and
        ``syn_ready``
-     - The cost tables. A register request that was not yet acknowledged is
-       carried out after the reset, on the freshly reset registers.
+     - The cost tables. A register request that the domain took before the
+       reset is not carried out again, and is answered with ``cfg_rdata`` at
+       0 once the domain has been out of reset for 15 ``clk_dec`` cycles. A
+       request not yet taken is carried out after the reset, on the freshly
+       reset registers.
    * - ``clk_cfg``, pin ``rst_cfg_n``
      - Just after edge *k* + 1
      - Just after the second rising edge at which the pin is sampled high.
@@ -600,8 +675,8 @@ Bring an instance up in this order:
 After any reset, write ``TBL_ADDR`` before the first table write, because
 ``TBL_DATA`` stores nothing until then. A decoder reset never stores a table
 write twice or at an entry that was not selected for it. Repeat every request
-that was not acknowledged before ``rst_dec_n`` fell, as the interface
-specification's Resets section describes.
+that was not acknowledged before ``rst_dec_n`` fell (*Salal-QEC interface*,
+section *Resets*).
 
 Power
 -----
@@ -611,93 +686,127 @@ Power
 
    * - Operating point
      - Corner
-     - Power
+     - 140 MHz
+     - 150 MHz
      - Source
-   * - Workload, the testbench's stream of 12 residual defects per round
+   * - Workload, the testbench's stream of 12 residual defects per round, at
+       the grade's ``clk_dec`` period
      - typical (1.2 V, 25 C)
-     - 6.780 mW
-     - sign-off, run 47
+     - 6.582 mW, bar 7.20 mW
+     - 7.089 mW, bar 7.70 mW
+     - sign-off, run 51
    * - Idle, both clocks running, no beats, after configuration
      - typical (1.2 V, 25 C)
-     - 4.106 mW
-     - sign-off's power check over the idle window, run 47
+     - 3.923 mW, bar 4.50 mW
+     - 4.193 mW, bar 4.80 mW
+     - sign-off's power check over the grade's idle window, run 51
    * - Leakage alone
      - typical (1.2 V, 25 C)
-     - 0.0083 mW
-     - sign-off, run 47
+     - 0.0084 mW
+     - 0.0084 mW
+     - sign-off, run 51
    * - Leakage alone
      - slow (1.08 V, 125 C)
-     - 0.0381 mW
-     - run 47
+     - 0.0388 mW
+     - 0.0388 mW
+     - run 51
    * - Idle as measured by the method below
      - typical (1.2 V, 25 C)
-     - 4.113 mW
-     - run 47
+     - 3.932 mW
+     -
+     - run 51
    * - Workload as measured by the method below
      - typical (1.2 V, 25 C)
-     - 11.300 mW
-     - run 47
+     - 11.088 mW
+     -
+     - run 51
 
-The idle window is the stretch of the testbench's workload run from 135100 to
-137100 ns (280 ``clk_dec`` cycles). Both clocks run there, the block is
-configured and enabled, no beat arrives and no register access is under way.
-Sign-off's own power check counts the activity over that window, and
-``make idle-power`` repeats it on the routed database in ``build/flow``. The
-slow-corner leakage comes from ``make leakage-slow``, which sums the leakage of
-every instance of the final netlist in the slow Liberty models. The SRAMs take
-0.0042 mW of it (run 47).
+The idle window is a stretch of the testbench's workload run, made at the
+grade's period, in which both clocks run, the block is configured and
+enabled, no beat arrives and no register access is under way. It lies from
+135100 to 137100 ns at 140 MHz and from 124375 to 126225 ns at 150 MHz, about
+280 and 278 ``clk_dec`` cycles. Sign-off's own power check counts the
+activity over that window (``signoff/salal_idle.toml`` and
+``signoff/salal_150mhz_idle.toml``), and ``make idle-power`` repeats it for
+both grades on the routed database in ``build/flow``. The slow-corner leakage
+was measured on the final netlist of run 51 in the way that
+``make leakage-slow`` does it, by summing the leakage of every instance in the
+slow Liberty models. The SRAMs take 0.0042 mW of it.
 
-.. list-table:: Power by group in mW, sign-off, run 47
+The workload and idle figures of run 51 lie below the bars of their grades.
+Sign-off splits the power into the groups below.
+
+.. list-table:: Power by group in mW, sign-off, run 51
    :header-rows: 1
 
    * - Group
-     - Workload
-     - Idle
+     - Workload, 140 MHz
+     - Workload, 150 MHz
+     - Idle, 140 MHz
+     - Idle, 150 MHz
    * - Flip-flops
-     - 1.962
-     - 0.932
+     - 1.968
+     - 2.122
+     - 0.933
+     - 0.998
    * - Clock tree and clock gates
-     - 3.554
-     - 3.170
+     - 3.354
+     - 3.590
+     - 2.985
+     - 3.191
    * - Logic
-     - 0.416
+     - 0.411
+     - 0.446
+     - 0.004
      - 0.004
    * - SRAMs
      - 0.848
+     - 0.932
+     - 0.001
      - 0.001
    * - Total
-     - 6.780
-     - 4.106
+     - 6.582
+     - 7.089
+     - 3.923
+     - 4.193
 
 The groups are sign-off's own split (sequential, clock, combinational and
-macro power). Of the clock tree's 3.554 mW at the workload, 1.044 mW is drawn
-by the shared tree above the gates, and the rest by the gates and the
-subtrees behind them (``make power-by-unit``, run 47).
+macro power). The shared tree above the gates draws 0.606 mW at 140 MHz and
+0.646 mW at 150 MHz, the same at the workload as in idle, since no gate stops
+it. The rest of the clock group goes to the gates and the subtrees behind
+them. Most of the flip-flop power is drawn at the clock pins, 1.676 mW at the
+workload and 0.911 mW in idle at 140 MHz, and 1.805 mW and 0.974 mW at
+150 MHz (``make power-by-unit``, run 51).
 
-Most of the flip-flop power is drawn at the clock pins, 1.674 mW at the
-workload and 0.911 mW in idle (run 47). The block has 181 clock gates, and
-4,409 of the 4,559 ``clk_dec`` flip-flops and 73 of the 84 ``clk_cfg``
-flip-flops sit behind them (run 47). Each gate closes while its bank does not
-load. In idle the clock power that is left goes to the tree ahead of the
-gates, the gates themselves and the flip-flops without a gate (150 on
-``clk_dec`` and 11 on ``clk_cfg``). The eight SRAM clock pins keep toggling as
-well, but count no power (see the limits below).
+In release 1.3 (run 47, 140 MHz), sign-off read 6.780 mW at the workload and
+4.106 mW in idle. Its clock group then drew 3.554 mW at the workload, of which
+1.044 mW went to the shared tree.
+
+The block has 182 clock gates, and 4,413 of the 4,563 ``clk_dec`` flip-flops
+and 73 of the 84 ``clk_cfg`` flip-flops sit behind them (run 51). Each gate
+closes while its bank does not load. In idle the clock power that is left
+goes to the tree ahead of the gates, the gates themselves and the flip-flops
+without a gate (150 on ``clk_dec`` and 11 on ``clk_cfg``). The eight SRAM
+clock pins keep toggling as well, but count no power (see the limits below).
 
 As a cross-check, ``make integration-figures`` measures power by a method of
-its own, from a gate-level simulation of the final netlist, untimed, with the
-PDK's cell and SRAM models. The simulation resets both domains, writes 16
-entries of each cost table, sets ``CTRL.ENABLE``, checks that ``STATUS.IDLE``
-and ``syn_ready`` are 1, and then records every net and pin in a VCD over 1,000
-``clk_dec`` cycles (7.14 us), with ``clk_cfg`` at 50 MHz, no beats,
-``cor_ready`` high and no register access. The timer reads that activity,
-which annotates every pin, and reports power at the typical corner with the
-parasitics extracted from the routed database. The idle figures of the two
-agree (4.113 mW against 4.106 mW). The same method on the testbench's workload,
-recorded from the first beat to the end of the run, reads 11.300 mW where
-sign-off reads 6.780 mW. Sign-off uses its own extraction and its own workload
-window.
+its own at 140 MHz, from a gate-level simulation of the final netlist,
+untimed, with the PDK's cell and SRAM models. The simulation resets both
+domains, writes 16 entries of each cost table, sets ``CTRL.ENABLE``, checks
+that ``STATUS.IDLE`` and ``syn_ready`` are 1, and then records every net and
+pin in a VCD over 1,000 ``clk_dec`` cycles (7.14 us), with ``clk_cfg`` at
+50 MHz, no beats, ``cor_ready`` high and no register access. The timer reads
+that activity, which annotates every pin, and reports power at the typical
+corner with the parasitics extracted from the routed database. The same
+method on the testbench's workload, recorded from the first beat to the end
+of the run, reads 11.088 mW (run 51). Sign-off uses its own extraction and its
+own workload window. At 140 MHz the idle figures of the two methods agree
+(3.932 mW against sign-off's 3.923 mW, run 51), while the workload reads
+11.088 mW by this method against sign-off's 6.582 mW. Release 1.3 showed the
+same pattern (4.113 mW against 4.106 mW in idle and 11.300 mW against
+6.780 mW at the workload, run 47).
 
-.. list-table:: Idle power by group in mW, the method above, run 47
+.. list-table:: Idle power by group in mW, the method above, run 51
    :header-rows: 1
 
    * - Group
@@ -706,15 +815,15 @@ window.
      - Leakage
      - Total
    * - Flip-flops
-     - 0.928
+     - 0.929
      - 0.000
      - 0.003
-     - 0.931
+     - 0.932
    * - Clock tree and clock gates
-     - 1.672
-     - 1.505
+     - 1.552
+     - 1.443
      - 0.001
-     - 3.177
+     - 2.996
    * - Logic
      - 0.000
      - 0.000
@@ -745,7 +854,7 @@ block. They do not invert, and a bit entered on ``scan_in[k]`` appears on
 ``scan_out[k]`` after as many rising edges of the chain's clock as the chain
 has flip-flops.
 
-.. list-table:: Chains, run 47
+.. list-table:: Chains, run 51
    :header-rows: 1
 
    * - Chain
@@ -755,26 +864,25 @@ has flip-flops.
    * - 0 to 5
      - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
      - ``clk_dec``
-     - 651 each
+     - 652 each
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dec``
-     - 649
+     - 651
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 84
 
-The chains hold 4,639 flip-flops, every one but the spares. The spare
-flip-flops are on no chain, neither the four that the metal-only change uses,
-which *Clocks* counts, nor the unused ones. The lengths follow the placement,
-so take them from the database that you receive. To shift, set ``scan_mode`` and
-``scan_en`` to 1, hold both reset pins high and run both clocks at 25 MHz
-(40 ns) in any phase. A full load of the longest chain takes 651 cycles,
-26.04 us. ``scan_mode`` bypasses the reset synchronizers, so that the reset
-pins reach the flip-flops directly, and ``scan_en`` opens every clock gate.
-Neither is timed as a switching signal in either mode, so change them only
-while the clocks are stopped. In functional operation hold both at 0.
+The chains hold 4,647 flip-flops, every one but the spares, which are on no
+chain. The lengths follow the placement, so take them from the database that
+you receive. To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both reset
+pins high and run both clocks at 25 MHz (40 ns) in any phase, at either
+grade. A full load of the longest chain takes 652 cycles, 26.08 us.
+``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach
+the flip-flops directly, and ``scan_en`` opens every clock gate. Neither is
+timed as a switching signal in either mode, so change them only while the
+clocks are stopped. In functional operation hold both at 0.
 
 Memory test
 -----------
@@ -877,7 +985,7 @@ period in both modes. Use the files of the grade that your chip runs at.
 The constraints need no file of their own machine. Each port delay is its
 budget plus the clock arrival at the register that the project's constraints
 take as the mean, late for ``-max`` and early for ``-min``. That arrival
-differs between the corners (``clk_dec`` about 1.9 ns slow, run 47), so each
+differs between the corners (``clk_dec`` about 1.9 ns slow, run 51), so each
 corner has its own file. Use the slow files with the slow model and SPEF, and
 the fast files with the fast ones.
 
@@ -924,10 +1032,11 @@ The models' setup, hold and clock-to-output arcs count from the block's clock
 pins, and include the clock tree inside the block. Time the block with
 propagated clocks. The budgets assume that the neighbours launch and capture on
 the block's mean register arrival, which the header of each constraints file
-gives (``clk_dec``: 1.74 to 1.92 ns slow, 0.70 to 0.77 ns fast, run 47). A
+gives (``clk_dec``: 1.78 to 1.97 ns slow, 0.72 to 0.80 ns fast, run 51). A
 neighbour clocked at the block's clock pin instead loses that arrival: the scan
-outputs then miss setup by 0.29 ns at the slow corner, and the syndrome inputs
-miss hold by 0.61 ns at the fast corner (run 47).
+outputs then miss setup at the slow corner by 0.19 ns at 140 MHz and by
+0.48 ns at 150 MHz, and the syndrome inputs miss hold by 0.61 ns at the fast
+corner (run 51).
 
 ``make handoff-pin-access`` reads the LEF as your router would. It places the
 block in a top with a margin of 48 um to the east and west and 52.92 um to
@@ -957,17 +1066,19 @@ not check, such as readers other than the open timer and KLayout.
 Spare cells and metal-only changes
 ----------------------------------
 
-The block's base layers hold 39 clusters of spare cells, so that a functional
-change found after the base masks are made needs new metal and via masks only.
-Each cluster holds three inverters, two NAND2, two NOR2, an AND-OR, an
+The block's base layers hold 36 clusters of spare cells, 684 cells in all, so
+that a functional change found after the base masks are made needs new metal
+and via masks only. Release 1.4 is a new base, and every cluster in it is
+unused. Each cluster holds three inverters, two NAND2, two NOR2, an AND-OR, an
 AND-OR-invert, an XOR2, a MUX2, a buffer and two scan flip-flops with reset,
 with its own tie cells, all named ``spare_NN_*``. The clusters sit where the
-registers are, and every register of the base layout has a complete cluster
-within 150 um (*Salal-QEC specification*, section *Spare cells*, gives the mix,
-the ties and the lattice). The GDS and the DEF show them, and the netlist
-carries them with their inputs tied and their outputs open.
+registers are, and every register has a complete cluster within 150 um, the
+farthest at 145.6 um (run 51, ``make spare-check``). *Salal-QEC
+specification*, section *Spare cells*, gives the mix, the ties and the
+lattice. The GDS and the DEF show the clusters, and the netlist carries them
+with their inputs tied and their outputs open.
 
-A later change uses them as release 1.3 does:
+A change uses them as release 1.3 did on its own base:
 
 #. Synthesize the new RTL and list the registers that the new or changed
    registers reach (``make eco-cones``), to find the points where the new logic
@@ -980,19 +1091,21 @@ A later change uses them as release 1.3 does:
    (``make eco-report``), and prove the patched netlist equal to the new RTL
    (``make equivalence-final``).
 
-Release 1.3 uses 19 spares of clusters 05 and 14, about 125 um from the
-register file: two AND-OR, two AND-OR-invert, five inverters, two MUX2, four
-NOR2 and four scan flip-flops, whose clocks come from ``clk_dec`` leaves. The
-other 37 clusters are unused. 290 registers of the east end around the
-register file are now more than 150 um from an unused cluster, the farthest
-227 um (run 47, ``make spare-check SPARE_CHECK_ARGS=--unused``). A second
-change there would reach farther, or use the two clusters' remaining cells.
+Release 1.3 used 19 spares of clusters 05 and 14 of its base, about 125 um
+from the register file: two AND-OR, two AND-OR-invert, five inverters, two
+MUX2, four NOR2 and four scan flip-flops, whose clocks came from ``clk_dec``
+leaves. That left 290 registers of the east end around the register file more
+than 150 um from an unused cluster, the farthest 227 um (run 47,
+``make spare-check SPARE_CHECK_ARGS=--unused``). In release 1.4 no spare is
+used, so every register, those of the register file included, again has a
+complete unused cluster within 150 um.
 
-The same change also rewires the ``clk_dec`` tree, in metal only: the branch
-buffer ``clkbuf_8_6__f_clk_dec``, which clocks the decoder reset synchronizer
-and six other port registers, takes its input from ahead of the chain buffer
-``clkbuf_7_5_0_clk_dec`` that the tree builder had put in front of it. That
-buffer stays in place with its input on the tree and no load.
+The same change also rewired the ``clk_dec`` tree of release 1.3, in metal
+only: the branch buffer ``clkbuf_8_6__f_clk_dec``, which clocked the decoder
+reset synchronizer and six other port registers, took its input from ahead of
+the chain buffer ``clkbuf_7_5_0_clk_dec`` that the tree builder had put in
+front of it. That buffer stayed in place with its input on the tree and no
+load.
 
 .. list-table:: Metal-only change of release 1.3 against its base
    :header-rows: 1
@@ -1023,8 +1136,8 @@ buffer stays in place with its input on the tree and no load.
      - 0.164 ns on the base, 0.088 ns after the change
      - sign-off, run 42 (base) and run 47
 
-After a metal-only change, the chip team must take the new GDS, netlist,
-SPEF and timing models, and rerun at the top:
+After a metal-only change, take the new GDS, netlist, SPEF, timing models and
+constraints, and rerun at the top:
 
 * DRC, LVS and the antenna check of the full chip, since every metal and via
   layer may have changed.
