@@ -15,6 +15,35 @@ release's changes in full.
      - How it was closed
      - Figure
      - Source
+   * - Release 1.4, a 150 MHz grade in the same outline and pinout
+     - Release commit e107dfa. One layout, built again from the RTL with the
+       spare plan and closed at 150 MHz, signed off with
+       ``signoff/salal.toml`` and ``signoff/salal_150mhz.toml``. The hand-off
+       views carry an SDC for each grade, and the LEF's outline and pins
+       equal release 1.3's.
+     - 150 MHz setup +0.335 ns, 140 MHz setup +0.809 ns, hold +0.1015 ns,
+       loop +0.547 / +0.534 ns, 80 hold cells, port skew 0.103 ns, 7.09 and
+       6.58 mW, ``SIGNOFF PASS`` at both grades
+     - Runs 51 and 52
+   * - Late reply after a decoder reset
+     - The crossing argument, case by case, found that a reply to a request
+       taken before a decoder reset could reach the register port after it
+       had finished and acknowledge its next request. The reply now waits 15
+       ``clk_dec`` cycles after the reset. ``make crossing-check`` fails on
+       release 1.3's RTL and passes on release 1.4's.
+     - Eight runs of 5,000 requests at both periods, no failure
+     - Commit cbdebc4, run 51
+   * - Spares for a second change near the register file
+     - Release 1.4 is a new base with every cluster unused.
+     - 36 clusters, 684 cells, every register within 145.6 um of an unused
+       cluster
+     - Run 51
+   * - README length
+     - The README holds the design, the targets of both grades, the releases,
+       the open items and the main commands. The closed items and the full
+       command list are in *Closed items* and *Commands*.
+     - Under 8,000 characters
+     - Commit 6633a9a
    * - Release 1.3
      - Release commit 3124100. The spare-cell base of commit 1e69895 is
        rebuilt and the register file's change is made on it in metal only.

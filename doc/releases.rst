@@ -3,12 +3,147 @@ Release history
 
 A release of ``salal`` is a commit that gave ``SIGNOFF PASS`` from a fresh
 clone with an empty build folder. Release 1.1 added clock gating to release
-1.0, release 1.2 changed only the layout, and release 1.3 added spare cells
-and one change of the register file made in metal only. ``runs/releases.csv`` gives each
+1.0, release 1.2 changed only the layout, release 1.3 added spare cells
+and one change of the register file made in metal only, and release 1.4 laid
+the block out again from the RTL for two speed grades, 140 and 150 MHz. ``runs/releases.csv`` gives each
 release's full commit hash, the run that recorded its figures and the run that
 signed it off. The list of releases is in *Salal-QEC* (Releases), and how you
 build a release and the release procedure are in *Building a release* at the
 end of this page. The newest release comes first on this page.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit e107dfa (e107dfa0217b176b03241773380eaacd7e2a4dc7). It is the same block in the same outline and
+with the same pins, signed off at two speed grades: 140 MHz, as before, and
+150 MHz, for a chip that runs its readout and Pauli-frame units faster and
+takes the block as a drop-in. One routed layout serves both. The block is
+**signed off** at both grades: a plain ``make signoff`` from a fresh clone of
+e107dfa with an empty build folder (run 52, *Run 52: plain sign-off of release
+1.4*) gave ``SIGNOFF PASS`` for ``signoff/salal.toml`` and for
+``signoff/salal_150mhz.toml``, with every project check passing, the hand-off
+views rebuilt and read back at both grades, and a routed DEF byte for byte run
+51's. Run 51 (*Run 51: release 1.4, recorded*) had recorded both
+configurations' figures with ``--record`` from a clean checkout of commit
+9513de8. Commit e107dfa adds that record, with every design file unchanged.
+
+What changed from release 1.3, and why:
+
+- The layout is built again from the RTL through every stage, with the spare
+  cell plan of release 1.3's base, and closes at the 150 MHz grade's
+  constraints. The grade's constraints keep the structure of the 140 MHz
+  ones: only the decoder period of mode func (6.666 ns) and the crossings'
+  bound of one ``clk_dec`` period follow the grade (*Salal-QEC
+  specification*, section *Speed grades*). The configuration of the 140 MHz
+  grade no longer freezes a base, since there is no metal-only change on this
+  layout. Release 1.3's metal-only stage is still built from its own commit.
+- The measurement came first (run 49, *Run 49: release 1.3's RTL and flow laid
+  out at 150 MHz*): release 1.3's RTL and flow at 6.666 ns met every timing
+  bar of the grade, with setup +0.294 ns, hold +0.100 ns, the loop +0.412 ns
+  slow setup and +0.521 ns fast hold, 145 hold cells and a port-register skew
+  of 0.087 ns. The worst paths of each class (matcher, step log, commit,
+  sequencer, SRAM outputs, ports) ended at +0.26 to +0.49 ns, because synthesis
+  and every repair now work to the shorter period. No class missed, so no
+  floorplan, clock plan, placement or sizing change was made for the grade.
+- One RTL change, in the register file and for function, not timing. The
+  register file follows the register port's request through two
+  synchronizers, one reset by the decoder reset and one not. The argument for
+  the crossing, written case by case (*Salal-QEC specification*, section
+  *Register port crossing*), found that release 1.3 replied to a request taken
+  before a decoder reset as soon as the fresh synchronizer showed the request,
+  which could still be the old level after the register port had already
+  taken the reply and dropped its request. That late reply then acknowledged
+  the port's next request with data 0. The reply now waits until the domain
+  has been out of reset for 15 ``clk_dec`` cycles (a four-bit count behind a
+  clock gate of its own). ``make crossing-check`` drives the block with
+  random clock phases, synchronizers that settle one edge late and decoder
+  resets around the requests' edges. It fails on release 1.3's RTL and passes
+  on release 1.4's. ``make equivalence-release`` proves the RTL equal to
+  release 1.3's with the count held full and different with it free. The
+  locked testbench passes unchanged, and the throughput stays at
+  50.58 cycles per round. Run 50 (*Run 50: the register file's settle
+  count, laid out at 150 MHz*) laid the new RTL out with run 49's flow.
+- The hand-off views carry an SDC for each grade, mode and corner; the
+  Liberty models, LEF, netlist and parasitics serve both grades.
+  ``make pin-compare`` shows the hand-off LEF's outline and every pin's name,
+  layer and rectangles equal to release 1.3's.
+- The README was cut to the design, the targets of both grades, the releases,
+  the open items and the main commands; the closed items and the full command
+  list moved to *Closed items* and *Commands*.
+
+.. list-table:: Release 1.3 (run 47) and release 1.4 (run 51) at each grade
+   :header-rows: 1
+
+   * - Figure
+     - Bar, 140 / 150 MHz
+     - Release 1.3, 140 MHz
+     - Release 1.4, 140 MHz
+     - Release 1.4, 150 MHz
+   * - Setup slack, func, slow corner (sign-off)
+     - 0 / 0 (release 1.2's +0.201 ns at 140 MHz)
+     - +0.313 ns
+     - +0.809 ns
+     - +0.335 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.089 ns / 0
+     - +0.0899 ns
+     - +0.1015 ns
+     - +0.1015 ns
+   * - Matcher loop, slow setup / fast hold
+     - +0.438 / +0.482 ns, 0 / 0
+     - +0.546 / +0.511 ns
+     - +1.021 / +0.534 ns
+     - +0.547 / +0.534 ns
+   * - Hold cells after the clock tree
+     - 209
+     - 33
+     - 80
+     - 80
+   * - Port-register skew, slow corner (sign-off)
+     - 0.147 ns
+     - 0.088 ns
+     - 0.103 ns
+     - 0.103 ns
+   * - Clock slew at the register pins (sign-off)
+     - 150 ps
+     - 107.5 ps
+     - 133.0 ps
+     - 133.0 ps
+   * - Power at the workload, typical corner
+     - 7.20 / 7.70 mW
+     - 6.780 mW
+     - 6.582 mW
+     - 7.089 mW
+   * - Power in idle, typical corner (``make idle-power``)
+     - 4.50 / 4.80 mW
+     - 4.106 mW
+     - 3.923 mW
+     - 4.193 mW
+   * - Static IR drop, worse rail
+     - 3%
+     - 0.065%
+     - 0.051%
+     - 0.054%
+   * - Synthesized cells, cell area
+     -
+     - 29,949, 620,839 um2
+     - 30,430, 627,625 um2
+     - one layout
+   * - Spare clusters, all unused, farthest register
+     - 150 um
+     - 39 (2 used by the change), 145.1 um
+     - 36, 145.6 um
+     - one layout
+
+Release 1.4 meets every bar of release 1.3 at 140 MHz and every bar of the
+150 MHz grade. Its setup slack at 140 MHz grows by 0.5 ns because the layout
+closes at the shorter period. Hold cells rose from 33 to 80, the port-register
+skew from 0.088 to 0.103 ns and the clock slew from 107.5 to 133.0 ps, all
+within their bars. The tree and the hold repair are the flow's, unchanged.
+Release 1.3's skew came from its metal-only branch change (run 46), and the
+other two rises were not traced further. The fast hold margin over the 140 MHz bar is
+0.0125 ns. The workload power at 140 MHz fell by 0.2 mW although the cells
+grew, and the cause was not traced.
 
 Release 1.3
 -----------

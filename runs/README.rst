@@ -586,6 +586,17 @@ count of markers after detailed routing. Area is the cell area of the final data
      - 0
      - 627,625
      - 80
+   * - 52
+     - plain sign-off of release 1.4 from a fresh clone, both grades
+     - sign-off
+     - +0.269
+     - 0.000
+     - +0.106
+     - +0.335 / +0.102
+     - 13
+     - 0
+     - 627,625
+     - 80
 
 Runs 05 and 07 differ in their RTL (sequencer and weight fetch), and run 09 is a new extraction of run 07's
 database, not a run of its own. Up to run 13 the area is the flow's design area, which
@@ -593,7 +604,7 @@ includes the macros' 422,241 um2. Run 16 gives sign-off's cell area, without mac
 commit 8efe756, run 18 from the RTL changed after the second review of the plan, runs 22 to 29 from run 18's RTL, and runs 30 to 33
 from the RTL whose registers with exclusive loads leave no x in the equivalence reference, and runs 30 to 33
 share one routed database. Run 34 measured release 1.0's database, and runs 35 to 37 are built from the RTL
-with the clock gates of release 1.1, and runs 36 and 37 share one routed database. Runs 42 and 43 share the base layout of release 1.3: release 1.2's RTL with spare cells. Runs 44 and 46 to 48 are the metal-only change on it, with the RTL of release 1.3, and runs 47 and 48 share one routed database. Runs 50 and 51 share one routed database. From run 30 on the area is sign-off's cell area, but for runs 49 and 50, whose area is the flow's design area less the macros. From run 49 on, the flow closes at 150 MHz and the slack columns are at that grade. Run 22's overflow is
+with the clock gates of release 1.1, and runs 36 and 37 share one routed database. Runs 42 and 43 share the base layout of release 1.3: release 1.2's RTL with spare cells. Runs 44 and 46 to 48 are the metal-only change on it, with the RTL of release 1.3, and runs 47 and 48 share one routed database. Runs 50 to 52 share one routed database. From run 30 on the area is sign-off's cell area, but for runs 49 and 50, whose area is the flow's design area less the macros. From run 49 on, the flow closes at 150 MHz and the slack columns are at that grade. Run 22's overflow is
 after the repair at global route; those of runs 30, 36 and 37 are the first route's (11 after the repair in each).
 
 How to reproduce

@@ -50,3 +50,4 @@ run,name,stage_reached,flow_setup_wns_ns,flow_setup_tns_ns,flow_hold_wns_ns,sign
 49,150mhz_measurement,final,0.260,0.000,0.097,0.294,0.100,2,0,631947,145
 50,request_settle_layout,final,0.269,0.000,0.106,0.335,0.102,13,0,627625,80
 51,release_1_4_candidate,signoff,0.269,0.000,0.106,0.335,0.102,13,0,627625,80
+52,release_1_4_plain_signoff,signoff,0.269,0.000,0.106,0.335,0.102,13,0,627625,80

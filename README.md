@@ -6,43 +6,45 @@ one round of 112 detector outcomes, cancels isolated defect pairs in a local
 rule engine, matches the remaining defects exactly over five open slots and
 emits 32-bit correction records in round order. The block is one flat level,
 `salal`, in IHP SG13G2, with about 30,000 standard cells and eight SRAM
-macros. It is hardened once and placed twice on the chip. Release 1.3 runs at
-140 MHz, and release 1.4, which adds a 150 MHz grade, is in progress.
+macros. It is hardened once and placed twice on the chip. One layout is
+signed off at two speed grades, 140 MHz and 150 MHz (release 1.4).
 
-![Layout of salal in run 47, SRAMs labelled by role, standard cells coloured by unit](doc/salal_layout.png)
+![Layout of salal in run 51, SRAMs labelled by role, standard cells coloured by unit](doc/salal_layout.png)
 
 ## Targets and results
 
-The 140 MHz figures are those of release 1.3, from run 47 on commit ad9ab0c,
-whose design files are those of the release commit 3124100. Run 48 rebuilt
-the same routed database, byte for byte, from a fresh clone of 3124100.
+Both columns are release 1.4, one routed layout, from run 51 on commit
+9513de8, whose design files are those of the release commit e107dfa. Each
+grade has its own sign-off configuration (`signoff/salal.toml`,
+`signoff/salal_150mhz.toml`). Release 1.3's figures are in *Release history*.
 
-| Target | 140 MHz, release 1.3 | 150 MHz |
+| Target | 140 MHz (run 51) | 150 MHz (run 51) |
 | --- | --- | --- |
-| `clk_dec` setup at the grade's period, slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.313 ns func, +1.042 ns shift at 7.14 ns (run 47, commit ad9ab0c) | pending |
-| Hold at the fast corner too, 50 ps uncertainty | +0.0899 ns fast, +0.236 ns slow (run 47, commit ad9ab0c) | pending |
-| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes, crossings bounded by 7.14 ns (run 47, commit ad9ab0c) | pending |
-| Port budgets: syndrome 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | constrained from the mean clock arrival and met, port-register skew 0.088 ns (run 47, commit ad9ab0c) | pending |
-| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items (run 47, commit ad9ab0c) | pending |
-| Full scan | 4,639 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), stitched bank by bank, all shift their stitched length, and the four spare flip-flops that the metal-only change uses are on no chain (`make scan-sim`, run 47, commit ad9ab0c) | pending |
-| Clock gating | 181 gates, 4,409 of 4,559 `clk_dec` and 73 of 84 `clk_cfg` flip-flops behind them (`make clock-gates`, run 47, commit ad9ab0c) | pending |
-| Outline 4.5 to 1, long axis east to west, die at most 1,865,920 um2 | core 2,877.12 x 638.82 um (4.50), die 2,886.72 x 646.38 um, 1,865,918 um2 (run 47, commit ad9ab0c) | pending |
-| Starting utilization 50%, fixed at RTL freeze | outline from 50% of the frozen RTL, the netlist fills 48.2% of it, 56.8% routed (run 47, commit ad9ab0c) | pending |
-| Pins: syndrome north, corrections and escalation south, register port and scan west, none east | held (`make check-floorplan`, run 47, commit ad9ab0c) | pending |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above (run 47, commit ad9ab0c) | pending |
-| Static IR drop 3% per rail | 0.065% (0.78 mV) on the worse rail (run 47, commit ad9ab0c) | pending |
-| One round per 100 cycles with 12 residual defects | 50.58 cycles per round, testbench workload (run 47, commit ad9ab0c) | pending |
-| About 31,000 cells and eight SRAM macros | 29,949 synthesized standard cells, 8 macros, the layout holds release 1.2's cells and 741 spare cells (run 47, commit ad9ab0c) | pending |
-| Matcher loop slack at both corners | setup +0.546 ns and hold +1.383 ns slow, setup +4.452 ns and hold +0.511 ns fast (`make loop-slack`, run 47, commit ad9ab0c) | pending |
-| DRC and LVS | 0 DRC markers with the extra rules, LVS clean (run 47, commit ad9ab0c) | pending |
-| Power at the workload, typical corner | 6.78 mW (run 47, commit ad9ab0c) | pending |
-| Power in idle, typical corner | 4.11 mW (`make idle-power`, run 47, commit ad9ab0c) | pending |
+| `clk_dec` setup at the grade's period, slow corner (1.08 V, 125 C), 0.2 ns uncertainty, 5% OCV | +0.809 ns func, +2.010 ns shift at 7.14 ns | +0.335 ns func, +1.536 ns shift at 6.666 ns |
+| Hold at the fast corner too, 50 ps uncertainty | +0.1015 ns fast (bar +0.089), +0.296 ns slow | +0.1015 ns fast, +0.296 ns slow |
+| `clk_cfg` 50 MHz, asynchronous, 0.6 ns setup uncertainty | met in both modes, crossings bounded by 7.14 ns | met, crossings bounded by 6.666 ns |
+| Port budgets: syndrome 2.6 ns, correction and escalation 2.9 ns, register port 10 ns | met from the mean clock arrival, port-register skew 0.103 ns | met, the same skew |
+| Modes func and scan shift at 25 MHz | both timed at three corners, 39 of 39 slack items | the same |
+| Full scan | 4,647 flip-flops in 8 chains (7 on `clk_dec`, 1 on `clk_cfg`), all shift their stitched length (`make scan-sim`) | one layout |
+| Clock gating | 182 gates, 4,413 of 4,563 `clk_dec` and 73 of 84 `clk_cfg` flip-flops behind them (`make clock-gates`) | one layout |
+| Outline 4.5 to 1, die at most 1,865,920 um2, pins as release 1.3 | die 2,886.72 x 646.38 um, 1,865,918 um2; outline and 256 pins equal release 1.3's (`make pin-compare`) | one layout |
+| Starting utilization 50%, fixed at RTL freeze | outline from 50% of the frozen RTL, 57.1% routed | one layout |
+| Pins: syndrome north, corrections and escalation south, register port and scan west, none east | held (`make check-floorplan`) | one layout |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signal wire on Metal2 to Metal5, none above | one layout |
+| Static IR drop 3% per rail | 0.051% (0.61 mV) | 0.054% (0.65 mV) |
+| One round per 100 cycles with 12 residual defects | 50.58 cycles per round | 50.58 cycles per round |
+| About 31,000 cells and eight SRAM macros | 30,430 synthesized cells, 8 macros, 684 spare cells in 36 clusters | one layout |
+| Matcher loop slack at both corners | setup +1.021 ns, hold +0.534 ns fast (bar +0.482) | setup +0.547 ns, hold +0.534 ns fast |
+| Hold cells, clock slew at register pins | 80 (bar 209), 133.0 ps (bar 150) | the same |
+| DRC and LVS | 0 DRC markers with the extra rules, LVS clean | the same |
+| Power at the workload, typical corner | 6.58 mW (bar 7.20) | 7.09 mW (bar 7.70) |
+| Power in idle, typical corner (`make idle-power`) | 3.92 mW (bar 4.50) | 4.19 mW (bar 4.80) |
 
 ## Releases
 
 | Release | Commit | Signed off by |
 | --- | --- | --- |
-| 1.4 (150 MHz grade and 140 MHz) | pending | pending |
+| 1.4 (140 and 150 MHz) | e107dfa | run 52 |
 | 1.3 | 3124100 | run 48 |
 | 1.3 base (not a release) | c97a062 | run 43 |
 | 1.2 | 4af50c3 | run 41 |
@@ -61,16 +63,17 @@ listed in *Closed items* ([doc/closed_items.rst](doc/closed_items.rst)).
   they are issued (2,678 of 3,467 reads unused, about 0.15 mW, run 34,
   *Salal-QEC specification*, Clocks).
 - Surviving mutants are open in sign-off's count (27 of 30 and 17 of 20
-  caught, run 47). All six survivors fail the project's interface check
-  (*Salal-QEC verification*, Known weaknesses).
-- Spares for a second change near the register file are open, because
-  release 1.3 used clusters 05 and 14, the two nearest. 290 east-end
-  registers are over 150 um from an unused cluster, the farthest 227 um
-  (`make spare-check SPARE_CHECK_ARGS=--unused`, run 47).
+  caught, run 51). All six survivors of release 1.1 fail the project's
+  interface check (*Salal-QEC verification*, Known weaknesses).
+- Fast hold is thin. The worst fast-corner hold slack is +0.1015 ns at both
+  grades, 0.0125 ns over the 140 MHz grade's bar of +0.089 ns (run 51).
+- The integration figures report takes its workload power from the committed
+  `runs/signoff.csv`, so in a `--record` run it shows the previous record's
+  figure. The integration notes take that figure from sign-off's report.
 - Marker FIFO size is open. Its three 64-way read multiplexers are unchanged
   and take about 4,000 cells (synthesis in run 32).
 - Metal density is unchecked, because the configuration leaves sign-off's
-  density deck off (`signoff/salal.toml`).
+  density deck off (both grades' configurations).
 - Glitch power is left out, because sign-off's activity comes from a run
   without cell delays (run 40).
 - Views read by other tools are unchecked. The LEF, Liberty and GDS were read
