@@ -68,8 +68,8 @@ listed in *Closed items* ([doc/closed_items.rst](doc/closed_items.rst)).
 - Fast hold is thin. The worst fast-corner hold slack is +0.1015 ns at both
   grades, 0.0125 ns over the 140 MHz grade's bar of +0.089 ns (run 51).
 - The settle count's margin after a decoder reset assumes `clk_cfg` at its
-  specified 50 MHz and a reset of at least two `clk_dec` cycles
-  (*Salal-QEC specification*, Register port crossing).
+  specified 50 MHz, since the port may drop its request up to 40 ns after the
+  reset (*Salal-QEC specification*, Register port crossing).
 - The integration figures report takes its workload power from the committed
   `runs/signoff.csv`, so in a `--record` run it shows the previous record's
   figure. The integration notes take that figure from sign-off's report.
