@@ -84,8 +84,10 @@ fix column says where the design already held.
        1.0 ns at the slow corner, need about 600 delay cells that the plan had
        not budgeted.
      - Minor
-     - About 600 delay cells are budgeted in the rows in front of each pin
-       edge.
+     - The SRAMs are clocked ahead of the registers that drive their inputs
+       (*Salal-QEC specification*, *Clock plan*), which removed almost every
+       hold cell at their pins. The layout of run 51 has 80 hold cells in the
+       whole block.
      - Hold at both corners after the clock tree, with the count of hold
        cells, in the run record.
    * - R8

@@ -649,8 +649,11 @@ first rising edge at which the pin is sampled low edge *k*.
        The port then takes no new request until the synchronized reply has
        been low on eight consecutive ``clk_cfg`` edges.
      - ``cfg_ack``, ``cfg_rdata`` and the request level
-     - Decoding goes on. A request that was in flight is carried out in full
-       or not at all, and you must repeat it.
+     - Decoding goes on, and ``TBL_ADDR`` and its selection are kept. A
+       request that was in flight is carried out in full or not at all, and
+       you must repeat it. Write ``TBL_ADDR`` again before you repeat a
+       ``TBL_DATA`` access, because one that was carried out has stepped the
+       entry index.
 
 A beat or record that transfers on edge *k* + 1 or earlier is discarded by the
 reset, and no transfer completes while the domain is in reset. Hold
@@ -672,7 +675,7 @@ Bring an instance up in this order:
    random, and leave it clear in the other.
 #. Set ``CTRL.ENABLE``. The block then raises ``syn_ready`` and takes beats.
 
-After any reset, write ``TBL_ADDR`` before the first table write, because
+After a decoder reset, write ``TBL_ADDR`` before the first table write, because
 ``TBL_DATA`` stores nothing until then. A decoder reset never stores a table
 write twice or at an entry that was not selected for it. Repeat every request
 that was not acknowledged before ``rst_dec_n`` fell (*Salal-QEC interface*,

@@ -4,8 +4,8 @@ Salal-QEC interface
 This page specifies what you see at the ports and registers of the ``salal``
 block, fully enough to build a testbench or a model from it. The decoding
 rules themselves (differencing, local pairs, matching, aging and commit order)
-are specified in the specification, *Salal-QEC specification*, section
-*Decoding rules*. Every number here is exact unless it is called an example.
+are specified on the page *Decoding rules*. Every number here is exact unless
+it is called an example.
 
 Ports
 -----
@@ -65,7 +65,9 @@ edge.
    * - ``clk_cfg``
      - in
      -
-     - Register port clock, 50 MHz, asynchronous to ``clk_dec``
+     - Register port clock, 50 MHz, asynchronous to ``clk_dec``. It may stop
+       while no register request is in flight, because decoding does not need
+       it. The port answers the next request once the clock runs again.
    * - ``rst_cfg_n``
      - in
      - async
@@ -136,7 +138,7 @@ the previous-round register and yields no defects, no records and no round.
 The block compares ``syn_round`` of each round with the previous round's
 number plus 1 (modulo 256). A mismatch sets ``STATUS.ROUND_GAP`` and is
 otherwise ignored: the beat is still the next round, and its records carry the
-``syn_round`` value received with it. The first round after a reset or a flush
+``syn_round`` value received with it. The first beat after a reset or a flush
 is not compared. A reference beat counts as the previous round for this
 comparison.
 
@@ -205,10 +207,12 @@ Round accounting
 
 A round is *accepted* when its beat transfers, and *emitted* when the last of
 its records has transferred, or, for a round with no records, when the commit
-stage has passed it. Rounds are emitted in the order accepted. A round is
-emitted only after it has aged (16 rounds later, or earlier at a flush or an
-early aging), so in steady state the block holds at least 18 rounds. The
-block never holds more than 62.
+stage has passed it. Once every earlier round has been emitted, a round with
+no records is emitted without waiting for ``cor_ready``, so such rounds leave
+the 62-round count while the link is stalled. Rounds are emitted in the order
+accepted. A round is emitted only after it has aged (16 rounds later, or
+earlier at a flush or an early aging), so in steady state the block holds at
+least 18 rounds. The block never holds more than 62.
 
 Register port
 -------------
@@ -246,7 +250,11 @@ effect.
      - RW
      - bit 0 ``ENABLE`` (reset 0), bit 1 ``FIRST_REF`` (reset 0), bit 2
        ``FLUSH``: writing 1 starts a flush, and the bit reads 1 until the
-       flush completes. Writing 0 to ``FLUSH`` has no effect. Other bits read 0.
+       flush completes. Writing 0 to ``FLUSH``, or writing 1 while a flush is
+       in progress, has no effect. Other bits read 0. ``ENABLE`` 0 only holds
+       ``syn_ready`` low, and decoding, commit and a flush go on. Write
+       ``FIRST_REF`` while ``ENABLE`` is 0. A write that meets the first beat
+       of an experiment may or may not apply to it.
    * - 0x02
      - ``STATUS``
      - RW1C
@@ -320,7 +328,11 @@ flush, so the first beat after it always starts the new experiment. The block fi
 as if two beats without defects had followed them, ages every open defect and
 emits every held round, and then clears the previous-round register and the
 local rule engine. ``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` read 0 only after
-the last record has transferred. The next beat is then the first round of a
+the last record has transferred. They read 0 at most 16 + 8\ *n*
+``clk_dec`` cycles after the later of the edge that takes the write and the
+last record's transfer, where *n* is the number of rounds held at that moment
+(at most 62, so 512 cycles). A held round with no record left to send takes 8
+cycles in the commit stage. The next beat is then the first round of a
 new experiment: it is compared with zeros, or is a reference if
 ``CTRL.FIRST_REF`` is 1. A flush stalls while ``cor_ready`` is low. A flush
 started while the block is idle completes at once, but still clears the
@@ -408,7 +420,9 @@ their resets are low.
    request's address, data and direction are held, not reset, so the
    ``clk_dec`` side always sees the fields of the request that it was given.
    A request that was in flight when the reset took effect is therefore
-   carried out in full or not at all, and the host must repeat it. After the
+   carried out in full or not at all, and the host must repeat it. A
+   ``TBL_DATA`` access that was carried out has stepped the entry index, so
+   write ``TBL_ADDR`` again before you repeat a ``TBL_DATA`` access. After the
    reset the port waits until the ``clk_dec`` side has finished with that
    request: it takes no new request until the synchronized reply has been low
    on eight consecutive ``clk_cfg`` edges. The wait is long enough for any

@@ -647,8 +647,9 @@ TopMetal1 straps, which are the block's supply pins. TopMetal2 stays with the
 chip. The static drop must stay within 3% on each rail.
 
 The macros' input hold times, 0.3 to 0.4 ns at the fast corner and up to
-1.0 ns at the slow one, need about 600 delay cells at the address, data and
-control pins. They are placed in the rows in front of each pin edge.
+1.0 ns at the slow one, are met by clocking the SRAMs ahead of the registers
+that drive them (see *Clock plan*), which removed almost every hold cell at
+their pins. The layout of run 51 has 80 hold cells in the whole block.
 
 Spare cells
 ~~~~~~~~~~~

@@ -2,8 +2,8 @@ Salal-QEC verification
 ======================
 
 The ``salal`` block is verified at its ports by a self-checking testbench,
-``salal_tb``, against a reference model written from *Salal-QEC interface* and
-from the section *Decoding rules* of the specification. The model predicts
+``salal_tb``, against a reference model written from the pages *Salal-QEC
+interface* and *Decoding rules*. The model predicts
 every correction record, the counters and the sticky status bits for a stream
 of beats, and the testbench compares the block with those predictions in order.
 Timing never enters the comparison, because the rules decide which records

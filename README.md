@@ -90,7 +90,7 @@ listed in *Closed items* ([doc/closed_items.rst](doc/closed_items.rst)).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model, testbench, equivalence, reset and interface checks, the flow to stitched placement, scan shift |
-| `make final` | The layout, as the metal-only change on the base layout |
+| `make final` | The final database, from the RTL through every stage |
 | `make signoff` | Every stage from a clean checkout, the project's checks, then the sign-off command |
 | `make handoff` | GDS, LEF, Liberty, SDC, netlist and SPEF under `build/handoff/` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
