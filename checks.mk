@@ -439,3 +439,52 @@ test-crossing-check:
 .PHONY: test-bench-release
 test-bench-release:
 	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/bench_release_1_2/run.sh
+
+# Register reads met by a decoder reset after their data were loaded, swept over every clk_dec edge of the
+# handshake at both grades and several clk_cfg phases, with the interface and reset assertions bound
+REGS_RESET_RTL ?= rtl
+REGS_RESET_WORK ?= $(CHECKS_DIR)/regs_reset
+REGS_RESET_CHECKS ?= tb/interface_checks.sv
+REGS_RESET_PERIODS ?= 7.14 6.666
+REGS_RESET_PHASES ?= 0 1 2 3 4 5 6 7
+REGS_RESET_TIMEOUT ?= 120
+
+.PHONY: regs-reset-check test-regs-reset-check
+
+regs-reset-check:
+	@mkdir -p $(REGS_RESET_WORK)
+	@[ -f $(REGS_RESET_CHECKS) ] || { echo "regs-reset-check: missing $(REGS_RESET_CHECKS)"; echo "REGS RESET CHECK FAIL"; exit 1; }
+	@{ echo +define+FUNCTIONAL; echo $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	   for size in 64x64 256x32 256x16 256x64; do echo $(SRAM_VERILOG)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
+	   echo tb/models/sg13g2_slgcp_1.v; \
+	   sed -n 's|^-f rtl/||p' $(REGS_RESET_RTL)/files.f | while read list; do cat $(REGS_RESET_RTL)/$$list; done; \
+	   grep -v '^-f' $(REGS_RESET_RTL)/files.f; \
+	   echo tests/regs_reset/regs_reset_tb.sv; echo $(REGS_RESET_CHECKS); echo tb/reset_checks.sv; } \
+	    | sed 's|^rtl/|$(REGS_RESET_RTL)/|' > $(REGS_RESET_WORK)/files.f
+	@failed=0; runs=0; for period in $(REGS_RESET_PERIODS); do \
+	    period_cleared=0; \
+	    for phase in $(REGS_RESET_PHASES); do \
+	        log=$(REGS_RESET_WORK)/$${period}ns_phase$$phase.log; \
+	        echo "regs-reset-check: clk_dec $$period ns, clk_cfg phase $$phase, log in $$log"; \
+	        start=$$(date +%s); runs=$$((runs + 1)); \
+	        { timeout $(REGS_RESET_TIMEOUT) $(call sim_capped_run,regs_reset_tb,$(REGS_RESET_WORK)/files.f) +period_ns=$$period \
+	            +phase=$$phase 2>&1; echo $$? > $$log.status; } | tee $$log | grep --line-buffered -E '^regs_reset: '; \
+	        status=$$(cat $$log.status); \
+	        [ $$status -eq 124 ] && echo "regs-reset-check: timed out after $(REGS_RESET_TIMEOUT) s"; \
+	        grep -oE '(interface|reset)_check: .*' $$log | head -n 20; \
+	        count=$$(grep -cE '(interface|reset)_check: ' $$log); \
+	        cleared=$$(sed -n 's/^regs_reset: [0-9]* replies after the settle count, \([0-9]*\) of them cleared nonzero data$$/\1/p' $$log); \
+	        verdict=$$(grep -E '^REGS RESET (PASS|FAIL)$$' $$log | tail -n 1); \
+	        echo "regs-reset-check: clk_dec $$period ns, phase $$phase: $$count assertion failures, $${cleared:-no count of} cleared replies, exit $$status, $${verdict:-no verdict}, $$(($$(date +%s) - start)) s"; \
+	        [ $$status -eq 0 ] && [ $$count -eq 0 ] && [ -n "$$cleared" ] && [ "$$verdict" = "REGS RESET PASS" ] || failed=$$((failed + 1)); \
+	        period_cleared=$$((period_cleared + $${cleared:-0})); \
+	    done; \
+	    echo "regs-reset-check: clk_dec $$period ns: $$period_cleared replies after the settle count cleared nonzero data"; \
+	    [ $$period_cleared -gt 0 ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$runs -gt 0 ] || { echo "regs-reset-check: no run, REGS_RESET_PERIODS or REGS_RESET_PHASES is empty"; failed=1; }; \
+	if [ $$failed -eq 0 ]; then echo "REGS RESET CHECK PASS"; else echo "REGS RESET CHECK FAIL"; exit 1; fi
+
+# Show that the check fails with interface assertions that do not count the reply of 0 after the settle count
+test-regs-reset-check:
+	@MAKE="$(MAKE)" CHECKS_DIR="$(CHECKS_DIR)" sh tests/cases/regs_reset_no_settle_reply/run.sh

@@ -23,11 +23,11 @@ Flow and sign-off
        the testbench failing on release 1.2's RTL and proves the RTL's
        equivalence against release 1.3. It runs the four-state reset
        simulation, the reset and interface assertions, the register port
-       crossing check, the flow through the stitched global placement with
-       its floorplan and cell-count checks, the equivalence of that netlist
-       with the RTL, the early sign-off checks of both grades and the scan
-       shift test. Each project check is also shown failing on a
-       broken input.
+       crossing check, the register reads across a decoder reset, the flow
+       through the stitched global placement with its floorplan and
+       cell-count checks, the equivalence of that netlist with the RTL, the
+       early sign-off checks of both grades and the scan shift test. Each
+       project check is also shown failing on a broken input.
    * - ``make synth``, ``make place``, ``make final``, ``make gds``
      - Synthesis and the layout stages. Each is run again when the content of
        its inputs changes.
@@ -87,6 +87,12 @@ Project checks
        ``make interface-check-sim``, ``make crossing-check``,
        ``make loop-slack``, ``make cell-count``, ``make check-floorplan``
      - The project's own checks, one at a time.
+   * - ``make regs-reset-check``, ``make test-regs-reset-check``
+     - Reads ``TBL_DATA``, ``CTRL`` and ``ID`` while a decoder reset takes
+       effect at each ``clk_dec`` edge of the handshake in turn, at both
+       grades, with the interface and reset assertions bound. The test target
+       shows the check failing with interface assertions that do not count
+       the reply of 0 after the settle count.
    * - ``make equivalence-release``, ``make test-equivalence-release``
      - Equivalence of the RTL with release 1.3's. The two must be equal with
        the change's own registers held at their idle values, and must differ

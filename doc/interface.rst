@@ -374,11 +374,12 @@ their resets are low.
    after it. The ``clk_dec`` side replies 0 to it once the domain has been out
    of reset for 15 ``clk_dec`` cycles, so that the reply cannot reach the port
    after the request has fallen and acknowledge the host's next request
-   instead. The table gives the outcome of a request that is
-   still unacknowledged when the domain enters reset, or that is raised while
-   the domain is in reset. Such a request is acknowledged after the domain
-   leaves reset, or, if the ``clk_dec`` side finished it just before the
-   reset, its acknowledge can also rise while the domain is in reset.
+   instead. The table gives the outcome of a request that is still
+   unacknowledged when the domain enters reset, or that is raised while the
+   domain is in reset. Such a request is acknowledged after the domain leaves
+   reset. If the port had already sampled the reply of the access when the
+   reset took effect, the acknowledge can rise while the domain is in reset,
+   and ``cfg_rdata`` then holds that reply instead of 0.
 
    .. list-table:: Requests across a decoder reset
       :header-rows: 1

@@ -277,9 +277,10 @@ is judged before the first reset. Its assertions are:
 * ``round_space`` is low exactly when 62 or more rounds were held in the cycle
   before, counted from the accepted markers and ``round_emitted``
 * the register file's reply data (``reply_reg``) changes only at an edge that
-  produces a reply, which is a register access or the end of a table access.
-  It holds from the start of a table access until that access ends, and
-  through a ``clk_dec`` reset.
+  produces a reply, which is a register access, the end of a table access or
+  the reply of 0 (``reply_again``) to a request taken before a decoder reset,
+  once the settle count is full. It holds from the start of a table access
+  until that access ends, and through a ``clk_dec`` reset.
 
 In the twelve runs the back half never holds more than 61 rounds, because the
 front half stops at 62 rounds held and the engine still keeps the last two.
@@ -379,6 +380,22 @@ RTL whose ``request_taken`` has lost its hold term must fail in one run on an
 access carried out twice, and release 1.3's RTL, taken from commit 3124100
 with ``git archive``, must fail in the eight runs on a reply taken for
 another request. Both take about 30 seconds together.
+
+Register reset check
+--------------------
+
+``make regs-reset-check`` runs ``tests/regs_reset/regs_reset_tb.sv`` on the
+whole block with the real synchronizers and the interface and reset
+assertions bound, with ``clk_dec`` at 7.14 ns and 6.666 ns and eight
+``clk_cfg`` phases each. It reads ``TBL_DATA``, ``CTRL`` with ``ENABLE`` set
+and ``ID`` while one or two decoder resets take effect at each ``clk_dec``
+edge of the handshake in turn, and checks at the ports that a read met after
+its access and before the port sampled the reply returns 0, that any other
+read returns its value, that ``TBL_ADDR`` then reads 0 (1 after a
+``TBL_DATA`` read carried out after the reset) and that the next request is
+answered correctly. The check also fails at a period where no reply after the
+settle count took nonzero reply data to 0. ``make test-regs-reset-check``
+shows it failing with interface assertions that do not count that reply.
 
 Readings of the specification
 -----------------------------
@@ -522,6 +539,14 @@ after the reset would leave. Only a ``TBL_DATA`` write shows a second landing,
 through its reply and the entries, and ``reset_dec`` checks it there. The
 sweeps of ``reset_dec`` place the pin 0.3 of a cycle after a ``clk_dec`` edge,
 so the boundary between the two columns is seen at one pin phase per edge.
+
+The register reset check meets a reply level that is already high only with
+``TBL_DATA`` reads at 7.14 ns, once or twice a sweep. The port samples the
+reply of a register read within one ``clk_dec`` cycle of its rise, so for a
+register read, and for a ``TBL_DATA`` read at 6.666 ns, the reset falls
+between the load of the reply and the port's sample only when it takes effect
+just after the access edge, and the reply level then rises and falls in one
+time step.
 
 Findings of the equivalence reference
 -------------------------------------

@@ -333,7 +333,7 @@ SIGNOFF_SCRIPTS ?= cell-count check-floorplan spare-check test-spare-check equiv
                    scan-sim xprop-sim reset-check-sim interface-check-sim worst-paths clock-gates \
                    handoff-readback handoff-pin-access test-check-lef test-handoff-readback test-handoff-pin-access \
                    test-picture integration-figures equivalence-release test-equivalence-release test-bench-release \
-                   crossing-check test-crossing-check
+                   crossing-check test-crossing-check regs-reset-check test-regs-reset-check
 SIGNOFF_CONFIGS ?= signoff/salal.toml signoff/salal_150mhz.toml
 SIGNOFF_DIR ?= build/signoff
 # Extra options of the sign-off runs, such as --record after a change that moves the main figures

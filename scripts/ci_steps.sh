@@ -33,6 +33,7 @@ step xprop make --no-print-directory xprop-sim
 step reset-check make --no-print-directory reset-check-sim
 step interface-check make --no-print-directory interface-check-sim
 step crossing-check make --no-print-directory crossing-check
+step regs-reset-check make --no-print-directory regs-reset-check
 step flow make --no-print-directory ci-flow
 step cells make --no-print-directory cell-count
 step cells-check-fails make --no-print-directory test-cell-count
@@ -43,6 +44,7 @@ step xprop-check-fails make --no-print-directory test-xprop-sim
 step reset-check-fails make --no-print-directory test-reset-check-sim
 step interface-check-fails make --no-print-directory test-interface-check-sim
 step crossing-check-fails make --no-print-directory test-crossing-check
+step regs-reset-check-fails make --no-print-directory test-regs-reset-check
 
 if [ -n "$failures" ]; then
     echo "ci: failed:${failures}"

@@ -178,6 +178,7 @@ module salal_regs_checks (
   input        access,
   input        is_table,
   input        tbl_done,
+  input        reply_again,
   input [31:0] reply_data
 );
 
@@ -214,8 +215,8 @@ module salal_regs_checks (
       last_access = reply_due ? "register access" : "table access started";
       in_table = !reply_due;
     end else begin
-      reply_due = 1'b0;
-      last_access = "no access";
+      reply_due = reply_again === 1'b1;
+      last_access = reply_due ? "reply of 0 after the settle count" : "no access";
     end
   end
 
@@ -267,10 +268,11 @@ bind salal_back salal_back_checks u_interface_checks (
 );
 
 bind salal_regs salal_regs_checks u_interface_checks (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .access     (access),
-  .is_table   (is_table),
-  .tbl_done   (tbl_done),
-  .reply_data (reply_reg)
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .access      (access),
+  .is_table    (is_table),
+  .tbl_done    (tbl_done),
+  .reply_again (reply_again),
+  .reply_data  (reply_reg)
 );
