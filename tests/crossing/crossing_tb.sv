@@ -71,7 +71,7 @@ module crossing_tb;
     random_state = 32'h9E3779B9 ^ seed;
     void'(draw(2));
 
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     step_ps = common_divisor(period_ps, longint'(CFG_PERIOD_NS * 1000.0));
     dec_phase_ps = 1000 + draw(period_ps);
     cfg_phase_ps = dec_phase_ps + step_ps * draw(20000 / step_ps) + step_ps / 2;
