@@ -320,23 +320,23 @@ leave the bit set, as the register map states.
 Flush
 -----
 
-Writing 1 to ``CTRL.FLUSH`` starts a flush. ``syn_ready`` falls just after
-the ``clk_dec`` edge at which the block takes the write, and stays low until
-the flush completes. A beat that transfers on that edge or earlier belongs to
-the ending experiment and is flushed with it. No beat transfers during the
-flush, so the first beat after it always starts the new experiment. The block finalizes the last two rounds
-as if two beats without defects had followed them, ages every open defect and
-emits every held round, and then clears the previous-round register and the
-local rule engine. ``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` read 0 only after
-the last record has transferred. They read 0 at most 16 + 8\ *n*
-``clk_dec`` cycles after the later of the edge that takes the write and the
-last record's transfer, where *n* is the number of rounds held at that moment
-(at most 62, so 512 cycles). A held round with no record left to send takes 8
-cycles in the commit stage. The next beat is then the first round of a
-new experiment: it is compared with zeros, or is a reference if
-``CTRL.FIRST_REF`` is 1. A flush stalls while ``cor_ready`` is low. A flush
-started while the block is idle completes at once, but still clears the
-previous-round register.
+Writing 1 to ``CTRL.FLUSH`` starts a flush. ``syn_ready`` falls just after the
+``clk_dec`` edge at which the block takes the write, and stays low until the
+flush completes. A beat that transfers on that edge or earlier belongs to the
+ending experiment and is flushed with it. No beat transfers during the flush,
+so the first beat after it always starts the new experiment. The block
+finalizes the last two rounds as if two beats without defects had followed
+them, ages every open defect and emits every held round, and then clears the
+previous-round register and the local rule engine. ``CTRL.FLUSH`` and
+``STATUS.FLUSH_BUSY`` read 0 only after the last record has transferred. They
+read 0 at most 16 + 8\ *n* ``clk_dec`` cycles after the later of the edge that
+takes the write and the last record's transfer, where *n* is the number of
+rounds held at that moment (at most 62, so 512 cycles). The bound allows 8
+cycles in the commit stage for each held round with no record left to send.
+The next beat is then the first round of a new experiment: it is compared with
+zeros, or is a reference if ``CTRL.FIRST_REF`` is 1. A flush stalls while
+``cor_ready`` is low. A flush started while the block is idle completes at
+once, but still clears the previous-round register.
 
 Resets
 ------
